@@ -114,3 +114,14 @@ density = true
 [[goal]]
 figure = "bench_sustained_msps"
 min = 400
+
+# Outline frozen at RTL freeze: pad-limited die of 2970 um, square core sized
+# for 53% starting utilization outside the corner keep-out (2038.08 x 2041.20 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8821000
+
+[[goal]]
+figure = "core_area_um2"
+min = 4150000
+max = 4170000
