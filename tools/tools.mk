@@ -35,10 +35,9 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
 # build folder with its inputs one level down.
 #
 # The first step leaves the registers free, because synthesis stores the
-# registers that reset to 1 inverted in flops that reset to 0. It takes an x
-# of the RTL as a don't-care, as synthesis does. Without that, the reads past
-# the end of the delay FIFO's twelve entries leave the search without an
-# answer.
+# registers that reset to 1 inverted in flops that reset to 0. An x of the RTL
+# is a free value that the netlist must match for every choice (golden_x:
+# free), so no unknown value of the RTL can hide a difference.
 EQCHECK_DIR = $(realpath $(BUILD_DIR))/eqcheck
 EQCHECK_WALL ?= 600
 EQCHECK_PLACED_WALL ?= 300
