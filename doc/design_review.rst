@@ -204,6 +204,55 @@ Found while building
        Metal2 and NWell just inside their edges, so two mirrored macros at zero
        distance break Metal2 spacing (4,140 markers) and NWell spacing (16).
      - high
-     - A gap between the two macros of a pair, which moves the SRAM block by a
-       few micrometres. Not made yet.
-     - DRC with the kit's extra rules
+     - Taken up as L-1 below.
+     - see L-1
+
+After the first full pass
+-------------------------
+
+These findings come from the first full sign-off run (S1) and from reading
+what it left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - Each R0 and MX pair of SRAMs abuts at zero distance. The extra DRC rules
+       report M2.b (4,140 markers) and NW.b1 (16) along both seams of each
+       column, while the main rules of a release run leave them out.
+     - high
+     - The pairs stand 1.80 um apart, the gap derived from the rule values and
+       the macro's edge distances (specification, Floorplan, SRAM block).
+     - floorplan check (placed gap against ``scripts/sram_seam.py``); one DRC
+       run with the extra rules on the final layout
+   * - L-2
+     - The floorplan script sized the core from the synthesized area on every
+       run, so an RTL change after freeze moved the core and every placement.
+     - medium
+     - The frozen core and die are constants of the floorplan script, with
+       their derivation in the specification (Floorplan, Core).
+     - floorplan check in CI (die and core outline); sign-off goals on
+       ``die_area_um2`` and ``core_area_um2``
+   * - L-3
+     - Two mutants were caught only by the test-mode run, an extra bench that a
+       release run does not count, so the release score was 25 of 30.
+     - medium
+     - Scenes in the main bench that catch them on the RTL and on both
+       netlists.
+     - mutants check of a release run of the bench checks
+   * - L-4
+     - The cluster delay FIFOs index 12 entries with 4-bit pointers, so
+       synthesis saw reads of entries 12 to 15 that never happen, and the
+       equivalence job took the RTL's unknown value there as don't-care.
+     - low
+     - The FIFO selects its head and its write entry by comparing the pointer
+       with each entry's index, so no read past the end exists. This is an RTL
+       change after freeze for this reason.
+     - equivalence proof and sign-off ``rtl`` comparison on the rebuilt
+       netlist

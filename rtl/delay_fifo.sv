@@ -39,13 +39,41 @@ module delay_fifo #(
   assign full = (level == 4'(DEPTH));
   assign accept = in_valid & !full;
 
+  // The pointers are 4 bits wide and wrap at DEPTH, so they never reach
+  // entries 12 to 15. The head is selected by comparing the pointer with each
+  // entry's index, so that no read past the last entry exists in the logic
+  // (review finding L-4); a pointer out of range would read zeros.
+  logic [DEPTH-1:0] rd_sel;
+  logic [DEPTH-1:0] wr_sel;
+  logic [5:0]       head_stamp;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_sel[i] = (rd_ptr == 4'(i));
+      wr_sel[i] = (wr_ptr == 4'(i));
+    end
+  end
+
+  always_comb begin
+    head_stamp = '0;
+    out_row = 1'b0;
+    out_amp = '0;
+    out_view = 1'b0;
+    out_count = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (rd_sel[i]) begin
+        head_stamp = stamp_q[i];
+        out_row = row_q[i];
+        out_amp = amp_q[i];
+        out_view = view_q[i];
+        out_count = count_q[i];
+      end
+    end
+  end
+
   // release the head when it reaches the window
-  assign head_age = cycle - stamp_q[rd_ptr];
+  assign head_age = cycle - head_stamp;
   assign out_valid = (level != 4'd0) & (head_age >= 6'(RELEASE_AGE));
-  assign out_row = row_q[rd_ptr];
-  assign out_amp = amp_q[rd_ptr];
-  assign out_view = view_q[rd_ptr];
-  assign out_count = count_q[rd_ptr];
 
   // store entries
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,11 +86,15 @@ module delay_fifo #(
         amp_q[i] <= '0;
       end
     end else if (accept) begin
-      row_q[wr_ptr] <= in_row;
-      count_q[wr_ptr] <= in_count;
-      stamp_q[wr_ptr] <= cycle;
-      amp_q[wr_ptr] <= in_amp;
-      view_q[wr_ptr] <= in_view;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (wr_sel[i]) begin
+          row_q[i] <= in_row;
+          count_q[i] <= in_count;
+          stamp_q[i] <= cycle;
+          amp_q[i] <= in_amp;
+          view_q[i] <= in_view;
+        end
+      end
     end
   end
 
@@ -100,15 +132,16 @@ module delay_fifo #(
               delivered_q[i] <= 1'b1;
             end
           end
-        end
 
-        if (accept) begin
-          delivered_q[wr_ptr] <= 1'b0;
+          // a newly written entry starts undelivered
+          if (accept && wr_sel[i]) begin
+            delivered_q[i] <= 1'b0;
+          end
         end
       end
     end
 
-    assign out_delivered = delivered_q[rd_ptr];
+    assign out_delivered = |(delivered_q & rd_sel);
 
   end else begin : g_local
 
