@@ -283,25 +283,41 @@ Pad ring and die
    margins.
 
 Core
-   The core is square and is sized from the synthesized cell area plus the eight
-   SRAMs at 53% utilization, with the 300 um keep-out excluded. Each SRAM is
-   685.49 by 219.77 um (0.1507 mm2), so the SRAMs take 1.205 mm2. The first
-   estimate of 1.9 mm was made before synthesis. At RTL freeze the synthesized
-   standard cells take 0.948 mm2 (run P2), so at 53% the core needs
-   (0.948 + 1.205) / 0.53 = 4.06 mm2 outside the keep-out, plus 0.09 mm2 for
-   the keep-out itself. The frozen outline is a core of 2038.08 by 2041.20 um
-   (a multiple of the 0.48 um site width by a multiple of the 3.78 um row
-   height) at (465.60, 461.16) in a die of 2970 by 2970 um, which run P2 gave at
-   52.9% utilization. The core leaves about 145 um on each side inside the pad
-   rows.
+   The core is square. It was sized at RTL freeze from the synthesized cell
+   area plus the eight SRAMs at 53% utilization, with the 300 um keep-out
+   excluded. Each SRAM is 685.49 by 219.77 um (0.1507 mm2), so the SRAMs take
+   1.205 mm2. The first estimate of 1.9 mm was made before synthesis. At RTL
+   freeze the synthesized standard cells take 0.948 mm2 (run P2), so at 53% the
+   core needs (0.948 + 1.205) / 0.53 = 4.06 mm2 outside the keep-out, plus
+   0.09 mm2 for the keep-out itself. Rounded up to a multiple of the 0.48 um
+   site width by a multiple of the 3.78 um row height and centred on the
+   placement grid, that is a core of 2038.08 by 2041.20 um at (465.60, 461.16)
+   in a die of 2970 by 2970 um, at 52.9% utilization in run P2.
+
+   This outline is frozen. The floorplan script holds it as constants and no
+   longer derives it from the netlist, so a later RTL change moves no placement,
+   and the floorplan check fails when the placed die or core differs from it.
+   The sign-off goals hold the die area to at most 8,821,000 um2 and the core
+   area to 4,150,000 to 4,170,000 um2 (4,160,129 um2 here). The core leaves
+   about 145 um on each side inside the pad rows.
 
 SRAM block
    Two columns of four macros, 20 um apart, 1391 um wide. In each column an R0
    and an MX macro sit back to back, then a 200 um channel, then another R0 and
-   MX pair, 1079 um in all. Raw memories fill the lower pair and corrected
-   memories the upper pair. Memory k is in the column nearer engine k, so the west
-   column holds memories 0 and 1. Every pin edge faces the channel, the cluster
-   strip or the north channel, where its ``hist_rmw`` sits.
+   MX pair, 1082.68 um in all. Raw memories fill the lower pair and corrected
+   memories the upper pair. Memory k is in the column nearer engine k, so the
+   west column holds memories 0 and 1. Every pin edge faces the channel, the
+   cluster strip or the north channel, where its ``hist_rmw`` sits.
+
+   The two macros of a pair face each other with their top edges, where the
+   macro's NWell reaches its outline and its Metal2 comes within 0.03 um of it.
+   The kit's rules need 1.80 um between NWell regions of different nets
+   (NW.b1) and 0.21 um between Metal2 shapes (M2.b), so the pair needs a gap of
+   at least max(1.80 - 2 x 0, 0.21 - 2 x 0.03) = 1.80 um, and the pairs are
+   placed 1.80 um apart. ``scripts/sram_seam.py`` derives the gap from the
+   macro's GDS and LEF and the kit's rule table, and the floorplan check holds
+   the placed gap to it. The block is 3.6 um taller than with abutted pairs and
+   still leaves the 120 um north channel.
 
 Regions
    The block sits in the north-east of the core. The north-west keep-out

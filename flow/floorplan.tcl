@@ -8,13 +8,21 @@ set dbu [$block getDbUnitsPerMicron]
 # loses 320 um to the corner cell, seal ring and bond pads.
 set die 2970.0
 
-# Planned utilization of the core outside the keep-out, logic and memories
-set utilization 0.53
+# The outline was frozen at RTL freeze (see the specification, section
+# "Floorplan", Core): a square core of 2038.08 by 2041.20 um at (465.60,
+# 461.16). It was sized from the synthesized cells and the eight memories at
+# 53% utilization outside the 300 um keep-out, rounded to whole sites and
+# rows, and is no longer derived from the netlist, so that a later RTL change
+# moves no placement.
 set keepout 300.0
 set site_width 0.48
 set row_height 3.78
+set width 2038.08
+set height 2041.20
+set core_x 465.60
+set core_y 461.16
 
-# sum the synthesized cells and the memories
+# sum the synthesized cells and the memories for the utilization report
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,20 +35,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# size a square core with the keep-out taken out of it
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization + $keepout * $keepout)}]
-set width [expr {ceil($side / $site_width) * $site_width}]
-set height [expr {ceil($side / $row_height) * $row_height}]
-
 # The core ring and the supply feeds need about 60 um beside the core inside
 # the pad ring.
 if {$width > $die - 2 * (320.0 + 60.0)} {
   utl::error FLW 901 "A core of [format %.0f $width] um does not fit inside the pad ring."
 }
 
-# centre the core on the die, on the placement and track grids
-set core_x [expr {floor(($die - $width) / 2 / $site_width) * $site_width}]
-set core_y [expr {floor(($die - $height) / 2 / $row_height) * $row_height}]
 set core_top [expr {$core_y + $height}]
 set ::env(DIE_AREA) [list 0 0 $die $die]
 set ::env(CORE_AREA) [list $core_x $core_y [expr {$core_x + $width}] $core_top]

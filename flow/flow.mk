@@ -10,6 +10,7 @@ SRAM_NAME       ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 SIGNOFF_SDC_DIR ?= /opt/signoff
 FLOW_SDC        ?= $(PROJECT_DIR)/sdc/func.sdc
 PYTHON          ?= python3
+KIT_RULES       ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
 
 RTL_FILES := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 SDC_FILES  = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
@@ -89,7 +90,9 @@ flowcheck: $(BUILD_DIR)/placed.def
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $< \
 	  --netlist $(BUILD_DIR)/synth.v --config $(FLOW_DIR)/config.mk \
 	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
-	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef; floorplan=$$?; \
+	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --sram $(SRAM_NAME) \
+	  --sram-lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --sram-gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds \
+	  --rules $(KIT_RULES); floorplan=$$?; \
 	test $$balance -eq 0 && test $$floorplan -eq 0
 
 # pictures of the placed layout and its congestion

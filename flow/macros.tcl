@@ -31,12 +31,21 @@ set height [expr {[$master getHeight] / double($dbu)}]
 
 # The block keeps 20 um from the east edge of the core and leaves a 120 um
 # channel above it. Columns stand 20 um apart.
+#
+# The two memories of a back-to-back pair face each other with their top
+# edges, where the macro keeps NWell at 0 um and Metal2 at 0.03 um from its
+# outline. Abutted, they break the kit's NWell spacing between different nets
+# (NW.b1, 1.80 um) and Metal2 spacing (M2.b, 0.21 um), so the pair stands
+# 1.80 um apart, the larger of 1.80 - 2 x 0 and 0.21 - 2 x 0.03 um.
+# scripts/sram_seam.py derives this from the macro's GDS and LEF and the kit's
+# rule table, and the floorplan check holds the placed gap to it.
+set pair_gap 1.80
 set column_gap 20.0
 set channel 200.0
 set east_margin 20.0
 set north_channel 120.0
 set block_width [expr {2 * $width + $column_gap}]
-set block_height [expr {4 * $height + $channel}]
+set block_height [expr {4 * $height + 2 * $pair_gap + $channel}]
 set block_x [expr {floor(($core_right - $east_margin - $block_width - $core_x) / $site_width) \
   * $site_width + $core_x}]
 set block_y [expr {floor(($core_top - $north_channel - $block_height - $core_y) / $row_height) \
@@ -56,7 +65,8 @@ set slots {
 dict for {index slot} $slots {
   lassign $slot column level orientation
   set x [expr {$block_x + $column * ($width + $column_gap)}]
-  set y [expr {$block_y + $level * $height + ($level >= 2 ? $channel : 0)}]
+  set y [expr {$block_y + $level * $height + ($level % 2) * $pair_gap \
+    + ($level >= 2 ? $channel + $pair_gap : 0)}]
   set inst [dict get $memories $index]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }

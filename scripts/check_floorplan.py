@@ -8,7 +8,13 @@ from collections import defaultdict
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 import group_balance  # noqa: E402
+import sram_seam  # noqa: E402
 
+# The outline frozen at RTL freeze (the specification, section "Floorplan"):
+# die and core boxes in um, (x1, y1, x2, y2).
+DIE_BOX = (0.0, 0.0, 2970.0, 2970.0)
+CORE_BOX = (465.60, 461.16, 2503.68, 2502.36)
+OUTLINE_TOLERANCE = 0.005
 UTILIZATION = 0.53
 UTILIZATION_BAND = 0.01
 KEEPOUT = 300.0
@@ -254,6 +260,21 @@ def check_utilization(checks, layout, library, synth_path):
                   f"(cells {cells:.0f}, memories {macros:.0f} um2); {100 * placed / free:.2f}% placed")
 
 
+def check_outline(checks, layout):
+    print("checking the frozen outline")
+    die = layout.die
+    core = core_box(layout)
+
+    def same(box, frozen):
+        return all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(box, frozen))
+
+    def text(box):
+        return "(" + ", ".join(f"{value:.2f}" for value in box) + ")"
+
+    checks.result("die outline", same(die, DIE_BOX), f"die {text(die)}, frozen {text(DIE_BOX)}")
+    checks.result("core outline", same(core, CORE_BOX), f"core {text(core)} from the rows, frozen {text(CORE_BOX)}")
+
+
 def check_keepout(checks, layout, library):
     print("checking the keep-out")
     core = core_box(layout)
@@ -354,7 +375,7 @@ def check_pads(checks, layout, library, netlist):
     checks.result("pad corners", len(corners) == 4, f"{len(corners)} corner cells")
 
 
-def check_macros(checks, layout, library):
+def check_macros(checks, layout, library, seam_gap):
     print("checking the memory block")
     core = core_box(layout)
     memories = {}
@@ -381,8 +402,12 @@ def check_macros(checks, layout, library):
                       f"{orients}: R0 and MX back to back in each pair")
         boxes = [memories[index][0] for index in order]
         gaps = [boxes[level + 1][1] - boxes[level][3] for level in range(3)]
-        checks.result(f"memory column {column} stack", abs(gaps[0]) < 0.01 and abs(gaps[2]) < 0.01
-                      and abs(gaps[1] - CHANNEL) < 0.01, f"gaps {[round(gap, 2) for gap in gaps]} um")
+        # back-to-back pairs stand at least the seam gap apart and at most
+        # 0.5 um more; the channel between the pairs is as planned
+        pairs = all(seam_gap - 0.001 <= gaps[level] <= seam_gap + 0.5 for level in (0, 2))
+        checks.result(f"memory column {column} stack", pairs and abs(gaps[1] - CHANNEL) < 0.01,
+                      f"gaps {[round(gap, 3) for gap in gaps]} um; the pairs need {seam_gap:.3f} um "
+                      f"at their seam, the channel {CHANNEL:.0f} um")
     left = [box for box, _ in memories.values() if round(box[0], 3) == columns[0]]
     right = [box for box, _ in memories.values() if round(box[0], 3) == columns[1]]
     gap = right[0][0] - left[0][2]
@@ -531,6 +556,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the floorplan utilization")
     parser.add_argument("--config", required=True, help="layout settings (make include)")
     parser.add_argument("--lef", action="append", required=True, help="technology and cell LEF")
+    parser.add_argument("--sram-gds", required=True, help="the memory's GDS, for the seam gap")
+    parser.add_argument("--sram-lef", required=True, help="the memory's LEF, for the seam gap")
+    parser.add_argument("--rules", required=True, help="the kit's rule table, for the seam gap")
+    parser.add_argument("--sram", required=True, help="the memory's macro name")
     args = parser.parse_args()
     checks = Checks()
     try:
@@ -540,10 +569,12 @@ def main():
         checks.result("placement", layout.unplaced == 0, f"{len(layout.components)} placed, "
                       f"{layout.unplaced} unplaced")
         settings = read_settings(args.config)
+        seam_gap = sram_seam.derive_gap(args.sram_gds, args.sram_lef, args.rules, args.sram)
+        check_outline(checks, layout)
         check_utilization(checks, layout, library, args.netlist)
         check_keepout(checks, layout, library)
         check_pads(checks, layout, library, layout.netlist(library))
-        check_macros(checks, layout, library)
+        check_macros(checks, layout, library, seam_gap)
         check_layers(checks, layout, settings)
         check_feeds(checks, layout)
         check_scan(checks, layout, library)
