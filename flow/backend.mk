@@ -33,7 +33,8 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.inputs
 
 # global routing with repair and antenna diodes
 GRT_INPUTS = $(BUILD_DIR)/4_cts.odb $(BACKEND_SCRIPTS) $(FLOW_DIR)/fastroute.tcl \
-	$(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/route_global_done.tcl
+	$(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/route_global_done.tcl \
+	$(FLOW_DIR)/sram_diodes.tcl
 
 $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/4_cts.odb FORCE
 	@set -e; $(call digest,$(GRT_INPUTS))
