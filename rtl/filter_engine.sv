@@ -25,8 +25,8 @@ module filter_engine #(
   // and three quotient bits follow, and the pileup register loads at P+16.
   localparam int INPUT_DELAY = 7;
 
-  logic               delay_valid [INPUT_DELAY];
-  logic               delay_row [INPUT_DELAY];
+  logic [INPUT_DELAY-1:0] delay_valid;
+  logic [INPUT_DELAY-1:0] delay_row;
   logic [9:0]         delay_sample [INPUT_DELAY];
 
   logic               y_valid;

@@ -25,7 +25,7 @@ module pileup_check (
   logic [7:0]         gap;
 
   logic               shape_hit;
-  logic               shape_delay [SHAPE_DELAY];
+  logic [SHAPE_DELAY-1:0] shape_delay;
 
   logic signed [4:0]  last_fine [2];
   logic signed [13:0] separation;
