@@ -10,7 +10,7 @@ KLAYOUT_KIT     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/k
 PICTURE_ENV     = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
 	SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef PICTURE_DIR=$(BUILD_DIR)
 
-.PHONY: cts grt route eco gds final signoff signoff-timing
+.PHONY: cts grt route eco gds final signoff signoff-timing drc-extra
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -118,3 +118,12 @@ signoff: final
 signoff-timing: final
 	signoff run $(PROJECT_DIR)/signoff/skiffwake.toml --only slack,electrical \
 	  --out $(PROJECT_DIR)/build/signoff-timing
+
+# DRC with the kit's extra rules as well, which a release run of this size
+# leaves out. Over an hour on this die, so it runs on its own, outside CI.
+drc-extra: final
+	sed 's/^extra_rules = false/extra_rules = true/' $(PROJECT_DIR)/signoff/skiffwake.toml \
+	  > $(PROJECT_DIR)/build/skiffwake_extra.toml
+	grep -q '^extra_rules = true' $(PROJECT_DIR)/build/skiffwake_extra.toml
+	cd $(PROJECT_DIR) && signoff run build/skiffwake_extra.toml --only drc -j 4 \
+	  --out $(PROJECT_DIR)/build/signoff-drc-extra

@@ -56,3 +56,25 @@ check-edges:
 # static drop in scan shift at the typical corner
 check-ir-shift:
 	$(PYTHON3) $(CHECK_ROOT)/scripts/ir_shift $(CHECK_IR_DATABASE) --work $(CHECK_DIR)/ir_shift
+
+# Antennas across the SRAM edges on the final GDS, outside CI. The kit's
+# antenna deck counts a driver that only a higher metal joins, so it passes
+# nets whose gate area sits behind a macro's abstract. The run-time copy of the
+# deck below counts only a diode of more than 0.16 um2 that the net reaches
+# through the metals checked so far. It runs for half an hour or more.
+KIT_DRC_DECKS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR   ?= $(CHECK_ROOT)/build/antenna_strict
+ANTENNA_GDS   ?= $(CHECK_BUILD)/final.gds
+
+.PHONY: check-antenna-strict
+check-antenna-strict:
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" \
+	  $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_DIR)/antenna_strict.drc
+	! cmp -s $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_DIR)/antenna_strict.drc
+	cd $(ANTENNA_DIR) && klayout -b -r antenna_strict.drc -rd input=$(ANTENNA_GDS) \
+	  -rd topcell=skiffwake -rd report=$(ANTENNA_DIR)/antenna.lyrdb > antenna.log 2>&1 \
+	  || { tail -20 antenna.log; exit 1; }
+	$(PYTHON3) $(CHECK_ROOT)/scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --limit 220
