@@ -68,6 +68,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_capture.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # clock tree, routing and finishing
