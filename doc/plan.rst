@@ -398,7 +398,10 @@ and ``tests/README.rst`` describes the script commands. While ``test_mode`` is
      - Raw and corrected counters reach 65535. It needs 311,000 cycles, so it
        runs in the simulator outside the sign-off bench (``make bench-long``).
    * - ``mbist``
-     - MBIST rejected, passing, and with injected faults.
+     - MBIST rejected, passing, and with injected faults. It ends with a
+       ``test_mode`` window while an event's counts are written, which must
+       leave them uncounted. The transmit pads are not checked in that window,
+       so the run holds on the netlists too.
    * - ``spi``
      - Reset values and read-back of every register.
    * - ``links``

@@ -15,6 +15,7 @@ module link_port #(
   input  bit         chip_reset_window,
   input  logic       test_mode,
   input  bit         test_window,
+  input  bit         test_pins_checked,
   input  logic [3:0] tx,
   output logic [3:0] rx
 );
@@ -110,9 +111,11 @@ module link_port #(
 
   // Check that the launching register changes only at phase-0 edges
   task automatic check_launch();
-    // The RTL ties the scan outputs low until the chains are stitched, so test mode reads 0
+    // The RTL ties the scan outputs low until the chains are stitched, so test mode reads 0.
+    // A window marked for the netlists leaves the pins unchecked, because the stitched
+    // chains drive them there.
     if (test_window) begin
-      if (test_mode === 1'b1 && tx !== 4'h0)
+      if (test_pins_checked && test_mode === 1'b1 && tx !== 4'h0)
         fail($sformatf("nbr_%s_tx is %h in test mode (cycle %0d)", Side, tx, core_edge));
       tx_changed = 0;
       tx_off_edge = 0;

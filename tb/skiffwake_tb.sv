@@ -79,6 +79,7 @@ module skiffwake_tb;
   // Test mode window, which ends one cycle after the pin falls
   bit     test_window = 0;
   longint test_window_end = -1;
+  bit     test_pins_checked = 1;
 
   int     frames_received;
 
@@ -132,6 +133,7 @@ module skiffwake_tb;
     .chip_reset_window (chip_reset_window),
     .test_mode         (test_mode),
     .test_window       (test_window),
+    .test_pins_checked (test_pins_checked),
     .tx                (nbr_w_tx),
     .rx                (nbr_w_rx)
   );
@@ -151,6 +153,7 @@ module skiffwake_tb;
     .chip_reset_window (chip_reset_window),
     .test_mode         (test_mode),
     .test_window       (test_window),
+    .test_pins_checked (test_pins_checked),
     .tx                (nbr_e_tx),
     .rx                (nbr_e_rx)
   );
@@ -498,13 +501,18 @@ module skiffwake_tb;
         end
 
         OpTestMode: begin
-          $display("%0.3f ns  cycle %0d  command %0d  TEST_MODE %0d", $realtime, command_edge,
-                   index, word[0]);
+          if (word[0] && word[1])
+            $display("%0.3f ns  cycle %0d  command %0d  TEST_MODE 1, transmit pins unchecked",
+                     $realtime, command_edge, index);
+          else
+            $display("%0.3f ns  cycle %0d  command %0d  TEST_MODE %0d", $realtime, command_edge,
+                     index, word[0]);
           at_edge(command_edge);
           test_mode = word[0];
           if (word[0]) begin
             test_window = 1;
             test_window_end = -1;
+            test_pins_checked = !word[1];
           end else begin
             test_window_end = command_edge + 1;
           end

@@ -27,6 +27,7 @@ TAPS = R.MF_TAPS
 SETTLE = 600
 DONT_CARE = 0x10
 SIDE_CODE = {WEST: 0, EAST: 1}
+PINS_UNCHECKED = 1 << 1
 
 
 @dataclass
@@ -307,6 +308,18 @@ def counter_checks(script, addresses=None):
                               R.CLUSTER_DROP):
         script.spi_read(addr)
     script.spi_read(R.FIFO_DROP, expected=0)
+
+
+class NetlistTestMode(S.Command):
+    """TEST_MODE whose window leaves the transmit pins unchecked."""
+
+    def words(self):
+        return [(S.TEST_MODE << 28) | PINS_UNCHECKED | (self.data & 1)]
+
+
+def netlist_test_mode(script, level):
+    """Test mode for a run that the netlists play too, where the scan chains drive the pins."""
+    return script._add(NetlistTestMode(S.TEST_MODE, script.cursor, data=level))
 
 
 def print_edge_figures(script):
@@ -1190,7 +1203,22 @@ def case_mbist():
     sync = line.sync(script.cursor + 64)
     spans.append((sync + 80, sync + 2048 - 150))
     line.sync(sync + 2048)
+    sent_read_end = script.cursor + 2 * S.SPI_SLOT
     counter_checks(script, (R.LINK_SENT_W, R.LINK_SENT_E, R.OVERRUN))
+
+    # Raise test mode while the counts of a pixel 6 event are written, so that
+    # corrected memory 3 loses them. The event must be complete before the
+    # window, and the ADC input stays flat from there to the end of the run.
+    test_edge = adc_edge_at_cycle(script.cursor - 60)
+    test_edge += test_edge % 2
+    while event_cycle(test_edge + 4) - 8 < script.cursor:
+        test_edge += 2
+    test_stamp = event_cycle(test_edge + 4)
+    script.wait_until(test_stamp - 8)
+    netlist_test_mode(script, 1)
+    script.wait_until(test_stamp + 110)
+    netlist_test_mode(script, 0)
+    line.sync(script.cursor + 8)
     script.wait_frames(0)
     script.end()
 
@@ -1200,8 +1228,12 @@ def case_mbist():
     adc.pattern(0, adc_edge_at_cycle(pattern_end))
     for low, high in spans:
         pulses_between(adc, rng, range(8), low, high, 3.0, shape)
-    return Case("mbist", "MBIST rejected, passing, failing on two memories, counting after",
-                script, adc=adc, extra_cycles=3000)
+
+    # count a row 1 event of the same memory first, then place the lost one
+    adc.add_spike(7, adc.next_edge(7, adc_edge_at_cycle(sent_read_end + 60)), 300)
+    adc.add_spike(6, test_edge, 300)
+    return Case("mbist", "MBIST rejected, passing, failing on two memories, counting after, "
+                "a count lost in test mode", script, adc=adc, extra_cycles=3000)
 
 
 # ----------------------------------------------------------------------
