@@ -56,5 +56,8 @@ endif
 # Back-end stages: clock tree, routing, ECO, GDS and sign-off
 -include flow/backend.mk
 
+# Hand-off views of the final database
+-include flow/views.mk
+
 # Own checks on the gate-level design
 -include scripts/checks.mk

@@ -101,6 +101,7 @@ Python 3. `build/` should be a link to a folder outside the checkout.
 | `make checks` | Scan shift, four-state, MBIST gate-level simulations, group edges, clock insertion and skew, shift IR drop |
 | `make bench-long` | The counter saturation run in the simulator |
 | `make signoff` | Rebuilds the chip to the GDS, runs the own checks and then the whole sign-off |
+| `make views` | Writes the hand-off views of the final database (GDS, LEF, Liberty and SPEF of each corner, netlists, SDC of each mode) into `build/skiffwake/views/`, reads each back and prints `views_check.rpt` |
 
 Documents: `doc/plan.rst` (specification, floorplan and clocking),
 `doc/interface.rst` (pins, registers, protocols), `doc/design_review.rst`,
