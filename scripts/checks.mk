@@ -55,7 +55,17 @@ check-edges:
 
 # static drop in scan shift at the typical corner
 check-ir-shift:
-	$(PYTHON3) $(CHECK_ROOT)/scripts/ir_shift $(CHECK_IR_DATABASE) --work $(CHECK_DIR)/ir_shift
+	$(PYTHON3) $(CHECK_ROOT)/scripts/ir_shift $(CHECK_IR_DATABASE) --work $(CHECK_DIR)/ir_shift --jobs 4
+
+# Static drop of the pileup workload and of shift, with the drop maps. It runs
+# the sign-off power and ir checks first, unless IR_SIGNOFF_RUN names the
+# folder of such a run on the same database.
+IR_SIGNOFF_RUN ?=
+
+.PHONY: ir-results
+ir-results:
+	$(PYTHON3) $(CHECK_ROOT)/scripts/ir_results $(CHECK_IR_DATABASE) --jobs 4 --work $(CHECK_DIR)/ir \
+	  --table $(CHECK_DIR)/ir_results.txt $(if $(IR_SIGNOFF_RUN),--signoff-run $(IR_SIGNOFF_RUN))
 
 # Antennas across the SRAM edges on the final GDS, outside CI. The kit's
 # antenna deck counts a driver that only a higher metal joins, so it passes
@@ -73,7 +83,9 @@ check-antenna-strict:
 	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" \
 	  $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_DIR)/antenna_strict.drc
-	! cmp -s $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_DIR)/antenna_strict.drc
+	grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/antenna_strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/antenna_strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(' $(ANTENNA_DIR)/antenna_strict.drc
 	cd $(ANTENNA_DIR) && klayout -b -r antenna_strict.drc -rd input=$(ANTENNA_GDS) \
 	  -rd topcell=skiffwake -rd report=$(ANTENNA_DIR)/antenna.lyrdb > antenna.log 2>&1 \
 	  || { tail -20 antenna.log; exit 1; }
