@@ -81,12 +81,14 @@ if {$stage eq "power"} {
   }
   puts "flops without a clock: [llength $unclocked] [lrange $unclocked 0 4]"
 
-  # write the power of every instance
+  # write the power and box of every instance
   report_power -digits 4 > $work/power.rpt
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set table [open $work/instances.tsv w]
   foreach inst [sta::network_leaf_instances] {
-    set master [[sta::sta_to_db_inst $inst] getMaster]
+    set placed [sta::sta_to_db_inst $inst]
+    set master [$placed getMaster]
     set signals 0
     foreach term [$master getMTerms] {
       if {[$term getSigType] ni {POWER GROUND}} {
@@ -94,12 +96,17 @@ if {$stage eq "power"} {
         break
       }
     }
+    set box [$placed getBBox]
     puts $table [join [list [string map {\\ {}} [get_full_name $inst]] [$master getName] \
-      [$master getType] $signals [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]] \t]
+      [$master getType] $signals [lindex [sta::instance_power $inst [sta::cmd_scene]] 3] \
+      {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]] \t]
   }
   close $table
 
   set result [open $::env(IR_RESULT) w]
+  foreach {name box} [list die [$block getDieArea] core [$block getCoreArea]] {
+    puts $result "$name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]"
+  }
   dict for {key count} $counts {
     puts $result "flops $key $count"
   }
@@ -168,7 +175,8 @@ if {$port eq ""} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set pin [odb::dbBPin_create $port]
-set feeds [open $work/$::env(IR_NET).feeds w]
+set stem $::env(IR_STEM)
+set feeds [open $stem.feeds w]
 puts $feeds "units $dbu [$net getSigType]"
 foreach source $::env(IR_SOURCES) stretched $::env(IR_STRETCHED) {
   lassign $source layer x y
@@ -210,6 +218,5 @@ close $feeds
 $pin setPlacementStatus FIRM
 
 # solve
-set stem $work/$::env(IR_NET)
 analyze_power_grid -net $::env(IR_NET) -voltage_file $stem.voltage.csv -enable_em -em_outfile $stem.current.csv
 puts "done"
