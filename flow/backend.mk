@@ -5,6 +5,7 @@
 BACKEND_SCRIPTS = $(addprefix $(FLOW_DIR)/,backend_config.mk modes.tcl) $(wildcard $(PROJECT_DIR)/tools/backend.mk)
 TEST_SDCS       = $(PROJECT_DIR)/sdc/shift.sdc $(PROJECT_DIR)/sdc/capture.sdc $(PROJECT_DIR)/sdc/scan.tcl
 ROUTE_THREADS  ?= 8
+FILL_THREADS   ?= 4
 KIT_SCRIPTS     = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KLAYOUT_KIT     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 PICTURE_ENV     = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -67,7 +68,11 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.inputs
 	cp $(RESULTS)/5_4_eco.odb $@
 	@cat $(BUILD_DIR)/eco_timing.rpt
 
-# final database and its stream, then seal ring, metal fill and pin shapes
+# final database and its stream, then seal ring, pin shapes and fill
+# The kit's filler adds only the TopMetal fill. Its Metal1 to Metal5 fill
+# leaves the routed channels of the core under the 25% window density, and
+# its Activ fill runs for far too long on this die, so finish_gds.py fills
+# those layers itself.
 GDS_INPUTS = $(BUILD_DIR)/5_eco.odb $(FLOW_DIR)/backend_config.mk $(FLOW_DIR)/finish_gds.py
 
 $(BUILD_DIR)/gds.inputs: $(BUILD_DIR)/5_eco.odb FORCE
@@ -82,14 +87,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.inputs
 	cp $(RESULTS)/6_final.v $(BUILD_DIR)/final.v
 	mkdir -p $(BUILD_DIR)/gds_work
 	$(KLAYOUT_KIT) -r $(FLOW_DIR)/finish_gds.py -rd step=seal -rd input=$(RESULTS)/6_final.gds \
-	  -rd output=$(BUILD_DIR)/gds_work/sealed.gds > $(BUILD_DIR)/finish_gds.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/finish_gds.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(BUILD_DIR)/gds_work/metal_fill.gds \
-	  $(BUILD_DIR)/gds_work/sealed.gds >> $(BUILD_DIR)/finish_gds.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/finish_gds.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(FLOW_DIR)/finish_gds.py -rd step=activ -rd input=$(BUILD_DIR)/gds_work/metal_fill.gds \
-	  -rd output=$@.new >> $(BUILD_DIR)/finish_gds.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/finish_gds.log; exit 1; }
+	  -rd keep_out_def=$(BUILD_DIR)/final.def -rd output=$(BUILD_DIR)/gds_work/sealed.gds \
+	  > $(BUILD_DIR)/finish_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/finish_gds.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	  -rd output_file=$(BUILD_DIR)/gds_work/topmetal_fill.gds $(BUILD_DIR)/gds_work/sealed.gds \
+	  >> $(BUILD_DIR)/finish_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/finish_gds.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(FLOW_DIR)/finish_gds.py -rd step=fill -rd threads=$(FILL_THREADS) \
+	  -rd input=$(BUILD_DIR)/gds_work/topmetal_fill.gds -rd output=$@.new \
+	  >> $(BUILD_DIR)/finish_gds.log 2>&1 || { tail -20 $(BUILD_DIR)/finish_gds.log; exit 1; }
 	mv $@.new $@
 	@grep finish_gds: $(BUILD_DIR)/finish_gds.log
 
