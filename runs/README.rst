@@ -7,7 +7,9 @@ clock tree they are taken with ideal clocks, and the forwarded ``ro_clk``
 outputs are left out of WNS because an ideal generated clock on a port has no
 latency (see P2). Hold is the worst hold slack where a run measured it.
 Overflow is the global router's, DRC the router's violation count, and area
-the standard-cell area without pads and SRAMs.
+the standard-cell area without pads and SRAMs. From B3 on, WNS and hold are
+sign-off's figures, since the flow times the ADC inputs with an estimated pad
+load.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +75,44 @@ the standard-cell area without pads and SRAMs.
      - 0
      - 1,200,046
      - ``s1_first_signoff.rst``
+   * - B3
+     - ``2ae43c4``
+     - GDS streamed, sign-off timing and RTL comparison
+     - +0.261
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - not measured
+     - ``b3_seam_and_outline.rst``
+   * - B4
+     - ``3266397``
+     - GDS with seal ring and fill
+     - +0.740
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 1,233,490
+     - ``b4_read_registers.rst``
+   * - A1
+     - ``3266397``
+     - strict antenna deck on the B4 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 markers
+     - n/a
+     - ``a1_strict_antenna.rst``
+   * - S2
+     - ``97d2b67``
+     - full sign-off of B4, recorded
+     - +0.740
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 1,233,490
+     - ``s2_second_signoff.rst``
+
