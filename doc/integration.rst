@@ -1,0 +1,756 @@
+Skiffwake-PUR integration notes
+===============================
+
+Skiffwake-PUR reads out one 2x4 pixel group of the photon-counting CT module.
+It takes the eight pixels from an external ADC, rejects pileup, corrects charge
+sharing together with the chips to its west and east over two neighbor links,
+and counts raw and corrected energy histograms in eight SRAMs that a nibble
+readout port drains. A module carries 32 chips in a row. The core runs at
+115 MHz, and an SPI port sets the registers and starts the memory test.
+
+The chip is one flat level, ``skiffwake``, in IHP SG13G2 with its own pad ring,
+so you place it in the module as a finished die from the views described under
+Views. What the pins and registers do is given in *Skiffwake-PUR interface*,
+and the processing, clocking and floorplan in *Skiffwake-PUR specification*.
+Its sign-off and release runs are listed under Results.
+
+Die and pad ring
+----------------
+
+The die is 2970 by 2970 um with 88 pads. Each side carries one row of pad
+cells, 80 um wide and 180 um deep, whose outer edge lies 140 um inside the die
+edge. The 70 by 70 um bond pads sit between the pad cells and the seal ring,
+with their centres 105 um from the die edge. Corner cells of 180 by 180 um
+close the ring, and each supply pad has a 1 um filler on either side. The south
+row is full and its pads abut, while the other rows are spread evenly. The
+sides carry 29 pads (south), 26 (west), 14 (east) and 19 (north).
+
+Inputs are ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. The core
+supply pads are ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``, and the I/O supply
+pads ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``.
+
+The table lists the pads with corners and fillers left out. Order counts from
+west to east on the south and north sides and from south to north on the west
+and east sides. The coordinates are the bond pad centres in die coordinates,
+with the origin at the south-west corner of the die, and the pad names are the
+instance names of the layout.
+
+=====  =====  ============================  ================  ============  ======  ======
+Side   Order  Pad                           Port              Type          x (um)  y (um)
+=====  =====  ============================  ================  ============  ======  ======
+south  1      ``u_pad_adc_data_13.u_cell``  ``adc_data[13]``  input         360     105
+south  2      ``u_pad_adc_data_14.u_cell``  ``adc_data[14]``  input         440     105
+south  3      ``u_pad_adc_data_15.u_cell``  ``adc_data[15]``  input         520     105
+south  4      ``u_pad_adc_data_16.u_cell``  ``adc_data[16]``  input         600     105
+south  5      ``u_pad_adc_data_17.u_cell``  ``adc_data[17]``  input         680     105
+south  6      ``u_pad_adc_data_18.u_cell``  ``adc_data[18]``  input         760     105
+south  7      ``u_pad_adc_data_19.u_cell``  ``adc_data[19]``  input         840     105
+south  8      ``u_pad_adc_data_20.u_cell``  ``adc_data[20]``  input         920     105
+south  9      ``u_pad_adc_data_21.u_cell``  ``adc_data[21]``  input         1000    105
+south  10     ``u_pad_adc_data_22.u_cell``  ``adc_data[22]``  input         1080    105
+south  11     ``u_pad_adc_data_23.u_cell``  ``adc_data[23]``  input         1160    105
+south  12     ``u_pad_adc_data_24.u_cell``  ``adc_data[24]``  input         1240    105
+south  13     ``u_pad_adc_data_25.u_cell``  ``adc_data[25]``  input         1320    105
+south  14     ``u_pad_adc_data_26.u_cell``  ``adc_data[26]``  input         1400    105
+south  15     ``u_pad_vdd_0``               ``VDD``           core supply   1481    105
+south  16     ``u_pad_vss_0``               ``VSS``           core ground   1563    105
+south  17     ``u_pad_adc_data_27.u_cell``  ``adc_data[27]``  input         1644    105
+south  18     ``u_pad_adc_data_28.u_cell``  ``adc_data[28]``  input         1724    105
+south  19     ``u_pad_adc_data_29.u_cell``  ``adc_data[29]``  input         1804    105
+south  20     ``u_pad_adc_data_30.u_cell``  ``adc_data[30]``  input         1884    105
+south  21     ``u_pad_adc_data_31.u_cell``  ``adc_data[31]``  input         1964    105
+south  22     ``u_pad_adc_data_32.u_cell``  ``adc_data[32]``  input         2044    105
+south  23     ``u_pad_adc_data_33.u_cell``  ``adc_data[33]``  input         2124    105
+south  24     ``u_pad_adc_data_34.u_cell``  ``adc_data[34]``  input         2204    105
+south  25     ``u_pad_adc_data_35.u_cell``  ``adc_data[35]``  input         2284    105
+south  26     ``u_pad_adc_data_36.u_cell``  ``adc_data[36]``  input         2364    105
+south  27     ``u_pad_adc_data_37.u_cell``  ``adc_data[37]``  input         2444    105
+south  28     ``u_pad_adc_data_38.u_cell``  ``adc_data[38]``  input         2524    105
+south  29     ``u_pad_adc_data_39.u_cell``  ``adc_data[39]``  input         2604    105
+west   1      ``u_pad_adc_data_12.u_cell``  ``adc_data[12]``  input         105     363
+west   2      ``u_pad_adc_data_11.u_cell``  ``adc_data[11]``  input         105     446
+west   3      ``u_pad_adc_data_10.u_cell``  ``adc_data[10]``  input         105     529
+west   4      ``u_pad_adc_data_9.u_cell``   ``adc_data[9]``   input         105     612
+west   5      ``u_pad_adc_data_8.u_cell``   ``adc_data[8]``   input         105     695
+west   6      ``u_pad_adc_data_7.u_cell``   ``adc_data[7]``   input         105     778
+west   7      ``u_pad_adc_data_6.u_cell``   ``adc_data[6]``   input         105     861
+west   8      ``u_pad_adc_data_5.u_cell``   ``adc_data[5]``   input         105     944
+west   9      ``u_pad_adc_data_4.u_cell``   ``adc_data[4]``   input         105     1027
+west   10     ``u_pad_adc_data_3.u_cell``   ``adc_data[3]``   input         105     1110
+west   11     ``u_pad_adc_data_2.u_cell``   ``adc_data[2]``   input         105     1193
+west   12     ``u_pad_adc_data_1.u_cell``   ``adc_data[1]``   input         105     1276
+west   13     ``u_pad_adc_data_0.u_cell``   ``adc_data[0]``   input         105     1359
+west   14     ``u_pad_adc_clk.u_cell``      ``adc_clk``       input         105     1442
+west   15     ``u_pad_nbr_w_rx_0.u_cell``   ``nbr_w_rx[0]``   input         105     1540
+west   16     ``u_pad_nbr_w_rx_1.u_cell``   ``nbr_w_rx[1]``   input         105     1635
+west   17     ``u_pad_nbr_w_rx_2.u_cell``   ``nbr_w_rx[2]``   input         105     1730
+west   18     ``u_pad_nbr_w_rx_3.u_cell``   ``nbr_w_rx[3]``   input         105     1825
+west   19     ``u_pad_vdd_1``               ``VDD``           core supply   105     1921
+west   20     ``u_pad_vss_1``               ``VSS``           core ground   105     2018
+west   21     ``u_pad_nbr_w_tx_0.u_cell``   ``nbr_w_tx[0]``   output 16 mA  105     2114
+west   22     ``u_pad_nbr_w_tx_1.u_cell``   ``nbr_w_tx[1]``   output 16 mA  105     2209
+west   23     ``u_pad_nbr_w_tx_2.u_cell``   ``nbr_w_tx[2]``   output 16 mA  105     2304
+west   24     ``u_pad_nbr_w_tx_3.u_cell``   ``nbr_w_tx[3]``   output 16 mA  105     2399
+west   25     ``u_pad_iovdd_0``             ``IOVDD``         I/O supply    105     2495
+west   26     ``u_pad_iovss_0``             ``IOVSS``         I/O ground    105     2592
+east   1      ``u_pad_iovss_1``             ``IOVSS``         I/O ground    2865    376
+east   2      ``u_pad_iovdd_1``             ``IOVDD``         I/O supply    2865    473
+east   3      ``u_pad_nbr_e_rx_0.u_cell``   ``nbr_e_rx[0]``   input         2865    569
+east   4      ``u_pad_nbr_e_rx_1.u_cell``   ``nbr_e_rx[1]``   input         2865    664
+east   5      ``u_pad_nbr_e_rx_2.u_cell``   ``nbr_e_rx[2]``   input         2865    759
+east   6      ``u_pad_nbr_e_rx_3.u_cell``   ``nbr_e_rx[3]``   input         2865    854
+east   7      ``u_pad_nbr_e_tx_0.u_cell``   ``nbr_e_tx[0]``   output 16 mA  2865    949
+east   8      ``u_pad_nbr_e_tx_1.u_cell``   ``nbr_e_tx[1]``   output 16 mA  2865    1044
+east   9      ``u_pad_nbr_e_tx_2.u_cell``   ``nbr_e_tx[2]``   output 16 mA  2865    1139
+east   10     ``u_pad_nbr_e_tx_3.u_cell``   ``nbr_e_tx[3]``   output 16 mA  2865    1234
+east   11     ``u_pad_iovdd_2``             ``IOVDD``         I/O supply    2865    1330
+east   12     ``u_pad_iovss_2``             ``IOVSS``         I/O ground    2865    1427
+east   13     ``u_pad_vdd_2``               ``VDD``           core supply   2865    1859
+east   14     ``u_pad_vss_2``               ``VSS``           core ground   2865    2274
+north  1      ``u_pad_test_mode.u_cell``    ``test_mode``     input         400     2865
+north  2      ``u_pad_scan_en.u_cell``      ``scan_en``       input         520     2865
+north  3      ``u_pad_vdd_3``               ``VDD``           core supply   641     2865
+north  4      ``u_pad_vss_3``               ``VSS``           core ground   763     2865
+north  5      ``u_pad_rst_n.u_cell``        ``rst_n``         input         884     2865
+north  6      ``u_pad_view_sync.u_cell``    ``view_sync``     input         1004    2865
+north  7      ``u_pad_clk_core.u_cell``     ``clk_core``      input         1124    2865
+north  8      ``u_pad_iovdd_3``             ``IOVDD``         I/O supply    1245    2865
+north  9      ``u_pad_iovss_3``             ``IOVSS``         I/O ground    1367    2865
+north  10     ``u_pad_ro_clk.u_cell``       ``ro_clk``        output 16 mA  1488    2865
+north  11     ``u_pad_ro_frame.u_cell``     ``ro_frame``      output 16 mA  1608    2865
+north  12     ``u_pad_ro_data_0.u_cell``    ``ro_data[0]``    output 16 mA  1728    2865
+north  13     ``u_pad_ro_data_1.u_cell``    ``ro_data[1]``    output 16 mA  1848    2865
+north  14     ``u_pad_ro_data_2.u_cell``    ``ro_data[2]``    output 16 mA  1968    2865
+north  15     ``u_pad_ro_data_3.u_cell``    ``ro_data[3]``    output 16 mA  2088    2865
+north  16     ``u_pad_spi_sclk.u_cell``     ``spi_sclk``      input         2208    2865
+north  17     ``u_pad_spi_cs_n.u_cell``     ``spi_cs_n``      input         2328    2865
+north  18     ``u_pad_spi_mosi.u_cell``     ``spi_mosi``      input         2448    2865
+north  19     ``u_pad_spi_miso.u_cell``     ``spi_miso``      output 16 mA  2568    2865
+=====  =====  ============================  ================  ============  ======  ======
+
+Supplies
+--------
+
+The core runs from VDD and VSS, and the pad drivers from IOVDD and IOVSS. The
+kit's corners give 1.08, 1.20 and 1.32 V for the core and 3.0, 3.3 and 3.6 V for
+the I/O supply (slow, typical and fast). Only the four VDD and four VSS pads
+feed the core. Each joins the core ring through a feed strap 20 um wide that
+runs from the rail of the pad cell to the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 30 36
+
+   * - Pad
+     - Net
+     - Side
+     - Feed strap
+     - What it feeds
+   * - ``u_pad_vdd_0``
+     - VDD
+     - south
+     - TopMetal2 at x = 1481 um
+     - Core ring, pad ring core rail
+   * - ``u_pad_vss_0``
+     - VSS
+     - south
+     - TopMetal1 at x = 1562 um
+     - Core ring, pad ring core rail
+   * - ``u_pad_vdd_1``
+     - VDD
+     - west
+     - TopMetal2 at y = 1921 um
+     - Core ring, pad ring core rail
+   * - ``u_pad_vss_1``
+     - VSS
+     - west
+     - TopMetal2 at y = 2011 um
+     - Core ring, pad ring core rail
+   * - ``u_pad_vdd_2``
+     - VDD
+     - east
+     - TopMetal2 at y = 1859 um
+     - Core ring, pad ring core rail
+   * - ``u_pad_vss_2``
+     - VSS
+     - east
+     - TopMetal2 at y = 2274 um
+     - Core ring, pad ring core rail
+   * - ``u_pad_vdd_3``
+     - VDD
+     - north
+     - TopMetal2 at x = 641 um
+     - Core ring, pad ring core rail
+   * - ``u_pad_vss_3``
+     - VSS
+     - north
+     - TopMetal1 at x = 763 um
+     - Core ring, pad ring core rail
+   * - ``u_pad_iovdd_0`` to ``u_pad_iovdd_3``
+     - IOVDD
+     - west, east (2), north
+     - none
+     - I/O rail of the pad ring, which supplies the pad drivers
+   * - ``u_pad_iovss_0`` to ``u_pad_iovss_3``
+     - IOVSS
+     - west, east (2), north
+     - none
+     - I/O ground rail of the pad ring
+
+The pad rails run through all pad, filler and corner cells, so each supply pad
+serves the whole ring. The two east IOVDD and IOVSS pairs stand on either side
+of the east link pads, the west pair beside the west transmit pads and the
+north pair beside the readout pads.
+
+The core ring starts 6 um outside the core on the top metals, with VDD outside
+and VSS inside, 10 um wide and 4 um apart (TopMetal2 on the south and north
+sides, TopMetal1 on the west and east sides). Inside the core, TopMetal1 straps
+run north to south and TopMetal2 straps east to west, 2.2 um wide at a pitch of
+75.6 um for each net. Metal1 rails follow the cell rows, and Metal5 straps
+2 um wide at a 20 um pitch join the Metal4 supply pins of each SRAM to
+TopMetal1. Signals route on Metal2 to TopMetal2.
+
+Keep-out
+--------
+
+The north-west corner of the core is kept free of rows, cells and signal wires.
+Its box runs from (465.60, 2199.96) to (765.60, 2502.36) um in die coordinates,
+which is 300.00 by 302.40 um because the 300 um square was rounded out to whole
+sites and rows. The floorplan puts a placement blockage over it and a routing
+blockage on all layers from Metal1 to TopMetal2. The supply straps are drawn
+before the top-metal blockage is added, so they are the only wires in the box.
+The north VDD and VSS pads stand above it and feed the core ring along its
+north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 22 42 12
+
+   * - Net
+     - Layer
+     - Direction
+     - Centres (um)
+     - Width (um)
+   * - VSS
+     - TopMetal1
+     - south to north
+     - x = 479.2, 554.8, 630.4, 706.0
+     - 2.2
+   * - VDD
+     - TopMetal1
+     - south to north
+     - x = 517.0, 592.6, 668.2, 743.8
+     - 2.2
+   * - VSS
+     - TopMetal2
+     - west to east
+     - y = 2213.56, 2289.16, 2364.76, 2440.36
+     - 2.2
+   * - VDD
+     - TopMetal2
+     - west to east
+     - y = 2251.36, 2326.96, 2402.56, 2478.16
+     - 2.2
+
+The straps cross the whole box, and each crossing of two straps of one net
+carries a TopMetal1 to TopMetal2 via, 16 for each net inside the box. The Metal1
+rails and the Metal5 straps stop outside it.
+
+The box is held for the process-monitor and temperature-sensor macro, which is
+not part of this repository. A macro placed there can take VDD and VSS only
+from these straps, through vias from TopMetal1 down to its supply pins, so its
+abstract must allow TopMetal1 and TopMetal2 over it. Its signal pins cannot be
+reached as the layout stands, because all routing layers are blocked over the
+box. Both points are listed under What is open.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 48
+
+   * - Clock
+     - Pad
+     - Frequency
+     - Use
+   * - ``clk_core``
+     - input, north 7
+     - 115 MHz
+     - Core logic and SRAMs, through four group clock gates. The neighbor
+       links and ``view_sync`` are system-synchronous on it.
+   * - ``adc_clk``
+     - input, west 14
+     - 100 MHz
+     - Forwarded by the ADC with ``adc_data``, asynchronous to ``clk_core``.
+       Each lane crosses into the core through a Gray-pointer FIFO.
+   * - ``spi_sclk``
+     - input, north 16
+     - up to 10 MHz
+     - SPI port in mode 0, asynchronous to ``clk_core``.
+   * - ``ro_clk``
+     - output, north 10
+     - 57.5 MHz
+     - ``clk_core`` divided by 2, forwarded with ``ro_data`` and ``ro_frame``.
+       The data change where ``ro_clk`` falls, so you sample them on its
+       rising edge.
+
+The clock tree runs from the ``clk_core`` pad to the four group gates, each near
+the centroid of its group, and on to the flops and SRAM clock pins. The
+specification (section "Floorplan", Clock tree) limits the insertion delay to
+3.5 ns and the skew to 0.6 ns, both measured from the pad. Run B4 measured an
+insertion delay of 2.710 ns with 0.386 ns of skew at the slow corner and
+1.577 ns with 0.410 ns at the fast corner. All 32 chips of a module must take
+``clk_core`` from one source, because each chip samples the link nibbles of
+its neighbors and the shared ``view_sync`` on its local ``clk_core``.
+
+In the scan modes ``clk_core`` carries the test clock, and the lane and SPI
+domains take their group clocks through muxes, so ``adc_clk`` and
+``spi_sclk`` then act as plain inputs (see Test).
+
+Reset and start-up
+------------------
+
+``rst_n`` is the only reset pin. It is asynchronous and active low, asserts at
+once, and each clock domain (core, lanes, SPI) leaves reset through a reset
+synchronizer on the clock of that domain. Keep ``clk_core`` and ``adc_clk``
+running across the release. The gate-level checks hold ``rst_n`` low for eight
+core cycles.
+
+Bring the chip up as follows:
+
+#. Hold ``test_mode`` and ``scan_en`` low. Both are static and select the
+   functional mode.
+#. Drive ``rst_n`` low, then release it. The chip clears its eight memories
+   (512 core cycles, ``STATUS.clear_busy``), the links send zeros and ignore
+   their inputs, and nothing is counted.
+#. Read ``ID`` (address 0x00), which returns 0x5C01. SPI writes are ignored
+   while ``rst_n`` is low, and ``spi_cs_n`` must stay high for at least 200 ns
+   between frames.
+#. Find the pixel order of each lane with the ADC test pattern, as given in the
+   interface, section "ADC lanes and phase alignment", and write the
+   coefficients and thresholds.
+#. Start ``view_sync``. Drive it on the same ``clk_core`` edge at every chip of
+   the module, with a view period that is a multiple of 64 cycles and at least
+   1,100 cycles. The first pulse starts view 0 and sets ``STATUS.aligned``, and
+   counting begins once the memories are clear (``STATUS.counting_enabled``).
+
+Because nothing is counted before the first ``view_sync``, the lane alignment
+and the register writes can all be done before it. ``CTRL.adc_reset`` resets
+the lanes alone and ``CTRL.dp_reset`` the datapath. Their effects are given in
+the interface, section "Resets". After a lane reset you must find the lane
+order again.
+
+In ``test_mode`` the synchronizers are bypassed, and ``rst_n`` drives all
+asynchronous resets directly.
+
+Constraints
+-----------
+
+Each mode has one constraint file in ``sdc/`` (``func.sdc``,
+``mbist.sdc``, ``shift.sdc``, ``capture.sdc``). The functional budgets are in
+``sdc/functional.tcl``, the tester budgets in ``sdc/scan.tcl`` and the margins
+and board load in ``sdc/common.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 40 28
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` 8.695 ns, ``adc_clk`` 10 ns, ``spi_sclk`` 100 ns,
+       ``ro_clk`` generated on its port as ``clk_core`` divided by 2
+     - Normal operation
+   * - ``mbist``
+     - 0
+     - 0
+     - as ``func``
+     - Memory test, with the BIST enables of the eight SRAMs held at 1
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_core`` 20 ns, high from 0 to 6 ns, and ``clk_shift0`` to
+       ``clk_shift3`` of 80 ns at the group gate outputs
+     - Scan shift
+   * - ``capture``
+     - 1
+     - 0
+     - ``clk_core`` 20 ns, high from 0 to 6 ns
+     - Scan capture
+
+All four modes share these margins and this board model:
+
+* Clock uncertainty of 0.3 ns for setup and 0.05 ns for hold on all clocks.
+* Derates of 0.95 (early) and 1.05 (late) on cell and net delays.
+* All inputs driven by ``sg13g2_buf_4``, which stands in for the board driver.
+* A load of 10 pF on each output.
+
+Timing is closed at ``slow_1p08V_125C`` and ``fast_1p32V_m40C`` in all modes,
+and sign-off also reads ``typ_1p20V_25C``. The 10 pF load is above the Liberty
+capacitance limit of the output pads, whose delay tables still reach it, and
+sign-off accepts the outputs for that reason.
+
+In ``func`` and ``mbist`` the ports have these budgets. Delays are in ns,
+measured from the named clock edge at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 10 38
+
+   * - Ports
+     - Clock
+     - Max
+     - Min
+     - Exception
+   * - ``adc_data[39:0]`` (input)
+     - ``adc_clk``
+     - 4.5
+     - 0.0
+     -
+   * - ``view_sync`` (input)
+     - ``clk_core``
+     - 4.0
+     - 0.0
+     -
+   * - ``nbr_w_rx[3:0]``, ``nbr_e_rx[3:0]`` (input)
+     - ``clk_core``
+     - 14.0
+     - 0.0
+     - Multicycle, setup 3 and hold 3
+   * - ``nbr_w_tx[3:0]``, ``nbr_e_tx[3:0]`` (output)
+     - ``clk_core``
+     - 22.78
+     - 0.0
+     - Multicycle, setup 4 and hold 3
+   * - ``ro_data[3:0]``, ``ro_frame`` (output)
+     - ``ro_clk``
+     - 7.0
+     - 0.0
+     - Hold checked against the preceding ``ro_clk`` edge
+   * - ``spi_cs_n``, ``spi_mosi`` (input)
+     - ``spi_sclk``
+     - 45.0
+     - 0.0
+     -
+   * - ``spi_miso`` (output)
+     - ``spi_sclk``
+     - 45.0
+     - 0.0
+     -
+   * - ``rst_n`` (input)
+     - none
+     - 10.0
+     -
+     - Maximum delay without clock latency, no hold check
+
+The link budgets give the sender 12.0 ns (four core periods less 22.78 ns) from
+its ``clk_core`` edge to its transmit pad and expect the nibble at the
+pad of the receiver within 14.0 ns of the same edge. That leaves 2.0 ns for the
+board trace and the ``clk_core`` skew between neighboring chips.
+
+Paths between ``clk_core`` and ``adc_clk`` and between ``clk_core`` and
+``spi_sclk`` are bounded at 8.0 ns without clock latency, in both directions,
+and have no hold check. The scan data pins of the eight chain heads are not
+timed in these modes, because ``scan_en`` is held at 0 there.
+
+In ``shift`` and ``capture`` the tester drives all inputs other than
+``clk_core``, ``test_mode`` and ``scan_en`` (``rst_n``, ``adc_clk`` and
+``spi_sclk`` among them) 0 to 5.0 ns after a rising edge of the test clock,
+and samples the outputs with 5.0 ns of setup and 0 ns of hold at the next
+rising edge. ``test_mode`` and ``scan_en`` are held by case analysis.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a scan flop except the two of the stagger counter, and the flops
+are stitched into eight chains, two for each of four clock groups. Group g
+holds lane g, engine g, raw and corrected memory g with their histogram units,
+and cluster column g. The units that exist once are spread so that each group
+holds a quarter of the flops within 5%. The SRAMs are not in the chains and are
+tested by MBIST.
+
+Scan runs with ``test_mode`` and ``scan_en`` high and the test clock on
+``clk_core``, at 20 ns (50 MHz) and high for at most 6 ns. While ``scan_en`` is
+high, a 2-bit counter on the ungated test clock opens one group gate in each
+test cycle. The counter is reset by ``rst_n``, so the first rising edge after
+the release pulses group 0, the next group 1, and so on. Each group thus
+shifts at 12.5 MHz, and the short high phase keeps the edges of one group at
+least 10 ns from those of any other, which leaves 4 ns for pad duty-cycle
+distortion and group skew. Run B4 measured 12.7 ns between the closest edges
+of two groups at their flops. With ``scan_en`` low all four groups pulse on the
+same edge. The counter keeps counting through capture, so the order of the
+groups continues after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 26 26 14
+
+   * - Chain
+     - Group
+     - Scan in
+     - Scan out
+     - Flops
+   * - 0
+     - 0
+     - ``adc_data[0]`` (west)
+     - ``nbr_w_tx[0]`` (west)
+     - 1260
+   * - 1
+     - 0
+     - ``adc_data[1]`` (west)
+     - ``nbr_w_tx[1]`` (west)
+     - 1261
+   * - 2
+     - 1
+     - ``adc_data[10]`` (west)
+     - ``nbr_w_tx[2]`` (west)
+     - 1342
+   * - 3
+     - 1
+     - ``adc_data[11]`` (west)
+     - ``nbr_w_tx[3]`` (west)
+     - 1343
+   * - 4
+     - 2
+     - ``adc_data[20]`` (south)
+     - ``nbr_e_tx[0]`` (east)
+     - 1347
+   * - 5
+     - 2
+     - ``adc_data[21]`` (south)
+     - ``nbr_e_tx[1]`` (east)
+     - 1348
+   * - 6
+     - 3
+     - ``adc_data[30]`` (south)
+     - ``nbr_e_tx[2]`` (east)
+     - 1242
+   * - 7
+     - 3
+     - ``adc_data[31]`` (south)
+     - ``nbr_e_tx[3]`` (east)
+     - 1243
+
+The chains are stitched after global placement in order of location, so their
+lengths change whenever the placement changes. The lengths above are those of
+the present build, 10,386 flops in all. The stitch step prints them for each
+build in
+``build/skiffwake/orfs/logs/ihp-sg13g2/skiffwake/base/3_1_place_gp_skip_io.log``
+(lines ``Scan chain N``), and the scan shift check compares them with the
+netlist. Take the lengths for your patterns from the build you hand off.
+
+A chain takes one bit at each pulse of its group, which comes every fourth
+test cycle, so present the next bit of chain c after each pulse of group c/2.
+The scan shift check runs the test as follows:
+
+#. Set ``test_mode`` and ``scan_en`` high, run the test clock and hold
+   ``rst_n`` low for four test cycles, then release it.
+#. Load all chains, giving each group as many pulses as the longest chain
+   has flops plus a margin of 64.
+#. Set ``scan_en`` low for one test cycle, in which all four groups pulse
+   once, then set it high again.
+#. Unload the chains with the same number of pulses while the next pattern
+   is loaded.
+
+Keep ``rst_n`` high through load, capture and unload, because in test mode it
+drives the asynchronous resets directly.
+
+Memory BIST
+~~~~~~~~~~~
+
+The memory test runs a March C- over all eight SRAMs through their BIST ports.
+It runs in the functional mode on ``clk_core``, with ``test_mode`` and
+``scan_en`` low, and you control it over SPI:
+
+#. Write ``MBIST_INJECT`` (0x05) with 0x00 for a normal test. A 1 in one of
+   its bits flips bit 0 of the words that the w1 elements write to that
+   memory (in the bit order of ``MBIST_FAIL``), so you can see the test fail.
+#. Write 0x0001 to ``CTRL`` (0x01) to assert the datapath reset, then 0x0101
+   to keep it asserted and start the test. A start without the datapath reset
+   is ignored and sets ``STATUS.mbist_rejected``.
+#. Read ``STATUS`` (0x02) until ``mbist_busy`` (bit 4) is 0. Then
+   ``mbist_done`` (bit 5) must be 1 and ``mbist_rejected`` (bit 6) 0.
+#. Read ``MBIST_FAIL`` (0x04). Bits 0 to 3 flag raw memories 0 to 3 and bits 4
+   to 7 corrected memories 0 to 3. A 0 is a pass.
+#. Write 0x0000 to ``CTRL`` to release the datapath reset. The memories are
+   cleared and counting resumes.
+
+The MBIST check on the netlist runs one test with ``MBIST_INJECT`` at 0x00 and
+expects ``MBIST_FAIL`` at 0x00, then one at 0x24 and expects 0x24 (raw memory 2
+and corrected memory 1).
+
+Views
+-----
+
+The hand-off views are written into ``build/skiffwake/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``skiffwake.gds``
+     - Layout with seal ring and fill, a copy of ``final.gds``
+   * - ``skiffwake.lef``
+     - Abstract with the pad pins and obstructions
+   * - ``skiffwake.v``
+     - Netlist without supply pins, a copy of ``final.v``
+   * - ``skiffwake.pg.v``
+     - Netlist with supply pins and the same instances as ``skiffwake.v``
+       (no bond pads, corner and filler pads, fill cells or antenna diodes)
+   * - ``lib/skiffwake_<corner>.lib``
+     - Timing model of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``, made from the parasitics of that corner and the
+       ``func`` constraints without the board driver
+   * - ``spef/<corner>.spef``
+     - Parasitics of each corner
+   * - ``sdc/<mode>.sdc``
+     - Constraints of ``func``, ``mbist``, ``shift`` and ``capture`` as the
+       routed chip reads them, with propagated clocks
+   * - ``views_check.rpt``
+     - Result of reading back each view
+
+The parasitics come from the newest sign-off run that read the present final
+database and extracted all three corners. Without such a run the views extract
+the chip with the kit's rules, as sign-off does, and the slow and fast files
+carry 1.12 and 0.88 times the nominal capacitance. The second line of
+``views_check.rpt`` names the source. The fast model takes the 1.32 V, -55 C
+view of the SRAM, because the kit has no -40 C view of the memory.
+
+``make views`` does not run the layout flow, so build the final database first:
+
+.. code-block:: sh
+
+   make final        # or make signoff
+   make views
+
+All views count as not written while ``final.gds``, ``final.odb``,
+``final.v`` or ``6_final.odb`` is missing or older than ``6_final.odb``. The
+target writes the views, reads each one back (the GDS, the three timing models
+against the abstract, both netlists against ``final.v``, the three parasitics
+and the four constraint files, 13 checks in all) and prints
+``views_check.rpt``. It fails unless all 13 rows pass. ``VIEWS_JOBS``
+(default 3) and ``VIEWS_THREADS`` (default 4) set how many views are made at
+once and the threads of each.
+
+Results
+-------
+
+The figures come from the routed chip of run B4 and its sign-off run S2, and
+the release run R1 judged the same layout (see the run records). IR drops are
+static, at the typical corner, in percent of the 1.2 V supply, fed at the
+four core supply pads of each rail. The maps show each rail at 1.25 times the
+workload's power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 14 12
+
+   * - Check
+     - Result
+     - Worst location (um)
+     - Limit
+     - Run
+   * - IR drop, pileup workload (77.4 mW), own power, VDD
+     - 0.845%
+     - clock buffer at (1192, 934)
+     - 1.6%
+     - S2
+   * - IR drop, pileup workload, own power, VSS
+     - 0.979%
+     - clock buffer at (1905, 923)
+     - 1.6%
+     - S2
+   * - IR drop, pileup workload, 1.25 times, VDD
+     - 1.057%
+     - as at its own power
+     - 2%
+     - B4, ``make ir-results``
+   * - IR drop, pileup workload, 1.25 times, VSS
+     - 1.223%
+     - as at its own power
+     - 2%
+     - B4, ``make ir-results``
+   * - IR drop, scan shift (51.7 mW), own power, VDD
+     - 0.923%
+     - (2358, 881), east of the cluster strip
+     - none
+     - B4, ``make ir-results``
+   * - IR drop, scan shift, own power, VSS
+     - 1.021%
+     - (2357, 885)
+     - none
+     - B4, ``make ir-results``
+   * - IR drop, scan shift, 1.25 times, VDD
+     - 1.154%
+     - (2358, 881)
+     - 2%
+     - B4, ``make ir-results``
+   * - IR drop, scan shift, 1.25 times, VSS
+     - 1.277%
+     - (2358, 884)
+     - 2%
+     - B4, ``make ir-results``
+   * - Scan shift simulation, all eight chains
+     - pass, chains of 1260, 1261, 1342, 1343, 1347, 1348, 1242 and 1243 flops
+     -
+     - each chain returns its load after its length, capture changes flops
+     - B4, ``make check-scan``
+   * - MBIST simulation, final routed netlist
+     - pass, ``MBIST_FAIL`` 0x00 clean and 0x24 with 0x24 injected, 54 us a run
+     -
+     - as written
+     - B4, ``make check-mbist-gates``
+   * - Four-state reset check, final netlist
+     - pass, no output unknown in 2,984 cycles after the release
+     -
+     - none unknown
+     - B4, ``make check-xprop``
+   * - Sign-off
+     - all 28 applicable checks passed
+     -
+     - SIGNOFF PASS
+     - S2, R1
+
+.. image:: images/ir_pileup_vdd.png
+   :width: 45%
+.. image:: images/ir_pileup_vss.png
+   :width: 45%
+.. image:: images/ir_shift_vdd.png
+   :width: 45%
+.. image:: images/ir_shift_vss.png
+   :width: 45%
+
+The maps are drawn by ``scripts/ir_map.py`` from ``make ir-results``. Colour
+runs from 0 to 24 mV, the 2% limit, with red above it. The cross marks the
+worst instance, the outlined boxes are the eight SRAMs and the grey ring is
+the pad ring, with the rail's own pads in black.
+
+What is open
+------------
+
+* The extra DRC rules of the kit are left out of sign-off at this size. They
+  were run once on the final layout (run D1, see the run table for its
+  result).
+* The process-monitor and temperature-sensor macro is not in this repository.
+  Its abstract, its supply connection to the keep-out straps and the routing
+  of its signal pins, which the blockage over the box prevents today, must be
+  added when it is placed. The keep-out receives no fill.
+* A chip that leaves a datapath reset while a neighbor sends frames back to
+  back misses them until that link has been idle for four beats, and charge
+  shared across that border can be lost (*Design review*, item B-1). The chip
+  has no fix for this.
+* The IR drops are static, with ideal supplies at the pads and no package.
+  Dynamic drop and current density are not judged.
+* The timing models are read back and timed in a wrapper, but not compared
+  against flat timing of the chip.
