@@ -12,72 +12,87 @@ staggered clock groups.
 
 <img src="doc/images/final_layout.png" width="330" alt="routed layout">
 
-*The routed chip (run B2): 88 pads, the SRAM block in the north-east, the
+*The routed chip (run B4): 88 pads, the SRAM block in the north-east, the
 keep-out in the north-west corner.*
 
-**Status: not signed off.** The chip is routed with timing closed in every
-mode, and the full sign-off run still fails DRC and the RTL comparison (see
-below). RTL freeze is declared at commit `fab8a6c`; later RTL changes need a
-reason from a report, a review or a failing test. The figures below come from
-run B2 (layout inputs of commit `f473a7e`, RTL of `fab8a6c`) and its sign-off
-run S1, unless a row says otherwise.
+**Status: signed off except for one closing run.** Run S2, the full sign-off
+of the B4 layout, passed every check and failed only on pending rows that had
+nothing left under them, which were then removed. RELEASE_LINE
+
+The figures below come from run B4 (layout inputs of commit `3266397`, fill of
+commit `e37b20c`) and its sign-off run S2 (commit `97d2b67`), unless a row says
+otherwise. Later commits change documents and records only, apart from clearing
+`signoff/pending`. RTL freeze was declared at commit `fab8a6c`; the RTL changed
+after it twice, each time for a reason from a review or a report (the delay
+FIFO's index, `585dae4`, and the packed delay lines, `2e36059`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func +0.567 ns slow, +1.379 ns fast | B2, sign-off timing |
-| Hold | met at both corners | func +0.336 ns slow, +0.092 ns fast | B2, sign-off timing |
-| Shift and capture | setup and hold met | setup +4.111 ns, hold +0.128 ns (worst of both corners) | B2, sign-off timing |
-| Group edges in shift | 10 ns apart at the flops | 12.9 ns closest | B2, `scripts/check_shift_edges` |
-| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad | 2.335 / 0.178 ns slow, 0.957 / 0.084 ns fast | B2, `scripts/check_shift_edges` |
-| Hold buffers | under 8% of cell area | 1.53% | B2 |
-| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.85% VDD, 0.97% VSS | B2, sign-off `ir` |
-| Static IR drop, shift | 2% at 1.25 times its power | 1.34% VDD, 1.21% VSS | B2, `scripts/ir_shift` |
-| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | bench `workload` |
-| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | bench `workload` |
-| Cells | about 33,000 | 54,991 logic cells (57,294 in all) | P2 |
+| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func +0.740 ns slow, +3.273 ns fast | S2 |
+| Hold | met at both corners | func +0.321 ns slow, +0.121 ns fast | S2 |
+| Shift and capture | setup and hold met | setup +5.706 ns, hold +0.124 ns (worst of both corners) | S2 |
+| Group edges in shift | 10 ns apart at the flops | 12.7 ns closest | B4, `make check-edges` |
+| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad | 2.710 / 0.386 ns slow, 1.577 / 0.410 ns fast | B4, `make check-edges` |
+| Hold buffers | under 8% of cell area | 1.38% | B4 |
+| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.85% VDD, 0.98% VSS | S2 |
+| Static IR drop, shift | 2% at 1.25 times its power | 1.15% VDD, 1.28% VSS | B4, `make check-ir-shift` |
+| Power, pileup workload | reported | 88.1 mW at the typical corner | S2 |
+| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | S2 bench `workload` |
+| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | S2 bench `workload` |
+| Cells | about 33,000 | 54,856 logic cells, buffers and ties aside (57,173 in all) | S2 |
 | `MF_TAPS` | 4 to 8, nearest the estimate | 4 | synthesis |
 | Pads | 88, sides as planned | south 29, west 26, east 14, north 19 | `make flowcheck` |
-| Core | square, 53% starting utilization, 300 um keep-out | 2038 x 2041 um, 52.9%, keep-out empty | P2, `make flowcheck` |
-| Die | pad-limited, about 2.97 mm | 2970 x 2970 um | P2 |
-| Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains, groups -2.9, +3.4, +3.8, -4.3% | `make flowcheck`, `scripts/scan_shift_sim` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% / 97.3%; 27 of 30, 18 of 20 | sign-off bench |
-| DRC, LVS | clean | DRC fails on fill grid and density; LVS passes | S1 |
+| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), 52.9% at the floorplan | B4, `make flowcheck` |
+| Die | pad-limited, 2970 um | 2970 x 2970 um | B4, S2 goals |
+| SRAM pairs | apart by what NW.b1 and M2.b need | 1.80 um | B4, `make flowcheck` |
+| Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains, groups -2.9, +3.4, +3.8, -4.3% | `make flowcheck`, `make check-scan` |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.0% / 97.4%; 27 of 30, 18 of 20 (the main bench alone 26 of 30, 18 of 20) | S2 |
+| DRC, LVS | clean | main rules clean, LVS 24 of 24 | S2 |
+| Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | A1 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface
-(`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
-RTL of every unit at full size, the reference model and its tests, the bench
-with nine runs and an extra test-mode run that pass on the RTL, coverage and
-mutants, the constraints of all four modes, the flow to a routed database with
-seal ring and fill, timing in every mode at both corners, clock insertion and
-skew, hold-buffer share, IR drop of both workloads, the gate-level scan shift,
-four-state and MBIST simulations, and equivalence of the placed netlist.
+(`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
+design review table with the findings L-1 to L-4 (`doc/design_review.rst`),
+the RTL of every unit at full size, the reference model and its tests, the
+bench with nine runs and an extra test-mode run, coverage and mutants, the
+constraints of all four modes, the flow from RTL to a GDS with seal ring and
+fill, timing in every mode at both corners, clock insertion and skew, the
+hold-buffer share, IR drop of both workloads, the gate-level scan shift,
+four-state and MBIST simulations, equivalence of the placed netlist, the
+sign-off RTL comparison, DRC on the main rules, LVS, the strict antenna deck,
+and the hand-off views (`make views`).
 
-Open (each stands in `signoff/pending` with its figure):
+Open:
 
-- Sign-off verdict of run S1: FAIL, with 26 checks passed, `drc` failed,
-  and `rtl` and `record` open.
-- DRC: the GDS fill of that run was off the 5 nm grid and too sparse; the fill
-  script is mended but the GDS was not streamed again. The extra rules, run
-  once without a verdict, found that the back-to-back SRAM pairs abut and break
-  Metal2 spacing (4,140 markers) and NWell spacing (16). The pairs need a gap,
-  which changes the floorplan.
-- The sign-off `rtl` comparison finds 248 engine registers whose next state
-  differs from the RTL and 396 undecided, although the equivalence checks prove
-  the RTL equal to the synthesized netlist and that equal to the routed one.
-- The extra DRC rules are left out of the sign-off run (`[decks] extra_rules =
-  false`), as a release run does at this size.
-- The cell count is well above the estimate, mainly because of the cluster
-  unit (23,000 cells).
-- The cluster's delay FIFOs index 12 entries with 4-bit pointers, so synthesis
-  sees reads past the end that never happen, and the equivalence job treats an
-  unknown value of the RTL as don't-care. A guarded index is the fix, after
-  RTL freeze only with this reason.
-- At a release, when extra benches do not count, the mutants caught fall to
-  25 of 30, because two are caught only by the test-mode run.
+- The extra DRC rules of the kit are left out of sign-off, as a release run
+  does at this size. Run D1 runs them once on the final layout; its result is
+  in the run table.
+- One drawn mutant, the select of the scan-out mux on `nbr_e_tx[0]` stuck at
+  0, is caught only by the test-mode run, an extra bench that a release does
+  not count: no pad value in test mode holds on both the RTL and the stitched
+  netlist. Three others survive every bench (a window leader that needs two
+  events of one pixel one cycle apart, a FIFO word reset that no read can
+  see, and the east sent counter's saturation value, which takes 1.2 million
+  cycles), and two in control logic.
+- The sign-off RTL comparison rests 345 of 33,398 compare points in the
+  matched filters and the pileup test's product on random runs, not a proof.
+  The flow's equivalence job proves them.
+- After a neighbor's datapath reset, a chip can miss that neighbor's frames
+  until its link has been idle for four beats (`doc/design_review.rst`, B-1).
+- The cell count is well above the first estimate, mainly because of the
+  cluster unit (B-2).
+- The nine bench runs take about 38 s of the 40 s that sign-off allows.
+- Of the 2,976 antenna diodes at the SRAM edges, 345 were legalized more than
+  30 um from their pins, up to 81 um.
+- IR drop is static, with ideal supplies at the pads. The shift workload's
+  drop on VSS would be about 1.9% if scaled to 1.25 times the pileup
+  workload's power, which is under the 2% limit but closer to it.
+- The process-monitor and temperature-sensor macro for the keep-out is not
+  part of this repository (see `doc/integration.rst`).
 - The counter saturation case needs 311,000 cycles and runs outside the
-  sign-off bench (`make bench-long`).
+  sign-off bench (`make bench-long`, part of CI).
 - Flat timing across a hierarchy does not apply: the chip is one flat level.
 
 ## Using the repository
@@ -100,9 +115,13 @@ Python 3. `build/` should be a link to a folder outside the checkout.
 | `make cts`, `make route`, `make eco`, `make final` | The back-end stages to the GDS |
 | `make checks` | Scan shift, four-state, MBIST gate-level simulations, group edges, clock insertion and skew, shift IR drop |
 | `make bench-long` | The counter saturation run in the simulator |
-| `make signoff` | Rebuilds the chip to the GDS, runs the own checks and then the whole sign-off |
+| `make signoff` | Rebuilds the chip to the GDS, runs the own checks, the whole sign-off and, if it passes, `make views` (`SIGNOFF_ARGS=--release` or `--record` are passed on) |
+| `make ir-results` | Static IR drop of both workloads at 1x and 1.25x on both rails, with drop maps, on the final database |
+| `make check-antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (over half an hour, outside CI) |
+| `make drc-extra` | Sign-off DRC with the kit's extra rules as well (over an hour, outside CI) |
 | `make views` | Writes the hand-off views of the final database (GDS, LEF, Liberty and SPEF of each corner, netlists, SDC of each mode) into `build/skiffwake/views/`, reads each back and prints `views_check.rpt` |
 
 Documents: `doc/plan.rst` (specification, floorplan and clocking),
-`doc/interface.rst` (pins, registers, protocols), `doc/design_review.rst`,
+`doc/interface.rst` (pins, registers, protocols), `doc/integration.rst`
+(integration notes and results), `doc/design_review.rst`,
 `runs/` (the run table and records), `model/README.rst`.
