@@ -646,8 +646,8 @@ once and the threads of each.
 Results
 -------
 
-The figures come from the routed chip of run B4 and its sign-off run S2, and
-the release run R1 judged the same layout (see the run records). IR drops are
+The figures come from the routed chip of run B4 and its sign-off run S2 (see
+the run records). IR drops are
 static, at the typical corner, in percent of the 1.2 V supply, fed at the
 four core supply pads of each rail. The maps show each rail at 1.25 times the
 workload's power.
@@ -717,7 +717,8 @@ workload's power.
      - none unknown
      - B4, ``make check-xprop``
    * - Sign-off
-     - all 28 applicable checks passed
+     - all 28 applicable checks passed; the release run ended before its
+       verdict
      -
      - SIGNOFF PASS
      - S2, R1
@@ -739,9 +740,10 @@ the pad ring, with the rail's own pads in black.
 What is open
 ------------
 
-* The extra DRC rules of the kit are left out of sign-off at this size. They
-  were run once on the final layout (run D1, see the run table for its
-  result).
+* The release run has not reached a verdict (run R1 was ended by lack of
+  memory), so release 1.0 is not stated.
+* The extra DRC rules of the kit are left out of sign-off at this size, and
+  their run on the final layout (D1) had not finished.
 * The process-monitor and temperature-sensor macro is not in this repository.
   Its abstract, its supply connection to the keep-out straps and the routing
   of its signal pins, which the blockage over the box prevents today, must be

@@ -115,4 +115,13 @@ load.
      - 0
      - 1,233,490
      - ``s2_second_signoff.rst``
-
+   * - R1, C1
+     - ``0341827``
+     - release run and clean rebuild, ended by lack of memory before a verdict
+     - +0.740
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 1,233,490
+     - ``r1_release_and_rebuild.rst``

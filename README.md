@@ -15,9 +15,14 @@ staggered clock groups.
 *The routed chip (run B4): 88 pads, the SRAM block in the north-east, the
 keep-out in the north-west corner.*
 
-**Status: signed off except for one closing run.** Run S2, the full sign-off
-of the B4 layout, passed every check and failed only on pending rows that had
-nothing left under them, which were then removed. RELEASE_LINE
+**Status: every check passed, release 1.0 not yet stated.** Run S2, the full
+sign-off of the B4 layout, passed every check and failed only on pending rows
+that had nothing left under them, which were then removed, so nothing is open
+in `signoff/pending`. The release run and a `make signoff` from a clean
+checkout (runs R1 and C1) were ended by the machine running out of memory
+before their verdicts, after 26 and 18 passed checks with none failed; the
+clean checkout rebuilt the same layout (identical netlists and DEF). Release 1.0 will be
+stated at the commit that records a passing release run.
 
 The figures below come from run B4 (layout inputs of commit `3266397`, fill of
 commit `e37b20c`) and its sign-off run S2 (commit `97d2b67`), unless a row says
@@ -66,9 +71,12 @@ and the hand-off views (`make views`).
 
 Open:
 
+- No release verdict yet: the release run R1 and the clean-checkout
+  `make signoff` C1 were ended by lack of memory (`runs/r1_release_and_rebuild.rst`).
+  They must be repeated one at a time.
 - The extra DRC rules of the kit are left out of sign-off, as a release run
-  does at this size. Run D1 runs them once on the final layout; its result is
-  in the run table.
+  does at this size. Run D1 (`make drc-extra`) was still running on the final
+  layout at this commit, so they are unchecked on it.
 - One drawn mutant, the select of the scan-out mux on `nbr_e_tx[0]` stuck at
   0, is caught only by the test-mode run, an extra bench that a release does
   not count: no pad value in test mode holds on both the RTL and the stitched
