@@ -94,6 +94,8 @@ Open:
 - The nine bench runs take about 38 s of the 40 s that sign-off allows.
 - Of the 2,976 antenna diodes at the SRAM edges, 345 were legalized more than
   30 um from their pins, up to 81 um.
+- The sign-off parasitics leave out the metal fill, whose strips stand
+  0.42 um from signal wires, so timing with the fill's coupling is unchecked.
 - IR drop is static, with ideal supplies at the pads. The shift workload's
   drop on VSS would be about 1.9% if scaled to 1.25 times the pileup
   workload's power, which is under the 2% limit but closer to it.
