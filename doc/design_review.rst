@@ -243,9 +243,12 @@ what it left open.
      - Two mutants were caught only by the test-mode run, an extra bench that a
        release run does not count, so the release score was 25 of 30.
      - medium
-     - Scenes in the main bench that catch them on the RTL and on both
-       netlists.
-     - mutants check of a release run of the bench checks
+     - The mbist run ends with a ``test_mode`` window that must lose a count,
+       valid on the RTL and on both netlists, which catches the memory enable
+       stuck at 1. The scan-out mux select stuck at 0 shows only on a pad
+       whose test-mode value differs between the RTL and the stitched
+       netlist, so only the test-mode run catches it (open).
+     - mutants check of runs S2 and R1: 26 of 30 by the main bench alone
    * - L-4
      - The cluster delay FIFOs index 12 entries with 4-bit pointers, so
        synthesis saw reads of entries 12 to 15 that never happen, and the
