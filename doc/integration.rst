@@ -742,8 +742,9 @@ What is open
 
 * The release run has not reached a verdict (run R1 was ended by lack of
   memory), so release 1.0 is not stated.
-* The extra DRC rules of the kit are left out of sign-off at this size, and
-  their run on the final layout (D1) had not finished.
+* The extra DRC rules of the kit are left out of sign-off at this size. Their
+  run on the final layout (D1) had finished six of eight rule groups with no
+  marker, and not the group with most of the front-end rules.
 * The process-monitor and temperature-sensor macro is not in this repository.
   Its abstract, its supply connection to the keep-out straps and the routing
   of its signal pins, which the blockage over the box prevents today, must be

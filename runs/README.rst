@@ -125,3 +125,13 @@ load.
      - 0
      - 1,233,490
      - ``r1_release_and_rebuild.rst``
+   * - D1
+     - ``0341827``
+     - DRC with the extra rules on the B4 layout, not finished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in six of eight groups
+     - n/a
+     - ``d1_extra_rules.rst``

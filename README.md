@@ -75,8 +75,11 @@ Open:
   `make signoff` C1 were ended by lack of memory (`runs/r1_release_and_rebuild.rst`).
   They must be repeated one at a time.
 - The extra DRC rules of the kit are left out of sign-off, as a release run
-  does at this size. Run D1 (`make drc-extra`) was still running on the final
-  layout at this commit, so they are unchecked on it.
+  does at this size. Run D1 (`make drc-extra`) on the final layout had
+  finished six of its eight rule groups with no marker (the latch-up rules and
+  the metal enclosure and fill rules among them) when this was committed; the
+  group with most of the front-end rules had not. M2.b and NW.b1, which the
+  abutted SRAM pairs broke, are main rules here and passed in S2.
 - One drawn mutant, the select of the scan-out mux on `nbr_e_tx[0]` stuck at
   0, is caught only by the test-mode run, an extra bench that a release does
   not count: no pad value in test mode holds on both the RTL and the stitched
