@@ -328,9 +328,71 @@ Regions
    engines 0 to 3 from west to east, and the east ``nbr_link`` at the south-east.
 
 Power grid
-   Metal5, TopMetal1 and TopMetal2 with a core ring on the top metals, fed from
-   the four core VDD and four VSS pads only. Metal5 straps cross the SRAM supply
-   pins on Metal4. Signals route on Metal2 to TopMetal2.
+   The grid is fed from the four core VDD and four VSS pads only, through 20 um
+   feed straps into a core ring on the top metals. Inside the core it is built
+   as follows (``flow/pdn.tcl``; the counts and track figures are printed by
+   ``make grid-report`` and are those of the B4 layout).
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 18 40 42
+
+      * - Layer
+        - Shapes
+        - Joins
+      * - TopMetal2
+        - Ring on the south and north sides, 10 um wide, VDD outside, VSS
+          inside, 4 um apart, 6 um outside the core. Straps east to west,
+          2.2 um wide, 27 per net at a pitch of 75.6 um, VDD 37.8 um north of
+          VSS.
+        - TopVia2 at each crossing with a TopMetal1 strap or ring side of its
+          net (729 strap crossings per net).
+      * - TopMetal1
+        - Ring on the west and east sides, as on TopMetal2. Straps south to
+          north, 2.2 um wide, 27 per net at a pitch of 75.6 um, VDD 37.8 um east
+          of VSS.
+        - Via stacks down to the Metal1 rails; TopVia1 to the Metal5 straps over
+          the SRAMs.
+      * - Metal5
+        - In the standard-cell area, no straps: only the 1.93 by 0.62 um
+          landings of the via stacks. Across the SRAM block only, straps east to
+          west, 2.0 um wide, VDD and VSS alternating 10 um apart (20 um pitch
+          per net), 11 per net over each SRAM, 88 per net, each up to 683 um
+          long, about the SRAM's width.
+        - Via4 arrays of 24 or 36 cuts to the SRAMs' Metal4 supply pins
+          (``VDD!``, ``VDDARRAY!``, ``VSS!``); two TopVia1 cuts to each TopMetal1
+          strap they cross (836 on VDD, 792 on VSS).
+      * - Metal2 to Metal4
+        - No straps.
+        - Carry the via stacks only.
+      * - Metal1
+        - Rails along the cell rows, 0.44 um wide, VDD and VSS alternating every
+          3.78 um (7.56 um pitch per net), 270 VDD and 272 VSS rails.
+        - A via stack at each crossing with a TopMetal1 strap of its net (4,812
+          on VDD, 4,835 on VSS), and a wider one, 24 cuts on each level, where a
+          rail meets the ring's TopMetal1 side (378 and 380).
+
+   Each via stack is Via1, Via2, Via3 and Via4 with five 0.19 um cuts each at
+   a 0.41 um pitch, on pads of 1.84 to 1.93 by 0.20 to 0.29 um on Metal2 to
+   Metal4, a Metal5 landing of 1.93 by 0.62 um, and two 0.42 um TopVia1 cuts
+   into the strap. A stack takes five vertical tracks (0.48 um pitch) on
+   Metal2 and on Metal4, one horizontal track (0.42 um pitch) on Metal3, the
+   one over the rail, and three on Metal5. The stacks repeat every 7.56 um
+   under each TopMetal1 strap, so the five Metal2 and Metal4 tracks under a
+   strap carry no wire past a rail of the strap's net: 10 of the 157.5 tracks
+   in each 75.6 um, or 6.3% of Metal2 and Metal4. On Metal3 and Metal5 the
+   stacks interrupt the tracks over a rail for about 2 um every 75.6 um along
+   it, which wires pass by a jog. Signals route on Metal2 to TopMetal2.
+
+   There are no Metal5 straps for an ECO route or a macro connection to use
+   outside the SRAM block. A macro in the keep-out takes its supplies from the
+   TopMetal1 and TopMetal2 straps that cross it (see the integration notes).
+
+   This grid meets the IR budget below with margin. In run S2 the pileup
+   workload at its own power dropped 0.845% on VDD and 0.979% on VSS, against
+   1.6%; with ``make ir-results`` on the same layout, the pileup workload at
+   1.25 times its power dropped 1.057% and 1.223%, and scan shift at 1.25 times
+   its power 1.154% and 1.277%, against 2%.
 
 Clock tree
    ``clk_core`` runs from its north pad to the four group gates, each placed near

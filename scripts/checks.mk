@@ -67,6 +67,32 @@ ir-results:
 	$(PYTHON3) $(CHECK_ROOT)/scripts/ir_results $(CHECK_IR_DATABASE) --jobs 4 --work $(CHECK_DIR)/ir \
 	  --table $(CHECK_DIR)/ir_results.txt $(if $(IR_SIGNOFF_RUN),--signoff-run $(IR_SIGNOFF_RUN))
 
+# The power grid as built on the final database: straps, via stacks and the
+# tracks that a stack takes, for the specification's power-grid table.
+.PHONY: grid-report
+grid-report:
+	mkdir -p $(CHECK_DIR)
+	GRID_DATABASE=$(CHECK_IR_DATABASE) openroad -no_init -no_splash -exit \
+	  $(CHECK_ROOT)/scripts/grid_report.tcl > $(CHECK_DIR)/grid_report.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/grid_report.log; exit 1; }
+	grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|license' $(CHECK_DIR)/grid_report.log \
+	  | tee $(CHECK_DIR)/grid_report.txt
+	! grep -q 'grid_report: ERROR' $(CHECK_DIR)/grid_report.txt
+	grep -q '^tracks taken by one via' $(CHECK_DIR)/grid_report.txt
+
+# Spacing of the metal fill to the drawn metal on the final GDS, in two
+# windows of the standard-cell area (east of the memories' south edge and
+# south of the keep-out). It fails on fill over drawn metal, on a window
+# without fill, and on Metal1 to Metal5 fill nearer than 0.42 um.
+FILL_WINDOWS ?= 1000,600,1300,900 500,1500,800,1800
+
+.PHONY: fill-spacing
+fill-spacing:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON3) $(CHECK_ROOT)/scripts/fill_spacing.py $(CHECK_BUILD)/final.gds \
+	  $(addprefix --window ,$(FILL_WINDOWS)) --least 0.42 > $(CHECK_DIR)/fill_spacing.txt 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/fill_spacing.txt; exit $$status
+
 # Antennas across the SRAM edges on the final GDS, outside CI. The kit's
 # antenna deck counts a driver that only a higher metal joins, so it passes
 # nets whose gate area sits behind a macro's abstract. The run-time copy of the
