@@ -206,9 +206,42 @@ The core ring starts 6 um outside the core on the top metals, with VDD outside
 and VSS inside, 10 um wide and 4 um apart (TopMetal2 on the south and north
 sides, TopMetal1 on the west and east sides). Inside the core, TopMetal1 straps
 run north to south and TopMetal2 straps east to west, 2.2 um wide at a pitch of
-75.6 um for each net. Metal1 rails follow the cell rows, and Metal5 straps
-2 um wide at a 20 um pitch join the Metal4 supply pins of each SRAM to
-TopMetal1. Signals route on Metal2 to TopMetal2.
+75.6 um for each net. Metal1 rails follow the cell rows and join each
+TopMetal1 strap of their net through a via stack (Via1 to TopVia1), which
+takes five Metal2 and five Metal4 tracks under the strap. Metal5 carries
+straps only across the SRAM block, 2 um wide at a 20 um pitch, joining the
+Metal4 supply pins of each SRAM to TopMetal1; elsewhere it holds only the
+stacks' landings, so an ECO route or a new macro finds no Metal5 strap to
+connect to. The specification (Floorplan, Power grid) gives the widths, via
+stacks and track counts, from ``make grid-report``. Signals route on Metal2 to
+TopMetal2.
+
+Metal fill
+----------
+
+The GDS carries fill on every metal and on Activ and GatPoly, in datatype 22
+of each layer. Metal1 to Metal5 are filled by the project's own step
+(``flow/finish_gds.py``): squares of 3.5 um at a 5 um pitch (Metal1, Metal2)
+or 4 um at 6 um (Metal3 to Metal5) in open areas, and strips 1 or 2 um wide and
+1 to 5 um long along each layer's routing direction in the channels between
+wires. TopMetal1 and TopMetal2 are filled by the kit's fill script.
+
+* Every Metal1 to Metal5 fill shape stands at least 0.42 um from all drawn
+  metal of its layer, which is signal wires, supply wires, pins and the metal
+  inside cells alike, and 0.45 um from other fill. ``make fill-spacing``
+  measures it in two 300 um windows of the standard-cell area: 0.42 um on every
+  layer from Metal1 to Metal5, and 3.39 um or more on TopMetal1 and TopMetal2.
+* No net is kept further away. Clock nets, the scan enable and the paths with
+  the least hold margin have the same 0.42 um to fill as any other wire.
+* The fill is left floating, and the keep-out, the SRAMs and the pad cells
+  receive none on the layers they use themselves (the SRAMs have no Metal5,
+  which is filled over them).
+* The sign-off parasitics are extracted from the routed database, which holds
+  no fill, so the coupling of wires to the fill is not in any timing figure of
+  this chip. Added capacitance slows data paths, which costs setup margin
+  (+0.740 ns at the slow corner), and it can slow one clock branch more than
+  another, which can cost hold margin (+0.121 ns at the fast corner). Neither
+  effect is bounded yet, and this is listed under What is open.
 
 Keep-out
 --------
