@@ -259,3 +259,52 @@ what it left open.
        change after freeze for this reason.
      - equivalence proof and sign-off ``rtl`` comparison on the rebuilt
        netlist
+
+At the release review
+---------------------
+
+These findings come from reading the closed layout, its sign-off run and the
+integration notes before release 1.0. None changes the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-5
+     - The specification gave the grid as Metal5, TopMetal1 and TopMetal2, but
+       in the standard-cell area the Metal1 rails join the TopMetal1 straps
+       through via stacks, and Metal5 carries straps only across the SRAM
+       block. An ECO route or a macro connection planned on core Metal5 straps
+       finds none.
+     - low
+     - The specification (Floorplan, Power grid) states the grid as built:
+       layers, widths, pitches, the via stacks and the tracks they take, what
+       the Metal5 straps do, and the IR figures. The integration notes say the
+       same.
+     - the specification against ``flow/pdn.tcl`` and ``make grid-report`` on
+       the final layout; IR figures of runs S2 and B4
+   * - L-6
+     - The sign-off parasitics leave out the metal fill, which stands 0.42 um
+       from signal wires, so a clock net or a path near its hold margin can
+       move after fill with nothing to show it.
+     - medium
+     - For release 1.0 the gap stays open. The integration notes (Metal fill)
+       state the fill's spacing to drawn metal and that no net, clock nets
+       included, is kept further from it. A bound on the effect is work after
+       the release.
+     - README open list; integration notes; ``make fill-spacing`` on the final
+       GDS
+   * - L-7
+     - Two full sign-off runs beside the extra-rules DRC and a CI run did not
+       fit in 48 GB, and the release verdict was lost.
+     - medium
+     - A full run runs alone. The README ("Using the repository") and the
+       integration notes give the cores, peak memory and time of
+       ``make signoff`` and ``make drc-extra``.
+     - the release run from a clean checkout, run alone with its peak memory
+       recorded (run R2)
