@@ -683,7 +683,10 @@ The figures come from the routed chip of run B4 and its sign-off run S2 (see
 the run records). IR drops are
 static, at the typical corner, in percent of the 1.2 V supply, fed at the
 four core supply pads of each rail. The maps show each rail at 1.25 times the
-workload's power.
+workload's power. Sign-off gives the pileup workload 88.1 mW at the typical
+corner, of which 10.8 mW is in the pad cells. The IR analysis loads only the
+core grid, with the 77.4 mW of its standard cells and SRAMs; the pad cells
+draw through the pad ring's own rails, which it does not model.
 
 .. list-table::
    :header-rows: 1

@@ -41,7 +41,7 @@ FIFO's index, `585dae4`, and the packed delay lines, `2e36059`).
 | Hold buffers | under 8% of cell area | 1.38% | B4 |
 | Static IR drop, pileup workload | 1.6% per rail at its own power | 0.85% VDD, 0.98% VSS | S2 |
 | Static IR drop, shift | 2% at 1.25 times its power | 1.15% VDD, 1.28% VSS | B4, `make check-ir-shift` |
-| Power, pileup workload | reported | 88.1 mW at the typical corner | S2 |
+| Power, pileup workload | reported | 88.1 mW at the typical corner, pad cells included: 77.4 mW in core cells and SRAMs, which the IR figures use, and 10.8 mW in the pad cells | S2 |
 | Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | S2 bench `workload` |
 | Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | S2 bench `workload` |
 | Cells | about 33,000 | 54,856 logic cells, buffers and ties aside (57,173 in all) | S2 |
@@ -97,8 +97,10 @@ Open:
 - The nine bench runs take about 38 s of the 40 s that sign-off allows.
 - Of the 2,976 antenna diodes at the SRAM edges, 345 were legalized more than
   30 um from their pins, up to 81 um.
-- The sign-off parasitics leave out the metal fill, whose strips stand
-  0.42 um from signal wires, so timing with the fill's coupling is unchecked.
+- The sign-off parasitics leave out the metal fill, which stands 0.42 um from
+  signal wires on Metal1 to Metal5 with no net kept further away, clock nets
+  included, so timing with the fill's coupling is unchecked and no bound on
+  it is given (`doc/integration.rst`, Metal fill; review item L-6).
 - IR drop is static, with ideal supplies at the pads. The shift workload's
   drop on VSS would be about 1.9% if scaled to 1.25 times the pileup
   workload's power, which is under the 2% limit but closer to it.
@@ -130,6 +132,8 @@ Python 3. `build/` should be a link to a folder outside the checkout.
 | `make bench-long` | The counter saturation run in the simulator |
 | `make signoff` | Rebuilds the chip to the GDS, runs the own checks, the whole sign-off and, if it passes, `make views` (`SIGNOFF_ARGS=--release` or `--record` are passed on) |
 | `make ir-results` | Static IR drop of both workloads at 1x and 1.25x on both rails, with drop maps, on the final database |
+| `make grid-report` | The power grid as built on the final database: straps, via stacks and the tracks a stack takes |
+| `make fill-spacing` | Spacing of the metal fill to drawn metal on the final GDS, in two windows |
 | `make check-antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (over half an hour, outside CI) |
 | `make drc-extra` | Sign-off DRC with the kit's extra rules as well (over an hour, outside CI) |
 | `make views` | Writes the hand-off views of the final database (GDS, LEF, Liberty and SPEF of each corner, netlists, SDC of each mode) into `build/skiffwake/views/`, reads each back and prints `views_check.rpt` |
