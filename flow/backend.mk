@@ -131,10 +131,13 @@ signoff-timing: final
 	  --out $(PROJECT_DIR)/build/signoff-timing
 
 # DRC with the kit's extra rules as well, which a release run of this size
-# leaves out. Over an hour on this die, so it runs on its own, outside CI.
+# leaves out. Hours on this die, since the deck runs its first extra group
+# flat on one core, so it runs alone, outside CI. The variant quadruples the
+# tools' time-outs (patience) so that the long group is not ended by one.
 drc-extra: final
-	sed 's/^extra_rules = false/extra_rules = true/' $(PROJECT_DIR)/signoff/skiffwake.toml \
-	  > $(PROJECT_DIR)/build/skiffwake_extra.toml
+	{ echo 'patience = 4'; sed 's/^extra_rules = false/extra_rules = true/' \
+	  $(PROJECT_DIR)/signoff/skiffwake.toml; } > $(PROJECT_DIR)/build/skiffwake_extra.toml
 	grep -q '^extra_rules = true' $(PROJECT_DIR)/build/skiffwake_extra.toml
-	cd $(PROJECT_DIR) && signoff run build/skiffwake_extra.toml --only drc -j 4 \
+	signoff validate $(PROJECT_DIR)/build/skiffwake_extra.toml
+	cd $(PROJECT_DIR) && signoff run build/skiffwake_extra.toml --only drc -j 8 \
 	  --out $(PROJECT_DIR)/build/signoff-drc-extra
