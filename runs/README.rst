@@ -135,3 +135,14 @@ load.
      - 0 in six of eight groups
      - n/a
      - ``d1_extra_rules.rst``
+   * - R2
+     - ``b28e0c9``
+     - release run, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       checkout, run alone: SIGNOFF PASS
+     - +0.740
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 1,233,490
+     - ``r2_release.rst``

@@ -1,0 +1,113 @@
+R2: release run from a clean checkout
+=====================================
+
+Release 1.0 rests on this run. Commit ``b28e0c9`` was cloned into a new
+folder beside the specification's lock, given an empty ``build/`` link (to a
+new folder outside the checkout) and an empty ``HOME``, and built and signed
+off with one command:
+
+.. code-block:: sh
+
+   make signoff SIGNOFF_ARGS=--release
+
+No other sign-off, DRC, CI or layout run was on the machine while it ran. The
+command ran under ``/usr/bin/time -v``, and a sampler wrote the memory in use
+on the whole machine every 5 seconds.
+
+Verdict, the last line of ``build/signoff-full.log``::
+
+  SIGNOFF PASS skiffwake: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The report records ``release: true`` and no check left out. ``lock`` compared
+the locked limits (2 of 2 items), and ``record`` held every figure within the
+record of ``runs/signoff.csv`` (24 of 24), so the rebuilt layout gave the
+figures of run S2. Figures::
+
+  bench_sustained_msps=400 bench_edge_delivered_west=668 bench_edge_dropped_west=219
+  bench_edge_delivered_east=670 bench_edge_dropped_east=232 bench_overrun=0
+  bench_cluster_drop=0 bench_cycles=26451 synth_cells=57173 die_area_um2=8.8209e+06
+  core_area_um2=4.1601e+06 cell_area_um2=1.2335e+06 wire_length_um=3.6174e+06
+  power_mw=88.139 period_ns=8.695 setup_slack_ns=0.73982 hold_slack_ns=0.12112
+  timed_endpoints=1.2659e+05 exceptions=25 excepted_endpoints=2354
+  max_delays_ns=18 multicycles=11
+
+What the command ran
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Step
+     - Wall time
+     - Result
+   * - Synthesis to the routed database
+     - 5 min
+     - the same synthesized netlist, placed DEF, final DEF and final netlist
+       as the B4 build, byte for byte
+   * - GDS with seal ring and fill
+     - 5 min
+     - the same records as the B4 GDS, the dates in the library and cell
+       headers aside (``scripts/gds_compare.py``, 18,470,428 records)
+   * - Own checks (``make checks``)
+     - 5 min
+     - passed: scan shift through all eight chains (1260 to 1348 flops), the
+       four-state check (2,984 cycles, no unknown output), MBIST on the netlist
+       (0x00 clean, 0x24 injected and found), group edges 12.726 ns apart at
+       slow and 13.248 ns at fast, insertion 2.710 / 1.577 ns and skew 0.386 /
+       0.410 ns (slow / fast), hold buffers 1.38% of cell area, shift IR drop
+       at 1.25 times its power 1.154% VDD and 1.277% VSS
+   * - Long bench (``make bench-long``)
+     - under 1 min
+     - passed (counter saturation)
+   * - Sign-off, ``-j 8 --release``
+     - 46 min
+     - SIGNOFF PASS, as above
+   * - Views (``make views``)
+     - 1 min
+     - 13 of 13 read-backs passed
+
+Total wall time 1 h 02 min 32 s. The process tree used 18,001 s of user time,
+4.9 cores on average. Memory in use on the machine peaked at 19.2 GB, 40
+minutes in, while sign-off ran the gate-level simulation, the RTL comparison,
+LVS and DRC side by side; the largest single process held 9.1 GB. Of the
+machine's 47 GB, at least 28 GB stayed free throughout.
+
+Items of the sign-off checks
+----------------------------
+
+* Timing, worst of each mode: ``func`` and ``mbist`` setup +0.740 ns at slow
+  (register paths; outputs +1.408 ns), +3.273 ns at fast (outputs +1.383 ns);
+  hold +0.321 ns slow, +0.121 ns fast. ``shift`` and ``capture`` setup
+  +5.706 ns (registers) and +4.791 ns (outputs) at slow, hold +0.124 ns at
+  fast.
+* IR drop of the pileup workload at its own power: 0.845% VDD, 0.979% VSS
+  (limit 1.6%).
+* Power of the pileup workload at the typical corner: 88.139 mW, of which
+  10.779 mW in the pad cells and 0.251 mW in the SRAMs.
+* Mutants, main bench alone (release bars): 26 of 30 (86.7%, at least 85) and
+  18 of 20 control mutants (90%, at least 70). The survivors are 6, 7, 25 and
+  26 of all mutants and 92 and 102 of the control ones, as in runs S2 and R1.
+* Coverage, main bench alone: 98.99% of lines (1276 of 1289) and 97.37% of
+  branches (481 of 494).
+* RTL comparison: 7 of 7 items; 345 of 33,398 compare points rest on 20,000
+  random cycles, not a proof.
+* DRC: the main rules (591 KLayout rules and density), 0 markers; 949
+  markers inside the kit's bond pad and I/O cells where a bond pad meets its
+  pad cell are noted and not counted. The kit's extra rules were not run, as
+  a release of over 10,000 cells leaves them out; run D2 runs them.
+* LVS: 24 of 24 items, 206,329 instances, 71,446 nets and 76 ports compared.
+* Goals: die 8,820,900 um2, core 4,160,129 um2, 400 MS/s.
+
+What did not run
+----------------
+
+* The kit's extra DRC rules (run D2).
+* ``frozen``, ``rebuilt``, ``levels`` and ``faults`` are not applicable: the
+  configuration freezes nothing, lists no rebuilt view, has no hardened block
+  and lists no fault.
+* ``make ir-results`` (pileup workload at 1.25 times its power, and the maps)
+  is not part of ``make signoff``; its figures are from build B4, whose layout
+  this run rebuilt unchanged.
+* ``make check-antenna-strict`` is not part of ``make signoff``; run A1
+  checked the B4 GDS.
