@@ -331,7 +331,7 @@ Clocks
 The clock tree runs from the ``clk_core`` pad to the four group gates, each near
 the centroid of its group, and on to the flops and SRAM clock pins. The
 specification (section "Floorplan", Clock tree) limits the insertion delay to
-3.5 ns and the skew to 0.6 ns, both measured from the pad. Run B4 measured an
+3.5 ns and the skew to 0.6 ns, both measured from the pad. Run R2 measured an
 insertion delay of 2.710 ns with 0.386 ns of skew at the slow corner and
 1.577 ns with 0.410 ns at the fast corner. All 32 chips of a module must take
 ``clk_core`` from one source, because each chip samples the link nibbles of
@@ -518,8 +518,9 @@ test cycle. The counter is reset by ``rst_n``, so the first rising edge after
 the release pulses group 0, the next group 1, and so on. Each group thus
 shifts at 12.5 MHz, and the short high phase keeps the edges of one group at
 least 10 ns from those of any other, which leaves 4 ns for pad duty-cycle
-distortion and group skew. Run B4 measured 12.7 ns between the closest edges
-of two groups at their flops. With ``scan_en`` low all four groups pulse on the
+distortion and group skew. Run R2 measured 12.726 ns between the closest
+edges of two groups at their flops at the slow corner, and 13.248 ns at the
+fast corner. With ``scan_en`` low all four groups pulse on the
 same edge. The counter keeps counting through capture, so the order of the
 groups continues after it.
 
@@ -679,8 +680,10 @@ once and the threads of each.
 Results
 -------
 
-The figures come from the routed chip of run B4 and its sign-off run S2 (see
-the run records). IR drops are
+The figures come from the release run R2, which rebuilt the routed chip of
+run B4 unchanged from a clean checkout of commit ``b28e0c9`` and signed it off
+with the release bars, and from ``make ir-results`` on the B4 build (see the
+run records). IR drops are
 static, at the typical corner, in percent of the 1.2 V supply, fed at the
 four core supply pads of each rail. The maps show each rail at 1.25 times the
 workload's power. Sign-off gives the pileup workload 88.1 mW at the typical
@@ -701,12 +704,12 @@ draw through the pad ring's own rails, which it does not model.
      - 0.845%
      - clock buffer at (1192, 934)
      - 1.6%
-     - S2
+     - R2
    * - IR drop, pileup workload, own power, VSS
      - 0.979%
      - clock buffer at (1905, 923)
      - 1.6%
-     - S2
+     - R2
    * - IR drop, pileup workload, 1.25 times, VDD
      - 1.057%
      - as at its own power
@@ -721,43 +724,48 @@ draw through the pad ring's own rails, which it does not model.
      - 0.923%
      - (2358, 881), east of the cluster strip
      - none
-     - B4, ``make ir-results``
+     - R2, ``make checks``
    * - IR drop, scan shift, own power, VSS
      - 1.021%
      - (2357, 885)
      - none
-     - B4, ``make ir-results``
+     - R2, ``make checks``
    * - IR drop, scan shift, 1.25 times, VDD
      - 1.154%
      - (2358, 881)
      - 2%
-     - B4, ``make ir-results``
+     - R2, ``make checks``
    * - IR drop, scan shift, 1.25 times, VSS
      - 1.277%
      - (2358, 884)
      - 2%
-     - B4, ``make ir-results``
+     - R2, ``make checks``
    * - Scan shift simulation, all eight chains
      - pass, chains of 1260, 1261, 1342, 1343, 1347, 1348, 1242 and 1243 flops
      -
      - each chain returns its load after its length, capture changes flops
-     - B4, ``make check-scan``
+     - R2, ``make checks``
    * - MBIST simulation, final routed netlist
      - pass, ``MBIST_FAIL`` 0x00 clean and 0x24 with 0x24 injected, 54 us a run
      -
      - as written
-     - B4, ``make check-mbist-gates``
+     - R2, ``make checks``
    * - Four-state reset check, final netlist
      - pass, no output unknown in 2,984 cycles after the release
      -
      - none unknown
-     - B4, ``make check-xprop``
-   * - Sign-off
-     - all 28 applicable checks passed; the release run ended before its
-       verdict
+     - R2, ``make checks``
+   * - Sign-off with the release bars
+     - SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and faults not
+       applicable)
      -
      - SIGNOFF PASS
-     - S2, R1
+     - R2
+   * - Hand-off views
+     - 13 of 13 read-backs passed
+     -
+     - all pass
+     - R2, ``make views``
 
 .. image:: images/ir_pileup_vdd.png
    :width: 45%
@@ -773,14 +781,30 @@ runs from 0 to 24 mV, the 2% limit, with red above it. The cross marks the
 worst instance, the outlined boxes are the eight SRAMs and the grey ring is
 the pad ring, with the rail's own pads in black.
 
+Running the sign-off
+--------------------
+
+``make signoff`` rebuilds the chip from the committed files, runs the own
+checks and the long bench, signs off with eight jobs and writes the views. In
+run R2, from a clean checkout on a machine of 15 cores and 47 GB, it took 63
+minutes: 5 to the routed database, 5 for the GDS, 6 for the own checks and the
+long bench, 46 for sign-off and 1 for the views. It used 4.9 cores on average
+and peaked at 19.2 GB in use on the machine, 9.1 GB in its largest process.
+``make drc-extra`` runs DRC with the kit's extra rules, which the release
+bars leave out at this size; its first extra group runs on one core and takes
+hours (run D2 records its time and memory). Run each of them alone. Two full sign-off runs beside the
+extra-rules DRC and a CI run did not fit in 48 GB, and the machine ended them
+before their verdicts (runs R1 and C1).
+
 What is open
 ------------
 
-* The release run has not reached a verdict (run R1 was ended by lack of
-  memory), so release 1.0 is not stated.
-* The extra DRC rules of the kit are left out of sign-off at this size. Their
-  run on the final layout (D1) had finished six of eight rule groups with no
-  marker, and not the group with most of the front-end rules.
+* The extra DRC rules of the kit are left out of sign-off at this size, as
+  the release bars allow. Their run on the release layout (D2) had not
+  reached a verdict when this was written; run D1 had found no marker in six
+  of eight rule groups on the same layout.
+* The sign-off parasitics leave out the metal fill (see Metal fill), so
+  timing with the fill's coupling is unchecked and not bounded.
 * The process-monitor and temperature-sensor macro is not in this repository.
   Its abstract, its supply connection to the keep-out straps and the routing
   of its signal pins, which the blockage over the box prevents today, must be

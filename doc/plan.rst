@@ -331,7 +331,8 @@ Power grid
    The grid is fed from the four core VDD and four VSS pads only, through 20 um
    feed straps into a core ring on the top metals. Inside the core it is built
    as follows (``flow/pdn.tcl``; the counts and track figures are printed by
-   ``make grid-report`` and are those of the B4 layout).
+   ``make grid-report`` and are those of the B4 layout, which the release run
+   R2 rebuilt unchanged).
 
    .. list-table::
       :header-rows: 1
@@ -388,11 +389,11 @@ Power grid
    outside the SRAM block. A macro in the keep-out takes its supplies from the
    TopMetal1 and TopMetal2 straps that cross it (see the integration notes).
 
-   This grid meets the IR budget below with margin. In run S2 the pileup
-   workload at its own power dropped 0.845% on VDD and 0.979% on VSS, against
-   1.6%; with ``make ir-results`` on the same layout, the pileup workload at
-   1.25 times its power dropped 1.057% and 1.223%, and scan shift at 1.25 times
-   its power 1.154% and 1.277%, against 2%.
+   This grid meets the IR budget below with margin. In the release run R2 the
+   pileup workload at its own power dropped 0.845% on VDD and 0.979% on VSS,
+   against 1.6%, and scan shift at 1.25 times its power 1.154% and 1.277%,
+   against 2%; with ``make ir-results`` on the same layout (B4), the pileup
+   workload at 1.25 times its power dropped 1.057% and 1.223%.
 
 Clock tree
    ``clk_core`` runs from its north pad to the four group gates, each placed near

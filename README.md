@@ -15,71 +15,71 @@ staggered clock groups.
 *The routed chip (run B4): 88 pads, the SRAM block in the north-east, the
 keep-out in the north-west corner.*
 
-**Status: every check passed, release 1.0 not yet stated.** Run S2, the full
-sign-off of the B4 layout, passed every check and failed only on pending rows
-that had nothing left under them, which were then removed, so nothing is open
-in `signoff/pending`. The release run and a `make signoff` from a clean
-checkout (runs R1 and C1) were ended by the machine running out of memory
-before their verdicts, after 26 and 18 passed checks with none failed; the
-clean checkout rebuilt the same layout (identical netlists and DEF). Release 1.0 will be
-stated at the commit that records a passing release run.
+**Status: release 1.0.** Release 1.0 is the design of commit `b28e0c9`. Run
+R2 built it from a clean checkout with `make signoff SIGNOFF_ARGS=--release`,
+alone on the machine, and ended in **SIGNOFF PASS** (30 checks passed; frozen,
+rebuilt, levels and faults not applicable), with every own check passing and
+all 13 hand-off views read back. The record is `runs/r2_release.rst`.
+`signoff/pending` is empty. Commits after `b28e0c9` change documents, run
+records and report scripts only. What stays open is listed below.
 
-The figures below come from run B4 (layout inputs of commit `3266397`, fill of
-commit `e37b20c`) and its sign-off run S2 (commit `97d2b67`), unless a row says
-otherwise. Later commits change documents and records only, apart from clearing
-`signoff/pending`. RTL freeze was declared at commit `fab8a6c`; the RTL changed
-after it twice, each time for a reason from a review or a report (the delay
-FIFO's index, `585dae4`, and the packed delay lines, `2e36059`).
+The figures below come from run R2 at commit `b28e0c9` (its sign-off report
+and the own checks that `make signoff` ran before it), unless a row says
+otherwise. R2 rebuilt the layout of run B4 unchanged: the same netlists and
+DEF byte for byte, and the same GDS records with the dates left out. RTL
+freeze was declared at commit `fab8a6c`; the RTL changed after it twice, each
+time for a reason from a review or a report (the delay FIFO's index,
+`585dae4`, and the packed delay lines, `2e36059`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func +0.740 ns slow, +3.273 ns fast | S2 |
-| Hold | met at both corners | func +0.321 ns slow, +0.121 ns fast | S2 |
-| Shift and capture | setup and hold met | setup +5.706 ns, hold +0.124 ns (worst of both corners) | S2 |
-| Group edges in shift | 10 ns apart at the flops | 12.7 ns closest | B4, `make check-edges` |
-| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad | 2.710 / 0.386 ns slow, 1.577 / 0.410 ns fast | B4, `make check-edges` |
-| Hold buffers | under 8% of cell area | 1.38% | B4 |
-| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.85% VDD, 0.98% VSS | S2 |
-| Static IR drop, shift | 2% at 1.25 times its power | 1.15% VDD, 1.28% VSS | B4, `make check-ir-shift` |
-| Power, pileup workload | reported | 88.1 mW at the typical corner, pad cells included: 77.4 mW in core cells and SRAMs, which the IR figures use, and 10.8 mW in the pad cells | S2 |
-| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | S2 bench `workload` |
-| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | S2 bench `workload` |
-| Cells | about 33,000 | 54,856 logic cells, buffers and ties aside (57,173 in all) | S2 |
+| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func register paths +0.740 ns slow, +3.273 ns fast; outputs +1.408 ns slow, +1.383 ns fast | R2 |
+| Hold | met at both corners | func +0.321 ns slow, +0.121 ns fast | R2 |
+| Shift and capture | setup and hold met | setup +5.706 ns on register paths and +4.791 ns on outputs (slow), hold +0.124 ns (fast) | R2 |
+| Group edges in shift | 10 ns apart at the flops | 12.726 ns closest (slow), 13.248 ns (fast) | R2, `make checks` |
+| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad | 2.710 / 0.386 ns slow, 1.577 / 0.410 ns fast | R2, `make checks` |
+| Hold buffers | under 8% of cell area | 1.38% | R2, `make checks` |
+| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.85% VDD, 0.98% VSS | R2 |
+| Static IR drop, pileup workload at 1.25 times | 2% | 1.06% VDD, 1.22% VSS | B4, `make ir-results` |
+| Static IR drop, shift | 2% at 1.25 times its power | 1.15% VDD, 1.28% VSS | R2, `make checks` |
+| Power, pileup workload | reported | 88.1 mW at the typical corner, pad cells included: 77.4 mW in core cells and SRAMs, which the IR figures use, and 10.8 mW in the pad cells | R2 |
+| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | R2 bench `workload` |
+| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | R2 bench `workload` |
+| Cells | about 33,000 | 54,856 logic cells, buffers and ties aside (57,173 in all) | R2 |
 | `MF_TAPS` | 4 to 8, nearest the estimate | 4 | synthesis |
 | Pads | 88, sides as planned | south 29, west 26, east 14, north 19 | `make flowcheck` |
-| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), 52.9% at the floorplan | B4, `make flowcheck` |
-| Die | pad-limited, 2970 um | 2970 x 2970 um | B4, S2 goals |
-| SRAM pairs | apart by what NW.b1 and M2.b need | 1.80 um | B4, `make flowcheck` |
-| Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains, groups -2.9, +3.4, +3.8, -4.3% | `make flowcheck`, `make check-scan` |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.0% / 97.4%; 27 of 30, 18 of 20 (the main bench alone 26 of 30, 18 of 20) | S2 |
-| DRC, LVS | clean | main rules clean, LVS 24 of 24 | S2 |
-| Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | A1 |
+| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), 52.9% at the floorplan | `make flowcheck`, R2 goals |
+| Die | pad-limited, 2970 um | 2970 x 2970 um | R2 goals |
+| SRAM pairs | apart by what NW.b1 and M2.b need | 1.80 um | `make flowcheck` |
+| Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains of 1260 to 1348 flops, groups -2.9, +3.4, +3.8, -4.3% | `make flowcheck`, R2 `make checks` |
+| Coverage, mutants | 90% lines and branches; at a release 85% of mutants and 70% of control mutants, by the main bench alone | 99.0% / 97.4%; 26 of 30 (86.7%) and 18 of 20 (90%) | R2 |
+| DRC, LVS | clean | main rules clean (591 rules and density), LVS 24 of 24 | R2 |
+| DRC, the kit's extra rules | clean | see the open list (run D2) | D2 |
+| Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | A1, on the B4 GDS |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
-design review table with the findings L-1 to L-4 (`doc/design_review.rst`),
+design review table with the findings L-1 to L-7 (`doc/design_review.rst`),
 the RTL of every unit at full size, the reference model and its tests, the
 bench with nine runs and an extra test-mode run, coverage and mutants, the
 constraints of all four modes, the flow from RTL to a GDS with seal ring and
-fill, timing in every mode at both corners, clock insertion and skew, the
+fill, timing in every mode at three corners, clock insertion and skew, the
 hold-buffer share, IR drop of both workloads, the gate-level scan shift,
 four-state and MBIST simulations, equivalence of the placed netlist, the
 sign-off RTL comparison, DRC on the main rules, LVS, the strict antenna deck,
-and the hand-off views (`make views`).
+the hand-off views (`make views`), and the release run from a clean checkout
+(R2).
 
 Open:
 
-- No release verdict yet: the release run R1 and the clean-checkout
-  `make signoff` C1 were ended by lack of memory (`runs/r1_release_and_rebuild.rst`).
-  They must be repeated one at a time.
-- The extra DRC rules of the kit are left out of sign-off, as a release run
-  does at this size. Run D1 (`make drc-extra`) on the final layout had
-  finished six of its eight rule groups with no marker (the latch-up rules and
-  the metal enclosure and fill rules among them) when this was committed; the
-  group with most of the front-end rules had not. M2.b and NW.b1, which the
-  abutted SRAM pairs broke, are main rules here and passed in S2.
+- The kit's extra DRC rules are left out of sign-off at this size, as the
+  release bars allow. Their run on the release layout (D2, `make drc-extra`,
+  started alone after R2) had not reached a verdict when this was committed.
+  Run D1 had found no marker in the six of eight rule groups that it finished
+  on the same layout; M2.b and NW.b1, which the abutted SRAM pairs once broke,
+  are main rules here and passed in R2.
 - One drawn mutant, the select of the scan-out mux on `nbr_e_tx[0]` stuck at
   0, is caught only by the test-mode run, an extra bench that a release does
   not count: no pad value in test mode holds on both the RTL and the stitched
@@ -94,7 +94,8 @@ Open:
   until its link has been idle for four beats (`doc/design_review.rst`, B-1).
 - The cell count is well above the first estimate, mainly because of the
   cluster unit (B-2).
-- The nine bench runs take about 38 s of the 40 s that sign-off allows.
+- The nine bench runs take about 36 s of the 40 s that sign-off allows
+  (35.7 s in R2).
 - Of the 2,976 antenna diodes at the SRAM edges, 345 were legalized more than
   30 um from their pins, up to 81 um.
 - The sign-off parasitics leave out the metal fill, which stands 0.42 um from
@@ -107,7 +108,9 @@ Open:
 - The process-monitor and temperature-sensor macro for the keep-out is not
   part of this repository (see `doc/integration.rst`).
 - The counter saturation case needs 311,000 cycles and runs outside the
-  sign-off bench (`make bench-long`, part of CI).
+  sign-off bench (`make bench-long`, part of CI and of `make signoff`).
+- The timing models are read back and timed in a wrapper, but not compared
+  against flat timing of the chip.
 - Flat timing across a hierarchy does not apply: the chip is one flat level.
 
 ## Using the repository
@@ -116,6 +119,18 @@ You need the machine's installed tools: the sign-off command `signoff`, the
 synthesis, layout, simulation and equivalence programs named in
 [tools/README.rst](tools/README.rst), OpenROAD, Verilator, KLayout and
 Python 3. `build/` should be a link to a folder outside the checkout.
+
+A full run needs the machine to itself. `make signoff` rebuilds the chip, runs
+the own checks and the whole sign-off with eight jobs, then writes the views:
+in run R2, from a clean checkout on 15 cores and 47 GB, it took 63 minutes
+(5 to the routed database, 5 for the GDS, 6 for the own checks and the long
+bench, 46 for sign-off, 1 for the views), used 4.9 cores on average, and
+peaked at 19.2 GB in use on the machine, 9.1 GB in its largest process.
+`make drc-extra` runs DRC alone with the kit's extra rules, eight groups at a
+time; the first extra group runs on one core and takes hours (run D2 records
+its time and memory). Do not start a second sign-off, DRC, CI or layout run
+beside either: two full sign-off runs beside the extra-rules DRC and a CI run
+did not fit in 48 GB (runs R1 and C1, review item L-7).
 
 | Command | What it does |
 |---|---|
