@@ -229,8 +229,8 @@ what it left open.
      - high
      - The pairs stand 1.80 um apart, the gap derived from the rule values and
        the macro's edge distances (specification, Floorplan, SRAM block).
-     - floorplan check (placed gap against ``scripts/sram_seam.py``); one DRC
-       run with the extra rules on the final layout
+     - floorplan check (placed gap against ``scripts/sram_seam.py``); DRC
+       with the extra rules on the release layout (run D2, 0 markers)
    * - L-2
      - The floorplan script sized the core from the synthesized area on every
        run, so an RTL change after freeze moved the core and every placement.
@@ -307,4 +307,4 @@ integration notes before release 1.0. None changes the layout.
        integration notes give the cores, peak memory and time of
        ``make signoff`` and ``make drc-extra``.
      - the release run from a clean checkout, run alone with its peak memory
-       recorded (run R2)
+       recorded (run R2), and the extra-rules DRC run alone (run D2)

@@ -761,6 +761,11 @@ draw through the pad ring's own rails, which it does not model.
      -
      - SIGNOFF PASS
      - R2
+   * - DRC with the kit's extra rules
+     - 863 rules and density, 0 markers
+     -
+     - clean
+     - D2, ``make drc-extra``
    * - Hand-off views
      - 13 of 13 read-backs passed
      -
@@ -791,18 +796,15 @@ minutes: 5 to the routed database, 5 for the GDS, 6 for the own checks and the
 long bench, 46 for sign-off and 1 for the views. It used 4.9 cores on average
 and peaked at 19.2 GB in use on the machine, 9.1 GB in its largest process.
 ``make drc-extra`` runs DRC with the kit's extra rules, which the release
-bars leave out at this size; its first extra group runs on one core and takes
-hours (run D2 records its time and memory). Run each of them alone. Two full sign-off runs beside the
+bars leave out at this size. In run D2 it took 1 h 57 min, most of it in one
+rule group that runs flat on one core (109 minutes), and peaked at 15.3 GB in
+use on the machine, 5.6 GB in its largest process. Run each of them alone. Two full sign-off runs beside the
 extra-rules DRC and a CI run did not fit in 48 GB, and the machine ended them
 before their verdicts (runs R1 and C1).
 
 What is open
 ------------
 
-* The extra DRC rules of the kit are left out of sign-off at this size, as
-  the release bars allow. Their run on the release layout (D2) had not
-  reached a verdict when this was written; run D1 had found no marker in six
-  of eight rule groups on the same layout.
 * The sign-off parasitics leave out the metal fill (see Metal fill), so
   timing with the fill's coupling is unchecked and not bounded.
 * The process-monitor and temperature-sensor macro is not in this repository.

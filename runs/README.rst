@@ -146,3 +146,14 @@ load.
      - 0
      - 1,233,490
      - ``r2_release.rst``
+   * - D2
+     - ``b28e0c9``
+     - DRC with the extra rules on the release layout, run alone: drc passed,
+       863 rules and density, 0 markers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``d2_extra_rules.rst``

@@ -54,7 +54,7 @@ time for a reason from a review or a report (the delay FIFO's index,
 | Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains of 1260 to 1348 flops, groups -2.9, +3.4, +3.8, -4.3% | `make flowcheck`, R2 `make checks` |
 | Coverage, mutants | 90% lines and branches; at a release 85% of mutants and 70% of control mutants, by the main bench alone | 99.0% / 97.4%; 26 of 30 (86.7%) and 18 of 20 (90%) | R2 |
 | DRC, LVS | clean | main rules clean (591 rules and density), LVS 24 of 24 | R2 |
-| DRC, the kit's extra rules | clean | see the open list (run D2) | D2 |
+| DRC, the kit's extra rules | clean | 863 rules and density, 0 markers (left out of the release run at this size, run on its own) | D2, `make drc-extra` |
 | Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | A1, on the B4 GDS |
 
 ## What is closed and what is open
@@ -68,18 +68,12 @@ constraints of all four modes, the flow from RTL to a GDS with seal ring and
 fill, timing in every mode at three corners, clock insertion and skew, the
 hold-buffer share, IR drop of both workloads, the gate-level scan shift,
 four-state and MBIST simulations, equivalence of the placed netlist, the
-sign-off RTL comparison, DRC on the main rules, LVS, the strict antenna deck,
-the hand-off views (`make views`), and the release run from a clean checkout
-(R2).
+sign-off RTL comparison, DRC on the main rules and on the kit's extra rules
+(D2), LVS, the strict antenna deck, the hand-off views (`make views`), and the
+release run from a clean checkout (R2).
 
 Open:
 
-- The kit's extra DRC rules are left out of sign-off at this size, as the
-  release bars allow. Their run on the release layout (D2, `make drc-extra`,
-  started alone after R2) had not reached a verdict when this was committed.
-  Run D1 had found no marker in the six of eight rule groups that it finished
-  on the same layout; M2.b and NW.b1, which the abutted SRAM pairs once broke,
-  are main rules here and passed in R2.
 - One drawn mutant, the select of the scan-out mux on `nbr_e_tx[0]` stuck at
   0, is caught only by the test-mode run, an extra bench that a release does
   not count: no pad value in test mode holds on both the RTL and the stitched
@@ -126,9 +120,9 @@ in run R2, from a clean checkout on 15 cores and 47 GB, it took 63 minutes
 (5 to the routed database, 5 for the GDS, 6 for the own checks and the long
 bench, 46 for sign-off, 1 for the views), used 4.9 cores on average, and
 peaked at 19.2 GB in use on the machine, 9.1 GB in its largest process.
-`make drc-extra` runs DRC alone with the kit's extra rules, eight groups at a
-time; the first extra group runs on one core and takes hours (run D2 records
-its time and memory). Do not start a second sign-off, DRC, CI or layout run
+`make drc-extra`, DRC with the kit's extra rules, took 1 h 57 min in run D2,
+most of it in one rule group that runs flat on one core (109 minutes), and
+peaked at 15.3 GB in use on the machine, 5.6 GB in its largest process. Do not start a second sign-off, DRC, CI or layout run
 beside either: two full sign-off runs beside the extra-rules DRC and a CI run
 did not fit in 48 GB (runs R1 and C1, review item L-7).
 
@@ -150,7 +144,7 @@ did not fit in 48 GB (runs R1 and C1, review item L-7).
 | `make grid-report` | The power grid as built on the final database: straps, via stacks and the tracks a stack takes |
 | `make fill-spacing` | Spacing of the metal fill to drawn metal on the final GDS, in two windows |
 | `make check-antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (over half an hour, outside CI) |
-| `make drc-extra` | Sign-off DRC with the kit's extra rules as well (over an hour, outside CI) |
+| `make drc-extra` | Sign-off DRC with the kit's extra rules as well (about two hours, run alone, outside CI) |
 | `make views` | Writes the hand-off views of the final database (GDS, LEF, Liberty and SPEF of each corner, netlists, SDC of each mode) into `build/skiffwake/views/`, reads each back and prints `views_check.rpt` |
 
 Documents: `doc/plan.rst` (specification, floorplan and clocking),
