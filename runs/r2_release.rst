@@ -99,6 +99,95 @@ Items of the sign-off checks
 * LVS: 24 of 24 items, 206,329 instances, 71,446 nets and 76 ports compared.
 * Goals: die 8,820,900 um2, core 4,160,129 um2, 400 MS/s.
 
+Notes of the sign-off report
+----------------------------
+
+The report passes each check with notes on what it left out or estimated.
+Each is listed here with what stands for it in the project, or as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Check
+     - Note
+     - What stands for it
+   * - structure, crossings
+     - no Liberty for ``bondpad_70x70``, so its pins' directions and clocks
+       are unknown
+     - the bond pad is metal only and joins its pad cell; LVS compares it
+   * - antenna
+     - the inputs of ``bondpad_70x70`` and ``sg13g2_IOPadOut16mA`` are not
+       checked, their LEF having no gate area
+     - the strict antenna deck on the whole GDS (run A1, B4 GDS): 0 markers
+   * - crossings
+     - mode ``shift`` was not searched; inputs timed against a clock are taken
+       as synchronous unless listed
+     - shift is covered by the scan shift simulation and shift timing; the
+       link inputs and ``view_sync`` are system-synchronous on ``clk_core`` by
+       the specification
+   * - crossings
+     - ``rst_n`` entries of the ``other`` scheme are listed with a reason and
+       not verified
+     - the reasons in ``signoff/skiffwake.toml``; the stagger counter's reset
+       matters only in test mode, where the scan shift simulation resets and
+       runs it
+   * - crossings
+     - structure only: Gray coding, pulse widths and the data's stability are
+       left to the bench
+     - the bench runs, which pass; no formal check of the Gray sequence (open)
+   * - equiv, rtl
+     - compared only with ``scan_en`` = 0 and ``test_mode`` = 0
+     - test mode: the scan shift simulation on the final netlist and the
+       test-mode bench on the RTL
+   * - rtl
+     - 345 of 33,398 compare points rest on 20,000 random cycles
+     - the flow's equivalence job proves them (open as a sign-off item)
+   * - coverage
+     - 6 points in constant functions or switched-off code are not counted
+     - none needed
+   * - electrical
+     - 15 pad pins face the board: load held to their delay tables, slew not
+       judged
+     - the 10 pF board load of the specification, listed with its reason
+   * - corners
+     - the extraction rules are nominal; max and min RC are 1.12 and 0.88
+       times their capacitance
+     - none; the spread is sign-off's
+   * - exceptions
+     - paths through the arcs disabled at ``sdc/functional.tcl:116`` are not
+       timed
+     - the scan data pins of the chain heads, not sampled while ``scan_en`` is
+       0; shift mode times them
+   * - exceptions
+     - the multicycle paths at ``sdc/functional.tcl:37``, ``38``, ``49``,
+       ``50`` and ``62`` need the project's proof or assertion
+     - the assertions in ``link_rx``, ``link_tx`` and the readout named beside
+       each exception, which every bench run carries
+   * - power
+     - activity from a run without cell delays, so glitch power is left out
+     - open
+   * - routing
+     - the router's checker skips some LEF58_ENCLOSURE rules and holds nets
+       with a non-default rule to the LEF's spacing
+     - DRC with the kit's deck, clean on the main rules (R2) and the extra
+       rules (D2)
+   * - ir
+     - static, ideal supplies at the 4 pads of each rail; the pads' own
+       current left out; IOVDD and IOVSS not analysed
+     - open (README)
+   * - mutants
+     - survivors 6, 7, 25 and 26 of all mutants, 92 and 102 of the control
+       ones
+     - open (README)
+   * - drc, lvs
+     - the kit's macros and pads are black boxes, not checked inside
+     - the kit's own cells
+   * - drc
+     - the extra rules were not run at a release of this size; 949 Pad.fR
+       markers inside the kit's bond pad and I/O cells are not counted
+     - run D2: the extra rules, 0 markers
+
 What did not run
 ----------------
 

@@ -106,6 +106,10 @@ Open:
 - The timing models are read back and timed in a wrapper, but not compared
   against flat timing of the chip.
 - Flat timing across a hierarchy does not apply: the chip is one flat level.
+- The release run's report carries notes on what its checks left out or
+  estimated (glitch power, the Gray sequence of the ADC FIFOs checked by the
+  bench only, the nominal extraction rules and others). Each is listed with
+  what stands for it, or as open, in `runs/r2_release.rst`.
 
 ## Using the repository
 
