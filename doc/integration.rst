@@ -795,12 +795,12 @@ run R2, from a clean checkout on a machine of 15 cores and 47 GB, it took 63
 minutes: 5 to the routed database, 5 for the GDS, 6 for the own checks and the
 long bench, 46 for sign-off and 1 for the views. It used 4.9 cores on average
 and peaked at 19.2 GB in use on the machine, 9.1 GB in its largest process.
-``make drc-extra`` runs DRC with the kit's extra rules, which the release
-bars leave out at this size. In run D2 it took 1 h 57 min, most of it in one
-rule group that runs flat on one core (109 minutes), and peaked at 15.3 GB in
-use on the machine, 5.6 GB in its largest process. Run each of them alone. Two full sign-off runs beside the
-extra-rules DRC and a CI run did not fit in 48 GB, and the machine ended them
-before their verdicts (runs R1 and C1).
+``make drc-extra`` runs DRC with the kit's extra rules, which the release bars
+leave out at this size. In run D2 it took 1 h 57 min, most of it in one rule
+group that runs flat on one core (109 minutes), and peaked at 15.3 GB in use
+on the machine, 5.6 GB in its largest process. Run each of them alone. Two
+full sign-off runs beside the extra-rules DRC and a CI run did not fit in 48
+GB, and the machine ended them before their verdicts (runs R1 and C1).
 
 What is open
 ------------

@@ -120,15 +120,16 @@ Python 3. `build/` should be a link to a folder outside the checkout.
 
 A full run needs the machine to itself. `make signoff` rebuilds the chip, runs
 the own checks and the whole sign-off with eight jobs, then writes the views:
-in run R2, from a clean checkout on 15 cores and 47 GB, it took 63 minutes
-(5 to the routed database, 5 for the GDS, 6 for the own checks and the long
+in run R2, from a clean checkout on 15 cores and 47 GB, it took 63 minutes (5
+to the routed database, 5 for the GDS, 6 for the own checks and the long
 bench, 46 for sign-off, 1 for the views), used 4.9 cores on average, and
 peaked at 19.2 GB in use on the machine, 9.1 GB in its largest process.
-`make drc-extra`, DRC with the kit's extra rules, took 1 h 57 min in run D2,
-most of it in one rule group that runs flat on one core (109 minutes), and
-peaked at 15.3 GB in use on the machine, 5.6 GB in its largest process. Do not start a second sign-off, DRC, CI or layout run
-beside either: two full sign-off runs beside the extra-rules DRC and a CI run
-did not fit in 48 GB (runs R1 and C1, review item L-7).
+`make drc-extra`, DRC with the kit's extra rules, took 1 h 57 min in run D2, most of
+it in one rule group that runs flat on one core (109 minutes), and peaked at
+15.3 GB in use on the machine, 5.6 GB in its largest process. Do not start a
+second sign-off, DRC, CI or layout run beside either: two full sign-off runs
+beside the extra-rules DRC and a CI run did not fit in 48 GB (runs R1 and C1,
+review item L-7).
 
 | Command | What it does |
 |---|---|
