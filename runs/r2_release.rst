@@ -48,7 +48,8 @@ What the command ran
    * - GDS with seal ring and fill
      - 5 min
      - the same records as the B4 GDS, the dates in the library and cell
-       headers aside (``scripts/gds_compare.py``, 18,470,428 records)
+       headers aside (``scripts/gds_compare.py``, 18,470,428 records; the
+       script was seen to fail on a copy of the GDS with one byte changed)
    * - Own checks (``make checks``)
      - 5 min
      - passed: scan shift through all eight chains (1260 to 1348 flops), the
