@@ -208,3 +208,44 @@ views:
 	} > $(VIEWS_DIR)/views_check.rpt
 	@cat $(VIEWS_DIR)/views_check.rpt
 	@grep -q '^views: PASS' $(VIEWS_DIR)/views_check.rpt
+
+# Timing models against flat timing: the port slacks of each corner's model in
+# the board-level wrapper, and of the routed chip with that corner's
+# parasitics, both under func's constraints without the board drivers. Run
+# after make views; outside make views and make signoff. It fails where the
+# model is more than 10 ps optimistic or 250 ps pessimistic at any port.
+COMPARE_DIR = $(VIEWS_WORK)/compare
+
+.PHONY: views-compare
+views-compare:
+	@mkdir -p $(COMPARE_DIR)
+	@failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  for file in $(VIEWS_DIR)/lib/skiffwake_$$corner.lib $(VIEWS_DIR)/spef/$$corner.spef \
+	      $(CHECK_VIEWS)/board_$$corner.v $(VIEWS_WORK)/model_sdc/func.sdc $(BUILD_DIR)/final.odb; do \
+	    [ -s $$file ] || { echo "views-compare: $$file is missing, run make views first"; exit 1; }; \
+	  done; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in \
+	    $(word 1,$(VIEW_CORNERS))) libs="$(call corner_libs,$(word 1,$(VIEW_CORNERS)))" ;; \
+	    $(word 2,$(VIEW_CORNERS))) libs="$(call corner_libs,$(word 2,$(VIEW_CORNERS)))" ;; \
+	    $(word 3,$(VIEW_CORNERS))) libs="$(call corner_libs,$(word 3,$(VIEW_CORNERS)))" ;; \
+	  esac; \
+	  echo "views-compare: $$corner, model and flat chip"; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SIDE=model VIEW_LEF=$(VIEWS_DIR)/skiffwake.lef \
+	    VIEW_LIB=$(VIEWS_DIR)/lib/skiffwake_$$corner.lib VIEW_WRAPPER=$(CHECK_VIEWS)/board_$$corner.v \
+	    VIEW_SDC=$(VIEWS_WORK)/model_sdc/func.sdc VIEW_OUTPUT=$(COMPARE_DIR)/model_$$corner.txt \
+	    $(VIEW_TIMER) $(FLOW_DIR)/views_compare.tcl > $(COMPARE_DIR)/model_$$corner.log 2>&1 & \
+	  PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SIDE=flat VIEW_LIBS="$$libs" VIEW_DATABASE=$(BUILD_DIR)/final.odb \
+	    VIEW_SPEF=$(VIEWS_DIR)/spef/$$corner.spef VIEW_SDC=$(VIEWS_WORK)/model_sdc/func.sdc \
+	    VIEW_OUTPUT=$(COMPARE_DIR)/flat_$$corner.txt \
+	    $(VIEW_TIMER) $(FLOW_DIR)/views_compare.tcl > $(COMPARE_DIR)/flat_$$corner.log 2>&1; \
+	  flat=$$?; wait $$!; model=$$?; \
+	  if [ $$flat -ne 0 ] || [ $$model -ne 0 ] || grep -qE '$(VIEW_FAULTS)' $(COMPARE_DIR)/*_$$corner.log; then \
+	    echo "views-compare: $$corner: FAIL a timing session failed, see $(COMPARE_DIR)/*_$$corner.log"; failed=1; continue; \
+	  fi; \
+	  $(PYTHON) $(PROJECT_DIR)/scripts/views_compare.py $$corner $(COMPARE_DIR)/model_$$corner.txt \
+	    $(COMPARE_DIR)/flat_$$corner.txt || failed=1; \
+	done; \
+	test $$failed -eq 0
