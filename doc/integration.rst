@@ -661,6 +661,11 @@ carry 1.12 and 0.88 times the nominal capacitance. The second line of
 ``views_check.rpt`` names the source. The fast model takes the 1.32 V, -55 C
 view of the SRAM, because the kit has no -40 C view of the memory.
 
+``make views-compare``, run after ``make views``, times each corner's model
+in the wrapper and the flat chip with that corner's parasitics, and compares
+the worst setup and hold slack of every port. Its findings (run V1) are
+listed under What is open.
+
 ``make views`` does not run the layout flow, so build the final database first:
 
 .. code-block:: sh
@@ -817,5 +822,10 @@ What is open
   has no fix for this.
 * The IR drops are static, with ideal supplies at the pads and no package.
   Dynamic drop and current density are not judged.
-* The timing models are read back and timed in a wrapper, but not compared
-  against flat timing of the chip.
+* The timing models disagree with flat timing of the chip at ``rst_n``
+  (``make views-compare``, run V1). Its setup slack against the 10 ns budget,
+  which ignores clock latency, reads 0.5 to 1.3 ns larger in the model than
+  on the chip (+5.016 against +3.724 ns at slow). Judge ``rst_n`` by the
+  chip's own constraint, not by the model. Two SPI hold slacks read 12 ps
+  larger in the model at slow, with margins of 1.7 ns or more. All other port
+  slacks agree within 10 ps optimistic and 0.18 ns pessimistic.

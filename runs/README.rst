@@ -157,3 +157,14 @@ load.
      - 0
      - n/a
      - ``d2_extra_rules.rst``
+   * - V1
+     - ``b28e0c9``
+     - timing models against flat timing on the R2 views: ``rst_n`` setup
+       0.5 to 1.3 ns optimistic in the model, two SPI hold slacks 12 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``v1_views_compare.rst``

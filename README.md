@@ -103,8 +103,11 @@ Open:
   part of this repository (see `doc/integration.rst`).
 - The counter saturation case needs 311,000 cycles and runs outside the
   sign-off bench (`make bench-long`, part of CI and of `make signoff`).
-- The timing models are read back and timed in a wrapper, but not compared
-  against flat timing of the chip.
+- The timing models disagree with flat timing at `rst_n`: against its 10 ns
+  budget, which ignores clock latency, the model reads 0.5 to 1.3 ns more
+  setup slack than the chip has (`make views-compare`, run V1, which fails on
+  it). Two SPI hold slacks read 12 ps larger in the model at slow. All other
+  port slacks agree within 10 ps optimistic and 0.18 ns pessimistic.
 - Flat timing across a hierarchy does not apply: the chip is one flat level.
 - The release run's report carries notes on what its checks left out or
   estimated (glitch power, the Gray sequence of the ADC FIFOs checked by the
@@ -151,6 +154,7 @@ review item L-7).
 | `make check-antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (over half an hour, outside CI) |
 | `make drc-extra` | Sign-off DRC with the kit's extra rules as well (about two hours, run alone, outside CI) |
 | `make views` | Writes the hand-off views of the final database (GDS, LEF, Liberty and SPEF of each corner, netlists, SDC of each mode) into `build/skiffwake/views/`, reads each back and prints `views_check.rpt` |
+| `make views-compare` | After `make views`: each corner's timing model against flat timing of the chip, port by port (fails today on `rst_n`, see the open list) |
 
 Documents: `doc/plan.rst` (specification, floorplan and clocking),
 `doc/interface.rst` (pins, registers, protocols), `doc/integration.rst`
