@@ -21,7 +21,10 @@ alone on the machine, and ended in **SIGNOFF PASS** (30 checks passed; frozen,
 rebuilt, levels and faults not applicable), with every own check passing and
 all 13 hand-off views read back. The record is `runs/r2_release.rst`.
 `signoff/pending` is empty. Commits after `b28e0c9` change documents, run
-records and report scripts only. What stays open is listed below.
+records, and two checks that run on a finished layout (a GDS comparison and
+the comparison of the timing models with flat timing); none changes the
+design, the flow's stages or the sign-off configuration. What stays open is
+listed below.
 
 The figures below come from run R2 at commit `b28e0c9` (its sign-off report
 and the own checks that `make signoff` ran before it), unless a row says
