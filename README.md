@@ -72,8 +72,9 @@ fill, timing in every mode at three corners, clock insertion and skew, the
 hold-buffer share, IR drop of both workloads, the gate-level scan shift,
 four-state and MBIST simulations, equivalence of the placed netlist, the
 sign-off RTL comparison, DRC on the main rules and on the kit's extra rules
-(D2), LVS, the strict antenna deck, the hand-off views (`make views`), and the
-release run from a clean checkout (R2).
+(D2), LVS, the strict antenna deck, the hand-off views (`make views`; their
+timing models' agreement with flat timing is open, below), and the release
+run from a clean checkout (R2).
 
 Open:
 
