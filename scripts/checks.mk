@@ -116,3 +116,19 @@ check-antenna-strict:
 	  -rd topcell=skiffwake -rd report=$(ANTENNA_DIR)/antenna.lyrdb > antenna.log 2>&1 \
 	  || { tail -20 antenna.log; exit 1; }
 	$(PYTHON3) $(CHECK_ROOT)/scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --limit 220
+
+# Timing with the metal fill. The routed chip is extracted again with the fill
+# of the final GDS as grounded shapes, and every mode is timed at every corner
+# with no fill, with fill on every net, and with fill on clock nets or on data
+# nets alone. It fails on any slack under zero, on clock insertion, skew or
+# shift edges outside their limits, and on a no-fill case that does not repeat
+# the sign-off report named by FILL_SIGNOFF_REPORT.
+FILL_SIGNOFF_REPORT ?=
+
+.PHONY: fill-timing
+fill-timing:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON3) $(CHECK_ROOT)/scripts/fill_timing.py --gds $(CHECK_BUILD)/final.gds \
+	  --database $(CHECK_IR_DATABASE) --def $(CHECK_BUILD)/final.def --work $(CHECK_DIR)/fill_timing \
+	  $(if $(FILL_SIGNOFF_REPORT),--signoff-report $(FILL_SIGNOFF_REPORT)) > $(CHECK_DIR)/fill_timing.txt 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/fill_timing.txt; exit $$status
