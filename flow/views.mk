@@ -114,6 +114,22 @@ $(VIEWS_WORK)/model_sdc/func.sdc: $(VIEWS_WORK)/views.inputs
 	done
 	@! grep -n set_driving_cell $(@D)/*
 
+# The chip bounds these inputs by set_max_delay -ignore_clock_latency alone,
+# so their model arcs are restated without clock latency.
+MODEL_ASYNC_INPUTS = rst_n
+
+# sign-off timer's slews behind held inputs, for the timing models
+$(VIEWS_WORK)/held_slews_%.txt: $(VIEWS_DIR)/spef/%.spef $(VIEWS_WORK)/model_sdc/func.sdc $(PROJECT_DIR)/scripts/model_held_slews.tcl
+	@echo "views: $* slews behind held inputs"
+	@VIEW_LIBS="$(call corner_libs,$*)" VIEW_DATABASE=$(BUILD_DIR)/final.odb \
+	  VIEW_SDC=$(word 2,$^) VIEW_SPEF=$< VIEW_OUTPUT=$@.new \
+	  $(VIEW_TIMER) $(PROJECT_DIR)/scripts/model_held_slews.tcl > $(VIEWS_WORK)/slews_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/slews_$*.log; exit 1; }
+	@grep -q '^views: [0-9]* pins behind' $(VIEWS_WORK)/slews_$*.log || { tail -5 $(VIEWS_WORK)/slews_$*.log; exit 1; }
+	@mv $@.new $@
+
+.SECONDARY: $(VIEW_CORNERS:%=$(VIEWS_WORK)/held_slews_%.txt)
+
 # abstract, timing models and netlist with supply pins
 -include $(PROJECT_DIR)/tools/views.mk
 
