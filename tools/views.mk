@@ -13,12 +13,23 @@ $(VIEWS_DIR)/skiffwake.lef $(VIEWS_DIR)/skiffwake.pg.v &: $(VIEWS_WORK)/views.in
 	@mv $(VIEWS_DIR)/skiffwake.lef.new $(VIEWS_DIR)/skiffwake.lef
 	@mv $(VIEWS_DIR)/skiffwake.pg.v.new $(VIEWS_DIR)/skiffwake.pg.v
 
-# one session for each corner, so that no other corner's delays reach its model
-$(VIEWS_DIR)/lib/skiffwake_%.lib: $(VIEWS_DIR)/spef/%.spef $(VIEWS_WORK)/model_sdc/func.sdc $(FLOW_DIR)/view_model.tcl
+# One session for each corner, so that no other corner's delays reach its
+# model. The arcs of the asynchronous inputs are then restated from what that
+# session measured, and the model as written stays in the work folder. The
+# old model and its read-back go first, so that a failed run cannot leave
+# them standing as a pass.
+$(VIEWS_DIR)/lib/skiffwake_%.lib: $(VIEWS_DIR)/spef/%.spef $(VIEWS_WORK)/model_sdc/func.sdc \
+		$(VIEWS_WORK)/held_slews_%.txt $(FLOW_DIR)/view_model.tcl $(PROJECT_DIR)/scripts/model_async_arcs.py
+	@rm -f $@ $(CHECK_VIEWS)/liberty-$*.row
 	@mkdir -p $(@D)
 	@echo "views: timing model of $*"
 	@VIEW_LIBS="$(call corner_libs,$*)" VIEW_DATABASE=$(BUILD_DIR)/6_final.odb VIEW_CORNER=$* \
-	  VIEW_SDC=$(word 2,$^) VIEW_SPEF=$< VIEW_OUTPUT=$@.new \
+	  VIEW_SDC=$(word 2,$^) VIEW_SPEF=$< VIEW_HELD_SLEWS=$(word 3,$^) \
+	  VIEW_ASYNC_INPUTS="$(MODEL_ASYNC_INPUTS)" VIEW_FIGURES=$(VIEWS_WORK)/model_$*.figures \
+	  VIEW_OUTPUT=$(VIEWS_WORK)/model_$*.written.lib \
 	  $(VIEW_PNR) $(FLOW_DIR)/view_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
+	@$(PYTHON) $(PROJECT_DIR)/scripts/model_async_arcs.py $(VIEWS_WORK)/model_$*.written.lib \
+	  $(VIEWS_WORK)/model_$*.figures $@.new >> $(VIEWS_WORK)/model_$*.log 2>&1 \
+	  || { tail -5 $(VIEWS_WORK)/model_$*.log; exit 1; }
 	@mv $@.new $@
