@@ -380,14 +380,18 @@ class Chip:
                 epoch += 1
             self.epoch[c] = epoch
 
-        # clear and counting enable
-        self.clear_windows = [(c, c + self.variant.clear_cycles) for c in self.dp_releases]
+        # clear and counting enable, the clear waiting for an MBIST run still going
+        clear_starts = {}
+        for c in self.dp_releases:
+            running = [stop for start, stop, _ in self.mbist_runs if start <= c < stop]
+            clear_starts[c] = max(running, default=c)
+        self.clear_windows = [(start, start + self.variant.clear_cycles)
+                              for start in clear_starts.values()]
         self.counting = bytearray(n)
         clear_done = None
-        releases = set(self.dp_releases)
         for c in range(n):
-            if c in releases:
-                clear_done = c + self.variant.clear_cycles
+            if c in clear_starts:
+                clear_done = clear_starts[c] + self.variant.clear_cycles
             if tb.dp_reset[c]:
                 clear_done = None
             self.counting[c] = 1 if (tb.aligned[c] and clear_done is not None
@@ -641,6 +645,8 @@ class Chip:
         for low, high in self.test_windows:
             later_resets = [start for start, _ in self.chip_resets if start > low]
             until = min(later_resets, default=self.cycles)
+            if self._closes_script(high):
+                until = low
             for event in self.engine_events:
                 if low - 2 <= event.cycle - ENGINE_LATENCY and event.cycle < until:
                     raise ModelError(f"{self.name}: engine event at {event.cycle} after test mode "
@@ -656,6 +662,15 @@ class Chip:
             for clear_start, clear_end in self.clear_windows:
                 if clear_start <= high + 4 and clear_end >= low - 4:
                     raise ModelError(f"{self.name}: memory clear meets test mode")
+
+    def _closes_script(self, high):
+        """A window after which the script only waits for frames and ends.
+
+        Nothing is checked after such a window, so events and lane input inside it
+        need not be followed.
+        """
+        return all(command.op in (S.TEST_MODE, S.WAIT_FRAMES, S.END)
+                   for command in self.script.commands if command.start >= high)
 
     def _memories(self):
         # drop the counts written while the memory enables are held low

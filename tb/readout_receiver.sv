@@ -4,6 +4,7 @@ module readout_receiver (
   input  logic       clk_core,
   input  longint     edge_time_ps,
   input  bit         reset_window,
+  input  bit         scan_window,
   input  logic       ro_clk,
   input  logic       ro_frame,
   input  logic [3:0] ro_data,
@@ -90,7 +91,9 @@ module readout_receiver (
 
   // Collect nibbles on ro_clk rising edges
   always @(posedge ro_clk) begin
-    if (ro_frame === 1'b1) begin
+    if (scan_window) begin
+      nibble_count = 0;
+    end else if (ro_frame === 1'b1) begin
       words[nibble_count / 8] = {words[nibble_count / 8][27:0], ro_data};
       nibble_count++;
       if (nibble_count == FrameNibbles) begin
@@ -126,16 +129,20 @@ module readout_receiver (
 
   // Check ro_clk and the output change times in the middle of every cycle
   always @(negedge clk_core) begin
-    if (!reset_window && !last_reset_window && (ro_clk === last_ro_clk || $isunknown(ro_clk)))
-      fail($sformatf("ro_clk did not toggle (%b)", ro_clk));
-    last_ro_clk = ro_clk;
-    last_reset_window = reset_window;
+    if (scan_window) begin
+      last_reset_window = 1;
+    end else begin
+      if (!reset_window && !last_reset_window && (ro_clk === last_ro_clk || $isunknown(ro_clk)))
+        fail($sformatf("ro_clk did not toggle (%b)", ro_clk));
+      last_reset_window = reset_window;
 
-    if (data_changed && (data_off_edge || fall_ps != edge_time_ps)) begin
-      if (!(reset_window && ro_frame === 1'b0 && ro_data === 4'h0))
-        fail($sformatf("ro_data/ro_frame changed to %h/%b away from an ro_clk falling edge", ro_data,
-                       ro_frame));
+      if (data_changed && (data_off_edge || fall_ps != edge_time_ps)) begin
+        if (!(reset_window && ro_frame === 1'b0 && ro_data === 4'h0))
+          fail($sformatf("ro_data/ro_frame changed to %h/%b away from an ro_clk falling edge",
+                         ro_data, ro_frame));
+      end
     end
+    last_ro_clk = ro_clk;
     data_changed = 0;
     data_off_edge = 0;
   end

@@ -81,6 +81,9 @@ module skiffwake_tb;
   longint test_window_end = -1;
   bit     test_pins_checked = 1;
 
+  // Scan shift, in which the readout and spi_miso follow the chains on a netlist
+  wire    scan_window = test_window && scan_en === 1'b1;
+
   int     frames_received;
 
   skiffwake dut (
@@ -111,7 +114,7 @@ module skiffwake_tb;
 
   spi_master u_spi (
     .clk_core     (clk_core),
-    .check_enable (first_release_done),
+    .check_enable (first_release_done && !scan_window),
     .spi_sclk     (spi_sclk),
     .spi_cs_n     (spi_cs_n),
     .spi_mosi     (spi_mosi),
@@ -162,6 +165,7 @@ module skiffwake_tb;
     .clk_core        (clk_core),
     .edge_time_ps    (edge_time_ps),
     .reset_window    (reset_window),
+    .scan_window     (scan_window),
     .ro_clk          (ro_clk),
     .ro_frame        (ro_frame),
     .ro_data         (ro_data),
@@ -501,14 +505,18 @@ module skiffwake_tb;
         end
 
         OpTestMode: begin
+          string mode;
+          mode = "";
+          if (word[0] && word[2])
+            mode = {mode, ", shift"};
           if (word[0] && word[1])
-            $display("%0.3f ns  cycle %0d  command %0d  TEST_MODE 1, transmit pins unchecked",
-                     $realtime, command_edge, index);
-          else
-            $display("%0.3f ns  cycle %0d  command %0d  TEST_MODE %0d", $realtime, command_edge,
-                     index, word[0]);
+            mode = {mode, ", transmit pins unchecked"};
+          $display("%0.3f ns  cycle %0d  command %0d  TEST_MODE %0d%s", $realtime, command_edge,
+                   index, word[0], mode);
           at_edge(command_edge);
           test_mode = word[0];
+          scan_en = word[0] & word[2];
+          // A second TEST_MODE 1 keeps the window open and changes only its checks
           if (word[0]) begin
             test_window = 1;
             test_window_end = -1;

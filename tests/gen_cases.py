@@ -322,6 +322,37 @@ def netlist_test_mode(script, level):
     return script._add(NetlistTestMode(S.TEST_MODE, script.cursor, data=level))
 
 
+SCAN_SHIFT = 1 << 2
+SCAN_FLUSH_PULSES = 1500
+
+
+@dataclass
+class ScanShift(S.Command):
+    """TEST_MODE 1 with scan_en high, the transmit pins checked or not."""
+    pins_checked: bool = False
+
+    def words(self):
+        unchecked = 0 if self.pins_checked else PINS_UNCHECKED
+        return [(S.TEST_MODE << 28) | SCAN_SHIFT | unchecked | 1]
+
+
+def scan_shift_end(script, check_cycles):
+    """Shift zeros through every chain, then check that the transmit pins read 0.
+
+    Each group shifts on every fourth test cycle, so the flush takes four cycles
+    per flop of the longest chain. The window runs to the end of the script,
+    because the chains leave the netlist in a state that only a reset clears.
+    Returns the cycle at which the pins are checked from.
+    """
+    script._add(ScanShift(S.TEST_MODE, script.cursor, data=1))
+    script.wait(4 * SCAN_FLUSH_PULSES)
+    checked_from = script.cursor
+    script._add(ScanShift(S.TEST_MODE, script.cursor, data=1, pins_checked=True))
+    script.wait(check_cycles)
+    script.test_mode(0)
+    return checked_from
+
+
 def print_edge_figures(script):
     for label, addr in enumerate((R.LINK_SENT_W, R.LINK_DROP_W, R.LINK_SENT_E,
                                   R.LINK_DROP_E, R.OVERRUN, R.CLUSTER_DROP)):
@@ -542,12 +573,19 @@ def case_cluster():
         script.wait_until(first_sync + index * view)
         script.view_sync()
     counter_checks(script)
+    shift_checked = scan_shift_end(script, 600)
     script.wait_frames(views)
     script.end()
 
     adc = new_adc(script, 4000)
     adc.pattern(0, adc_edge_at_cycle(pattern_end))
     scenes = Scenes(adc, k0)
+
+    # A pulse on pixels 6 and 7 while the pins are checked in shift gives the
+    # RTL an east frame, which a scan-out mux stuck in function mode would show.
+    # Every scan input bit of the ADC stays 0.
+    pulse = adc_edge_at_cycle(shift_checked + 20)
+    adc.values[pulse:pulse + 20, 3] += 200
 
     # two scenes to a view, far enough apart that no window or link frame joins them
     def at(index):
@@ -1218,6 +1256,24 @@ def case_mbist():
     netlist_test_mode(script, 1)
     script.wait_until(test_stamp + 110)
     netlist_test_mode(script, 0)
+    sync = line.sync(script.cursor + 8)
+
+    # Release the datapath while a third MBIST run goes on. The clear must wait
+    # for the run's end, which the frame of the next view shows: test mode keeps
+    # the run's last w0 element from the memories, so a memory cleared during
+    # the run would still hold the ones of the element before. The window
+    # opens after that element under every write latency and closes before the
+    # shortest run ends. The release comes late because the simulation runs
+    # faster with the datapath in reset.
+    script.wait_until(sync + 900)
+    script.spi_write(R.CTRL, R.CTRL_DP_RESET)
+    mbist_write = script.cursor
+    script.spi_write(R.CTRL, R.CTRL_DP_RESET | R.CTRL_MBIST_START)
+    script.wait_until(mbist_write + 4025 - S.SPI_SLOT)
+    script.spi_write(R.CTRL, 0, note="datapath released during mbist")
+    netlist_test_mode(script, 1)
+    script.wait_until(mbist_write + 5300)
+    netlist_test_mode(script, 0)
     line.sync(script.cursor + 8)
     script.wait_frames(0)
     script.end()
@@ -1233,7 +1289,8 @@ def case_mbist():
     adc.add_spike(7, adc.next_edge(7, adc_edge_at_cycle(sent_read_end + 60)), 300)
     adc.add_spike(6, test_edge, 300)
     return Case("mbist", "MBIST rejected, passing, failing on two memories, counting after, "
-                "a count lost in test mode", script, adc=adc, extra_cycles=3000)
+                "a count lost in test mode, a clear that waits for MBIST", script, adc=adc,
+                extra_cycles=8000)
 
 
 # ----------------------------------------------------------------------
@@ -1431,6 +1488,39 @@ def case_saturation():
 
 
 # ----------------------------------------------------------------------
+# east link counter saturation
+def case_link_count():
+    # One pair every 32 ADC edges keeps the east link sending a frame with a
+    # companion about every 37 cycles. The train ends when the sent count has
+    # passed 65535 by a few events, so a wrong full-scale value stays short of
+    # 0xFFFF when it is read.
+    train_cycles = 1206000
+    script = Script()
+    pattern_end = startup(script, settings=single_tap() + [(R.PILEUP_SEP, 0)])
+    script.wait(SETTLE)
+    first_sync = script.cursor
+    script.view_sync()
+    script.stream_start()
+    line = Timeline(script, first_sync)
+    train_from = first_sync + 200
+    train_to = train_from + train_cycles
+    line.sync(train_to + 200)
+    counter_checks(script, (R.LINK_SENT_E, R.LINK_DROP_E, R.CLUSTER_DROP))
+    script.wait_frames(0)
+    script.end()
+
+    # pixels 6 and 7 on neighboring edges
+    adc = new_adc(script, 3000)
+    adc.pattern(0, adc_edge_at_cycle(pattern_end))
+    first = adc.next_edge(6, adc_edge_at_cycle(train_from))
+    last = adc_edge_at_cycle(train_to)
+    adc.values[first:last:32, 3] += 400
+    adc.values[first + 1:last:32, 3] += 300
+    return Case("link_count", "east sent counter saturates at 65535", script,
+                adc=adc, extra_cycles=3000, beats=4096)
+
+
+# ----------------------------------------------------------------------
 RUNS = {
     "workload": case_workload,
     "spi": case_spi,
@@ -1443,6 +1533,7 @@ RUNS = {
     "links": case_links,
     "testmode": case_testmode,
     "saturation": case_saturation,
+    "link_count": case_link_count,
 }
 
 

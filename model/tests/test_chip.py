@@ -216,6 +216,60 @@ def test_spi_access_in_test_mode_is_refused():
         Chip().prepare(script, adc, 3000)
 
 
+def window_at_end(closes_script):
+    """A test-mode window near the end of a run, with a spike inside it."""
+    script = Script()
+    script.chip_reset(16)
+    script.lane_align(0)
+    pattern_end = script.cursor + 60
+    script.wait(1000)
+    first_sync = script.cursor
+    script.view_sync()
+    script.stream_start()
+    script.wait_until(first_sync + 300)
+    low = script.cursor
+    script.test_mode(1)
+    script.wait(400)
+    script.test_mode(0)
+    if not closes_script:
+        script.wait(100)
+    script.wait_frames(0)
+    script.end()
+    adc = AdcStream(adc_edge_at_cycle(script.cursor + 3000), 60)
+    adc.pattern(0, adc_edge_at_cycle(pattern_end))
+    adc.add_spike(6, adc.next_edge(6, adc_edge_at_cycle(low + 100)), 300)
+    return script, adc
+
+
+def test_lane_input_may_move_only_in_a_window_that_closes_the_script():
+    script, adc = window_at_end(True)
+    chip = Chip().prepare(script, adc, 3000).finish()
+    assert not chip.raw_writes and not chip.corrected_writes
+
+    script, adc = window_at_end(False)
+    with pytest.raises(ModelError, match="after test mode"):
+        Chip().prepare(script, adc, 3000).finish()
+
+
+def test_clear_waits_for_a_running_mbist():
+    script = Script()
+    script.chip_reset(16)
+    script.spi_write(R.CTRL, R.CTRL_DP_RESET)
+    start = script.spi_write(R.CTRL, R.CTRL_DP_RESET | R.CTRL_MBIST_START)
+    release = script.spi_write(R.CTRL, 0)
+    script.wait(12000)
+    script.end()
+    adc = AdcStream(adc_edge_at_cycle(script.cursor + 3000), 60)
+    chip = Chip().prepare(script, adc, 3000).finish()
+
+    # the clear starts where the run ends, not at the release
+    stop = chip.mbist_runs[0][1]
+    assert chip.dp_releases[-1] == release.start + chip.variant.spi_write_latency
+    assert start.start < chip.dp_releases[-1] < stop
+    assert chip.clear_windows[-1] == (stop, stop + chip.variant.clear_cycles)
+    assert not any(chip.counting[:stop + chip.variant.clear_cycles])
+
+
 def test_fast_read_returns_dead_and_sets_spi_err():
     script = Script()
     script.chip_reset(16)
