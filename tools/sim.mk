@@ -3,7 +3,7 @@
 POPPY        ?= poppy
 POPPY_JOBS   ?= 4
 PYTHON3      ?= python3
-LONG_RUNS    ?= saturation
+LONG_RUNS    ?= saturation link_count
 LONG_DIR     ?= build/bench-long
 LONG_TIMEOUT ?= 1800
 KIT_REF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,7 +20,7 @@ LONG_DESIGN = $(PYTHON3) -c 'import json, sys; d = json.load(open("design.json")
 	print("\n".join(d["files"] + d["bench"]["files"]) if sys.argv[1] == "files" \
 	else d["clocks"][0]["period_ns"])'
 
-.PHONY: bench-long
+.PHONY: bench-long bench-long-mutant
 
 # A run passes only when the simulator exits 0 and the bench's last line is BENCH PASS.
 bench-long:
@@ -45,3 +45,33 @@ bench-long:
 	  fi; \
 	done
 	@echo "bench-long: passed"
+
+# The link_count run on a copy of the RTL whose east sent counter saturates at
+# 0xFFF7. It passes only when the one failed check is the read of LINK_SENT_E.
+MUTANT_DIR = $(LONG_DIR)/mutant
+
+bench-long-mutant:
+	@mkdir -p $(MUTANT_DIR)
+	@for model in $(LONG_MODELS); do \
+	  test -r $$model || { echo "bench-long-mutant: kit model $$model not found"; exit 1; }; \
+	done
+	$(PYTHON3) scripts/sent_count_mutant.py rtl $(MUTANT_DIR)/rtl
+	@$(LONG_DESIGN) files | sed 's|^rtl/|$(MUTANT_DIR)/rtl/|' > $(MUTANT_DIR)/sources.f
+	@set -e; period=$$($(LONG_DESIGN) period); \
+	echo "bench-long-mutant: link_count"; \
+	status=0; \
+	timeout $(LONG_TIMEOUT) $(POPPY) sim $(LONG_MODELS) -f $(MUTANT_DIR)/sources.f \
+	  --top skiffwake_tb -DFUNCTIONAL -nospecify --timescale 1ns/1ps --seed 1 \
+	  --threads $(POPPY_JOBS) --cache $(MUTANT_DIR)/cache \
+	  +test=link_count +period_ns=$$period > $(MUTANT_DIR)/link_count.log 2>&1 || status=$$?; \
+	grep -E '^(FIGURE cycles|BENCH)' $(MUTANT_DIR)/link_count.log | tail -4; \
+	errors=$$(grep -c '^BENCH ERROR' $(MUTANT_DIR)/link_count.log || true); \
+	if [ $$status -ne 0 ] && [ "$$errors" = 1 ] && \
+	   grep -Eq '^BENCH ERROR.*SPI_READ 33 .*expected ffff under mask ffff, read fff[0-9a-e]$$' \
+	     $(MUTANT_DIR)/link_count.log && \
+	   grep -q '^BENCH FAIL: 1 errors' $(MUTANT_DIR)/link_count.log; then \
+	  echo "bench-long-mutant: passed, the run caught the wrong full-scale value"; \
+	else \
+	  echo "bench-long-mutant: failed (exit $$status, $$errors errors), log in $(MUTANT_DIR)/link_count.log"; \
+	  exit 1; \
+	fi
