@@ -34,6 +34,8 @@ ci:
 	$(MAKE) --no-print-directory bench
 	@echo "ci: long bench runs"
 	$(MAKE) --no-print-directory bench-long
+	@echo "ci: long run on a mutated copy of the RTL"
+	$(MAKE) --no-print-directory bench-long-mutant
 	@echo "ci: synthesis, floorplan and global placement"
 	$(MAKE) --no-print-directory place
 	@echo "ci: floorplan and scan targets"

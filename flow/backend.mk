@@ -116,15 +116,18 @@ $(BUILD_DIR)/final_layout.png: $(BUILD_DIR)/final.def
 
 # whole sign-off run, and the timing groups alone between layouts
 # The own checks run first, since a failing sign-off stops make.
-# The views follow only a run whose verdict is SIGNOFF PASS. SIGNOFF_ARGS can
-# add --record or --release.
+# The views, their comparison with flat timing and the timing with the metal
+# fill follow only a run whose verdict is SIGNOFF PASS, since they read its
+# parasitics and report. SIGNOFF_ARGS can add --record or --release.
 signoff: final
-	$(MAKE) --no-print-directory -C $(PROJECT_DIR) checks bench-long
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) checks bench-long bench-long-mutant
 	signoff run $(PROJECT_DIR)/signoff/skiffwake.toml -j 8 $(SIGNOFF_ARGS) --out $(PROJECT_DIR)/build/signoff-full \
 	  > $(PROJECT_DIR)/build/signoff-full.log 2>&1; status=$$?; \
 	  cat $(PROJECT_DIR)/build/signoff-full.log; test $$status -eq 0
 	tail -1 $(PROJECT_DIR)/build/signoff-full.log | grep -q '^SIGNOFF PASS'
-	$(MAKE) --no-print-directory -C $(PROJECT_DIR) views
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) views views-compare
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) fill-timing \
+	  FILL_SIGNOFF_REPORT=$(PROJECT_DIR)/build/signoff-full/report.json
 
 signoff-timing: final
 	signoff run $(PROJECT_DIR)/signoff/skiffwake.toml --only slack,electrical \
