@@ -449,7 +449,11 @@ and ``tests/README.rst`` describes the script commands. While ``test_mode`` is
      - Full edge load on both links, coincident pairs, shared charge across the
        border.
    * - ``cluster``
-     - Directed cluster cases, window 7 with remote events 40 cycles late.
+     - Directed cluster cases, window 7 with remote events 40 cycles late. It
+       ends with a scan shift of zeros longer than any chain, after which
+       every transmit pad must read 0 in test mode while the datapath sends
+       an east frame. This holds on the RTL, whose scan outputs are tied low,
+       and on the netlists, whose chains then hold zeros.
    * - ``resets``
      - Datapath, lane and SPI resets alone in mid-traffic, access in the first
        slot after each.
@@ -460,10 +464,19 @@ and ``tests/README.rst`` describes the script commands. While ``test_mode`` is
    * - ``saturation``
      - Raw and corrected counters reach 65535. It needs 311,000 cycles, so it
        runs in the simulator outside the sign-off bench (``make bench-long``).
+   * - ``link_count``
+     - 65,540 east edge events, so that ``LINK_SENT_E`` passes full scale and
+       must read 0xFFFF. It needs 1,216,000 cycles and runs with
+       ``make bench-long``. ``make bench-long-mutant`` runs it once more on a
+       copy of the RTL whose east sent count saturates at 0xFFF7, and passes
+       only when that read fails.
    * - ``mbist``
-     - MBIST rejected, passing, and with injected faults. It ends with a
-       ``test_mode`` window while an event's counts are written, which must
-       leave them uncounted. The transmit pads are not checked in that window,
+     - MBIST rejected, passing, and with injected faults. A
+       ``test_mode`` window while an event's counts are written must leave
+       them uncounted. A third MBIST run has its datapath reset released
+       mid-run and a ``test_mode`` window over its last writing element, so
+       the memories hold ones at its end and the clear that follows the run
+       must leave zeros. The transmit pads are not checked in those windows,
        so the run holds on the netlists too.
    * - ``spi``
      - Reset values and read-back of every register.
@@ -471,6 +484,6 @@ and ``tests/README.rst`` describes the script commands. While ``test_mode`` is
      - Links before the first ``view_sync``, receiver after reset, idle latency
        and companion frames.
    * - ``testmode``
-     - Transmit pads and counting while ``test_mode`` is 1. It runs as an extra
-       bench on the RTL only, because on the netlist the scan chains drive the
-       pads.
+     - Transmit pads and counting while ``test_mode`` is 1 without a scan
+       shift. It runs as an extra bench on the RTL only, because on the netlist
+       the scan chains drive the pads.

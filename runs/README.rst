@@ -168,3 +168,36 @@ load.
      - n/a
      - n/a
      - ``v1_views_compare.rst``
+   * - F1
+     - ``d113b88``
+     - timing with the metal fill on the release layout (``make
+       fill-timing``): passed, least setup +0.521, least hold +0.115 with fill
+     - +0.521
+     - n/a
+     - +0.115
+     - n/a
+     - n/a
+     - n/a
+     - ``f1_fill_timing.rst``
+   * - V2
+     - ``f1c4d30``
+     - timing models against flat timing on the release layout, models
+       rewritten: passed at three corners, no port over 1 ps optimistic
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``v2_views_compare.rst``
+   * - M1
+     - ``1984275``
+     - bench, coverage and mutants with the new tests: 27 of 30 and 19 of 20
+       by the main bench, mutant 26 by the long run, 6, 7 and 102 argued
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``m1_surviving_mutants.rst``
