@@ -245,10 +245,11 @@ what it left open.
      - medium
      - The mbist run ends with a ``test_mode`` window that must lose a count,
        valid on the RTL and on both netlists, which catches the memory enable
-       stuck at 1. The scan-out mux select stuck at 0 shows only on a pad
+       stuck at 1. The scan-out mux select stuck at 0 showed only on a pad
        whose test-mode value differs between the RTL and the stitched
-       netlist, so only the test-mode run catches it (open).
-     - mutants check of runs S2 and R1: 26 of 30 by the main bench alone
+       netlist. Release 1.0.1 catches it in the main bench (item L-9).
+     - mutants check of runs S2 and R1: 26 of 30 by the main bench alone; 27
+       of 30 from run M1 on
    * - L-4
      - The cluster delay FIFOs index 12 entries with 4-bit pointers, so
        synthesis saw reads of entries 12 to 15 that never happen, and the
@@ -293,12 +294,14 @@ integration notes before release 1.0. None changes the layout.
        from signal wires, so a clock net or a path near its hold margin can
        move after fill with nothing to show it.
      - medium
-     - For release 1.0 the gap stays open. The integration notes (Metal fill)
-       state the fill's spacing to drawn metal and that no net, clock nets
-       included, is kept further from it. A bound on the effect is work after
-       the release.
-     - README open list; integration notes; ``make fill-spacing`` on the final
-       GDS
+     - For release 1.0 the gap stayed open, and the integration notes (Metal
+       fill) state the fill's spacing to drawn metal. Release 1.0.1 bounds the
+       effect: ``make fill-timing`` extracts the chip with its fill as
+       grounded shapes and times every mode and corner, with fill on all
+       nets and on clock or data nets alone. Every target holds, so no net is
+       kept further from the fill.
+     - ``make fill-spacing`` on the final GDS; ``make fill-timing`` (run F1 and
+       the release run R3)
    * - L-7
      - Two full sign-off runs beside the extra-rules DRC and a CI run did not
        fit in 48 GB, and the release verdict was lost.
@@ -308,3 +311,53 @@ integration notes before release 1.0. None changes the layout.
        ``make signoff`` and ``make drc-extra``.
      - the release run from a clean checkout, run alone with its peak memory
        recorded (run R2), and the extra-rules DRC run alone (run D2)
+
+At the release-1.0 check
+------------------------
+
+These findings come from reading release 1.0 and a sign-off run of it from a
+clean checkout. Release 1.0.1 closes L-8 and L-9 and changes no layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-8
+     - Against the 10 ns budget of ``rst_n``, each corner's timing model read
+       0.5 to 1.3 ns more setup slack than flat timing of the chip, and two
+       SPI hold slacks 12 ps more at slow, so a board judged by the models
+       would see margin that the chip does not have.
+     - medium
+     - The model session measures every end of ``rst_n`` without clock
+       latency, and the arcs are restated from it after the model is
+       written. The session takes the flat timer's slews behind the inputs
+       that ``test_mode`` and ``scan_en`` hold. The comparison's bounds are
+       unchanged.
+     - ``make views-compare`` at all three corners (run V2, and the release
+       run R3)
+   * - L-9
+     - Mutants 6, 7, 25 and 26 and control mutants 92 and 102 survived the
+       main bench. The scan-out mux select was caught only by a run that a
+       release does not count, and the east sent counter's saturation needs
+       1.2 million cycles.
+     - medium
+     - ``cluster`` ends with a scan shift and checks the transmit pins in
+       test mode, ``mbist`` releases the datapath reset during a run, and the
+       long run ``link_count`` with ``make bench-long-mutant`` catches the
+       saturation value. Mutants 6, 7 and 102 cannot be told from the design
+       at the ports within the specification. Each has a written argument and
+       stays listed.
+     - mutants check of run M1 and of the release run R3 (27 of 30, 19 of
+       20); ``make bench-long-mutant``; the record of run M1
+   * - L-10
+     - The layout carries no spare cells, so a functional fix after tapeout,
+       such as one for B-1, needs new base layers.
+     - medium
+     - None in release 1.0.1, which changes no layout. Spare cells are to be
+       placed with the next functional change.
+     - README open list

@@ -237,11 +237,22 @@ wires. TopMetal1 and TopMetal2 are filled by the kit's fill script.
   receive none on the layers they use themselves (the SRAMs have no Metal5,
   which is filled over them).
 * The sign-off parasitics are extracted from the routed database, which holds
-  no fill, so the coupling of wires to the fill is not in any timing figure of
-  this chip. Added capacitance slows data paths, which costs setup margin
-  (+0.740 ns at the slow corner), and it can slow one clock branch more than
-  another, which can cost hold margin (+0.121 ns at the fast corner). Neither
-  effect is bounded yet, and this is listed under What is open.
+  no fill. ``make fill-timing`` bounds what the fill does to timing. It adds
+  the fill of the final GDS to a copy of the database as grounded shapes,
+  extracts the chip again with the kit's rules, and times every mode at the
+  three corners with no fill, with fill on every net, and with fill on the
+  clock nets or the data nets alone. Grounded fill is the largest load that
+  floating fill can put on a net, and the two mixed cases cover a fill that
+  loads clock and data nets unevenly. Crosstalk through the fill is not
+  analysed, as sign-off does not analyse it for the wires either.
+* With the fill, the capacitance of all nets rises by 14% and that of the
+  clock nets by 24%. The least setup slack falls from +0.740 to +0.521 ns
+  (``func``, slow) and from +4.791 to +4.285 ns (shift and capture), and the
+  least hold slack from +0.121 to +0.115 ns (fast, fill on clock nets only).
+  ``clk_core`` insertion rises by 0.14 ns at slow, to 2.31 ns, and skew by at
+  most 0.013 ns, to 0.18 ns. The closest shift group edges stay 12.85 ns
+  apart. Every timing target therefore holds with the fill, and no net needs
+  to be kept further from it (run F1; the release run repeats the check).
 
 Keep-out
 --------
@@ -663,8 +674,26 @@ view of the SRAM, because the kit has no -40 C view of the memory.
 
 ``make views-compare``, run after ``make views``, times each corner's model
 in the wrapper and the flat chip with that corner's parasitics, and compares
-the worst setup and hold slack of every port. Its findings (run V1) are
-listed under What is open.
+the worst setup and hold slack of every port. It fails where a model is more
+than 10 ps optimistic or 250 ps pessimistic. ``make signoff`` runs both.
+
+``rst_n`` is bounded on the chip by ``set_max_delay 10.0
+-ignore_clock_latency`` with no hold check, because it is released through
+reset synchronizers. Each model keeps one setup arc of ``rst_n`` against each
+of ``adc_clk``, ``clk_core`` and ``spi_sclk``, and every arc states the delay
+from the pin to the latest end of the reset plus the recovery time there,
+with no clock latency. If you read the chip's own constraint against a model,
+you get the chip's slack (+3.724 ns at slow, +6.084 ns at typical, +7.434 ns
+at fast). The arcs are restated this way after the model is written, because
+the model writer subtracts the clock latency of the synchronizer flops, which
+would make the model up to 1.3 ns optimistic (run V1). The latest end is the
+test-mode input of an ADC reset bypass mux, which flat timing counts although
+``test_mode`` is held low, so each arc alone is up to 1.6 ns pessimistic
+against its own clock. The models also take the sign-off timer's slews behind
+the inputs that ``test_mode`` and ``scan_en`` hold, so the SPI and scan-out
+paths agree with flat timing. In run V2 every port agreed within 1 ps
+optimistic and 0.18 ns pessimistic (``ro_data`` and ``ro_frame``, timed
+against the generated ``ro_clk``).
 
 ``make views`` does not run the layout flow, so build the final database first:
 
@@ -810,8 +839,9 @@ GB, and the machine ended them before their verdicts (runs R1 and C1).
 What is open
 ------------
 
-* The sign-off parasitics leave out the metal fill (see Metal fill), so
-  timing with the fill's coupling is unchecked and not bounded.
+* The sign-off parasitics leave out the metal fill. Its effect is bounded by
+  ``make fill-timing`` (see Metal fill), with grounded fill and without a
+  crosstalk analysis.
 * The process-monitor and temperature-sensor macro is not in this repository.
   Its abstract, its supply connection to the keep-out straps and the routing
   of its signal pins, which the blockage over the box prevents today, must be
@@ -822,10 +852,5 @@ What is open
   has no fix for this.
 * The IR drops are static, with ideal supplies at the pads and no package.
   Dynamic drop and current density are not judged.
-* The timing models disagree with flat timing of the chip at ``rst_n``
-  (``make views-compare``, run V1). Its setup slack against the 10 ns budget,
-  which ignores clock latency, reads 0.5 to 1.3 ns larger in the model than
-  on the chip (+5.016 against +3.724 ns at slow). Judge ``rst_n`` by the
-  chip's own constraint, not by the model. Two SPI hold slacks read 12 ps
-  larger in the model at slow, with margins of 1.7 ns or more. All other port
-  slacks agree within 10 ps optimistic and 0.18 ns pessimistic.
+* The layout has no spare cells, so a functional fix after tapeout needs new
+  base layers (*Design review*, item L-10).
