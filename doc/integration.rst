@@ -342,9 +342,13 @@ Clocks
 The clock tree runs from the ``clk_core`` pad to the four group gates, each near
 the centroid of its group, and on to the flops and SRAM clock pins. The
 specification (section "Floorplan", Clock tree) limits the insertion delay to
-3.5 ns and the skew to 0.6 ns, both measured from the pad. Run R2 measured an
-insertion delay of 2.710 ns with 0.386 ns of skew at the slow corner and
-1.577 ns with 0.410 ns at the fast corner. All 32 chips of a module must take
+3.5 ns and the skew to 0.6 ns, both measured from the pad. From the
+extracted parasitics of run R3, the insertion delay is 2.167 ns with 0.178 ns
+of skew at the slow corner and 0.905 ns with 0.070 ns at the fast corner, and
+with the metal fill 2.308 ns with 0.183 ns and 0.962 ns with 0.083 ns
+(``make fill-timing``). ``make checks``, which runs before the chip is
+extracted, estimates the wires from placement and reads more (2.710 ns with
+0.386 ns at slow, 1.577 ns with 0.410 ns at fast). All 32 chips of a module must take
 ``clk_core`` from one source, because each chip samples the link nibbles of
 its neighbors and the shared ``view_sync`` on its local ``clk_core``.
 
@@ -529,9 +533,11 @@ test cycle. The counter is reset by ``rst_n``, so the first rising edge after
 the release pulses group 0, the next group 1, and so on. Each group thus
 shifts at 12.5 MHz, and the short high phase keeps the edges of one group at
 least 10 ns from those of any other, which leaves 4 ns for pad duty-cycle
-distortion and group skew. Run R2 measured 12.726 ns between the closest
-edges of two groups at their flops at the slow corner, and 13.248 ns at the
-fast corner. With ``scan_en`` low all four groups pulse on the
+distortion and group skew. From the extracted parasitics of run R3 the
+closest edges of two groups at their flops are 12.881 ns apart at the slow
+corner and 13.517 ns at the fast corner, and 12.852 ns and 13.519 ns with the
+metal fill. The placement estimate of ``make checks`` reads 12.726 ns and
+13.248 ns. With ``scan_en`` low all four groups pulse on the
 same edge. The counter keeps counting through capture, so the order of the
 groups continues after it.
 
@@ -714,10 +720,10 @@ once and the threads of each.
 Results
 -------
 
-The figures come from the release run R2, which rebuilt the routed chip of
-run B4 unchanged from a clean checkout of commit ``b28e0c9`` and signed it off
-with the release bars, and from ``make ir-results`` on the B4 build (see the
-run records). IR drops are
+The figures come from the release run R3, which rebuilt the routed chip of
+runs B4 and R2 unchanged from a clean checkout of commit ``18be33f`` and
+signed it off with the release bars, and from ``make ir-results`` on the B4
+build (see the run records). IR drops are
 static, at the typical corner, in percent of the 1.2 V supply, fed at the
 four core supply pads of each rail. The maps show each rail at 1.25 times the
 workload's power. Sign-off gives the pileup workload 88.1 mW at the typical
@@ -738,12 +744,12 @@ draw through the pad ring's own rails, which it does not model.
      - 0.845%
      - clock buffer at (1192, 934)
      - 1.6%
-     - R2
+     - R3
    * - IR drop, pileup workload, own power, VSS
      - 0.979%
      - clock buffer at (1905, 923)
      - 1.6%
-     - R2
+     - R3
    * - IR drop, pileup workload, 1.25 times, VDD
      - 1.057%
      - as at its own power
@@ -758,43 +764,43 @@ draw through the pad ring's own rails, which it does not model.
      - 0.923%
      - (2358, 881), east of the cluster strip
      - none
-     - R2, ``make checks``
+     - R3, ``make checks``
    * - IR drop, scan shift, own power, VSS
      - 1.021%
      - (2357, 885)
      - none
-     - R2, ``make checks``
+     - R3, ``make checks``
    * - IR drop, scan shift, 1.25 times, VDD
      - 1.154%
      - (2358, 881)
      - 2%
-     - R2, ``make checks``
+     - R3, ``make checks``
    * - IR drop, scan shift, 1.25 times, VSS
      - 1.277%
      - (2358, 884)
      - 2%
-     - R2, ``make checks``
+     - R3, ``make checks``
    * - Scan shift simulation, all eight chains
      - pass, chains of 1260, 1261, 1342, 1343, 1347, 1348, 1242 and 1243 flops
      -
      - each chain returns its load after its length, capture changes flops
-     - R2, ``make checks``
+     - R3, ``make checks``
    * - MBIST simulation, final routed netlist
      - pass, ``MBIST_FAIL`` 0x00 clean and 0x24 with 0x24 injected, 54 us a run
      -
      - as written
-     - R2, ``make checks``
+     - R3, ``make checks``
    * - Four-state reset check, final netlist
      - pass, no output unknown in 2,984 cycles after the release
      -
      - none unknown
-     - R2, ``make checks``
+     - R3, ``make checks``
    * - Sign-off with the release bars
      - SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and faults not
        applicable)
      -
      - SIGNOFF PASS
-     - R2
+     - R3
    * - DRC with the kit's extra rules
      - 863 rules and density, 0 markers
      -
@@ -804,7 +810,17 @@ draw through the pad ring's own rails, which it does not model.
      - 13 of 13 read-backs passed
      -
      - all pass
-     - R2, ``make views``
+     - R3, ``make views``
+   * - Timing models against flat timing, every port at three corners
+     - at most 0.001 ns optimistic, 0.184 ns pessimistic
+     -
+     - 0.010 optimistic, 0.250 pessimistic
+     - R3, ``make views-compare``
+   * - Timing with the metal fill, least slack of every mode
+     - setup +0.521 ns (slow), hold +0.115 ns (fast)
+     -
+     - 0
+     - R3, ``make fill-timing``
 
 .. image:: images/ir_pileup_vdd.png
    :width: 45%
@@ -824,11 +840,13 @@ Running the sign-off
 --------------------
 
 ``make signoff`` rebuilds the chip from the committed files, runs the own
-checks and the long bench, signs off with eight jobs and writes the views. In
-run R2, from a clean checkout on a machine of 15 cores and 47 GB, it took 63
-minutes: 5 to the routed database, 5 for the GDS, 6 for the own checks and the
-long bench, 46 for sign-off and 1 for the views. It used 4.9 cores on average
-and peaked at 19.2 GB in use on the machine, 9.1 GB in its largest process.
+checks and the long bench, signs off with eight jobs, and after SIGNOFF PASS
+writes the views, compares the timing models with flat timing and times the
+chip with its metal fill. In run R3, from a clean checkout on a machine of 15
+cores and 47 GB, it took 75 minutes: 4 to the routed database, 4 for the GDS,
+5 for the own checks and the long bench, 41 for sign-off, 5 for the views and
+their comparison, and 15 for the timing with fill. It used 5 cores on average
+and peaked at 21.3 GiB in use on the machine, 9.0 GiB in its largest process.
 ``make drc-extra`` runs DRC with the kit's extra rules, which the release bars
 leave out at this size. In run D2 it took 1 h 57 min, most of it in one rule
 group that runs flat on one core (109 minutes), and peaked at 15.3 GB in use

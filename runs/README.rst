@@ -201,3 +201,15 @@ load.
      - n/a
      - n/a
      - ``m1_surviving_mutants.rst``
+   * - R3
+     - ``18be33f``
+     - release 1.0.1, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       checkout, run alone: SIGNOFF PASS, views compared, fill timing passed;
+       layout equal to R2
+     - +0.740
+     - 0
+     - +0.121
+     - 0
+     - 0
+     - 1,233,490
+     - ``r3_release.rst``

@@ -27,7 +27,7 @@ below were written from the specification (commits ``b640575`` and
      - ``test_mode`` stuck at 0 at the select of the scan-out mux on
        ``nbr_e_tx[0]``
      - ``cluster`` ends by shifting zeros for 1,500 pulses a group (chains
-       are 1,260 to 1,348 flops), then checks that every transmit pin reads 0
+       are 1,242 to 1,348 flops), then checks that every transmit pin reads 0
        in test mode while a pulse makes the datapath send an east frame.
      - killed by the main bench: ``nbr_e_tx is 1 in test mode``
    * - 92

@@ -52,8 +52,9 @@ What the command ran
        script was seen to fail on a copy of the GDS with one byte changed)
    * - Own checks (``make checks``)
      - 5 min
-     - passed: scan shift through all eight chains (1260 to 1348 flops), the
-       four-state check (2,984 cycles, no unknown output), MBIST on the netlist
+     - passed: scan shift through all eight chains (1242 to 1348 flops; this
+       record first gave 1260, the shorter chain of group 0), the four-state
+       check (2,984 cycles, no unknown output), MBIST on the netlist
        (0x00 clean, 0x24 injected and found), group edges 12.726 ns apart at
        slow and 13.248 ns at fast, insertion 2.710 / 1.577 ns and skew 0.386 /
        0.410 ns (slow / fast), hold buffers 1.38% of cell area, shift IR drop
