@@ -103,8 +103,10 @@ Open:
   until its link has been idle for four beats (`doc/design_review.rst`, B-1).
 - The cell count is well above the first estimate, mainly because of the
   cluster unit (B-2).
-- The nine bench runs take about 34 s of the 40 s that sign-off allows
-  (34.3 s in R3).
+- The nine bench runs are close to the 40 s that sign-off allows: 34.3 s in
+  R3, and 40.2 s in the CI run of commit `00c5927`, where the mutant and
+  coverage builds ran beside them. Sign-off passed the bench there with the
+  note that over 40 s makes the gate-level and mutant checks slow.
 - Of the 2,976 antenna diodes at the SRAM edges, 345 were legalized more than
   30 um from their pins, up to 81 um.
 - The bound on the fill's effect takes the fill as grounded and analyses no
