@@ -164,9 +164,92 @@ Receive rules
    the offset. Every event then reaches the neighbor's comparator within 40
    cycles of its stamp.
 
-After ``rst_n``, a datapath reset or a realignment, a receiver accepts a start
-bit only after four zero nibbles in a row. A datapath reset clears waiting events
-and lets a frame in flight finish. A realignment abandons the frame in flight.
+A datapath reset clears waiting events and lets a frame in flight finish. A
+realignment abandons the frame in flight.
+
+Link alignment
+~~~~~~~~~~~~~~
+
+Each receiver is aligned or unaligned, and ``STATUS`` shows the state of both
+sides. A receiver is unaligned after ``rst_n``, during and after a datapath
+reset, and from the cycle after a realignment. It counts zero nibbles only while
+the time base is aligned, so the count starts at the first ``view_sync`` after
+``rst_n``, and a realignment restarts it. The count is taken at the edges that
+begin beat phase 0, and a nonzero nibble sets it back to 0. The receiver is
+aligned from the cycle that the fourth zero nibble in a row is decoded at. This
+cycle is called T below. It is a phase-0 cycle, and the receiver takes every
+frame that starts in cycle T or later. Because a frame never holds four zero
+nibbles in a row, four zero nibbles always end at a beat between frames.
+
+While a side's receiver is unaligned, its transmitter starts no event frame.
+
+* Each event that reaches the transmitter is dropped and counted in
+  ``LINK_DROP``, so the local comparator takes it as not delivered.
+* Events that wait in the slots when the receiver loses alignment are dropped,
+  and counted, in the first cycle in which it is unaligned.
+* Once the datapath reset has ended and the time base is aligned, the
+  transmitter sends alignment requests. It lets a frame in flight end, sends
+  four idle beats, starts a request on the next beat, and starts another one
+  every 16 beats (a 5-beat request and 11 idle beats) until the receiver is
+  aligned. A request that has started is sent in full.
+
+Once the receiver is aligned in cycle T, the transmitter takes only events
+stamped T+9 or later (T plus the largest window of 7, plus 1). Earlier events
+are dropped and counted as above. A neighbor event within a window of such an
+event is stamped T+2 or later, so the neighbor sends it in a frame that starts
+in cycle T or later, which this receiver takes, or drops it and takes it as not
+delivered. Both chips therefore relate the same delivered events.
+
+A frame that the neighbor sends while this receiver is unaligned is not
+received, while the neighbor counts its events as sent and delivered. Such an
+event is stamped before T, so no event that this chip delivers lies within a
+window of it, and it relates to nothing across the boundary on either chip.
+
+Alignment request
+   A request is a base frame of five nibbles with amplitude 0, comp 0, row 0
+   and the stamp field set to F-1 for a request that starts in cycle F. No event
+   has amplitude 0, so a receiver never takes a request for an event. Because
+   F-1 ends in binary 11, nibble 1 is nonzero and only nibbles 2 to 4 are 0,
+   and the stamp passes the receive check. The receiver recognizes a request in
+   cycle F+20, where it would present an event. It never presents a request to
+   the comparator, nor counts it in ``LINK_RECV`` or ``LINK_ERR``. Any base
+   frame of amplitude 0 is taken as a request and ends after nibble 4.
+
+Idle beats on a received request
+   When a receiver takes a request, its own transmitter on that side sends four
+   idle beats before its next frame. The frame in flight ends first, so the
+   four idle beats are the first four beats after it. Events keep waiting in the
+   slots meanwhile, and the usual rule drops those that become too old, in every
+   phase-0 cycle without a frame in progress.
+
+How long alignment takes
+   With an idle neighbor, a receiver aligns 16 to 19 cycles after it starts to
+   count. With a neighbor that sends back to back at line rate, the time is set
+   by the request:
+
+   * The first request starts at most 20 cycles after the count starts (after
+     the cycle in which a datapath reset ends, after cycle 0 of the first view
+     after ``rst_n``, or after a realignment). This needs the datapath reset to
+     last at least 36 cycles, so that the frame in flight has ended. Any reset
+     written over SPI lasts far longer.
+   * The neighbor takes the request in cycle F+20. Its frame in flight ends by
+     cycle F+56 (it may have started one of 9 nibbles in cycle F+20), and its
+     four idle beats are decoded here by cycle F+72.
+
+   The receiver is therefore aligned within 92 cycles of the start of its count.
+   After a realignment the neighbor's receiver can still be reading the frame
+   that was cut, and may read the first request as data. It then takes the next
+   one, 64 cycles later, so the bound after a realignment is 156 cycles.
+
+Results near a neighbor's reset
+   A neighbor's ``rst_n`` drops its link to 0 at once and can cut a frame, which
+   this receiver then reads with zero nibbles at its end (a truncated
+   amplitude). A realignment of either chip cuts frames too. Results of boundary
+   events stamped from 64 cycles before a neighbor's ``rst_n``, datapath reset
+   or realignment begins until 64 cycles after it ends are not specified, in
+   either direction. For ``rst_n`` the end is cycle 0 of the first view after
+   it, and for a datapath reset the cycle in which it ends. The counters count
+   what was sent, dropped and received in that time.
 
 Readout port
 ------------
@@ -254,7 +337,7 @@ Addresses are 7 bits, registers 16 bits. Unused addresses and bits read 0.
      -
      - [0] aligned, [1] realign, [2] clear_busy, [3] counting_enabled, [4]
        mbist_busy, [5] mbist_done, [6] mbist_rejected, [7] spi_err, [11:8]
-       lane_cap_valid
+       lane_cap_valid, [12] west link aligned, [13] east link aligned
    * - 0x03
      - STATUS_CLR
      - WO
@@ -359,6 +442,7 @@ Addresses are 7 bits, registers 16 bits. Unused addresses and bits read 0.
 Counters are 16 bits and saturate. The datapath reset clears them, except
 ``FIFO_DROP``, which belongs to the lanes and is cleared by ``rst_n`` and
 ``CTRL.adc_reset``. A companion counts as a sent and received event of its own.
+An alignment request is never counted as sent, received or in error.
 ``LANE_CAP`` registers read 0 until their lane's capture is valid.
 
 Resets
@@ -373,12 +457,15 @@ Resets
    * - ``rst_n``
      - Everything. The links send zeros until the first ``view_sync``, the
        memories are cleared (512 cycles), and counting starts once both have
-       happened.
+       happened. The receivers count zero nibbles from the first
+       ``view_sync`` on and align as the neighbor link section describes.
    * - ``CTRL.dp_reset``
      - Engines, cluster unit, link queues and receivers, histogram units,
        readout and counters. The time base, the registers and MBIST keep
        running, and a link frame in flight finishes. The memories are cleared
-       after release, then counting resumes.
+       after release, then counting resumes. The receivers are unaligned until
+       they find four zero nibbles after release, and the neighbor's results
+       around the reset are not specified (see Link alignment).
    * - ``CTRL.adc_reset``
      - The four lanes and their FIFOs. Samples stop, engine state is kept, and
        the lane phase must be found again.
@@ -415,6 +502,11 @@ SPI write while the core is in reset
    Ignored under ``rst_n``. Under ``CTRL.dp_reset`` the registers keep working,
    which is how you release it.
 Link frame at a reset
-   See the neighbor link section. A frame cut by a realignment is lost on both
-   chips, and results of events within 64 cycles of a realignment are not
-   specified.
+   See Link alignment. A frame cut by a realignment or by a neighbor's
+   ``rst_n`` is lost or truncated, and results of boundary events within 64
+   cycles of a neighbor's reset or realignment are not specified.
+Request among frames
+   A request takes a frame slot of its own, so it never shares a frame with an
+   event. The neighbor's idle beats on a request delay its waiting events by at
+   most four beats, and an event still leaves only while it can arrive within
+   40 cycles of its stamp.

@@ -192,6 +192,18 @@ events of one edge column that wait together, the larger is sent first and the
 other rides along as a companion when it still arrives in time. A side carries at
 most one base frame per 20 cycles, which is 5.75 M events per second at 115 MHz.
 
+A receiver that comes out of a reset must find four idle beats before it can
+take a start bit, and a neighbor that sends back to back never leaves them. Each
+receiver therefore has an aligned state. While it is unaligned, its own
+transmitter sends no events and asks the neighbor for idle beats with an
+alignment request, a base frame of amplitude 0 that costs no latency at the
+receiver and is never counted. The transmitter takes events again only from
+nine cycles after alignment, so that every relation across the boundary is
+between events that both chips hold. The interface specification, section Link
+alignment, gives the rules and derives the alignment time (at most 92 cycles at
+line rate, 156 after a realignment). Throughput is unchanged while no reset is
+in progress, because requests and their idle beats occur only around a reset.
+
 Counting and the view ring
 --------------------------
 

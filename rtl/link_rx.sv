@@ -11,15 +11,17 @@ module link_rx (
   output logic [11:0] rx_amp,
   output logic [5:0]  rx_stamp,
   output logic        received,
-  output logic        error
+  output logic        error,
+  output logic        link_aligned,
+  output logic        request
 );
 
   localparam int MAX_DELAY = 19;
 
   // The pins are sampled at the edge that begins phase 3, three cycles after the
   // neighbor launched the nibble. The nibble is decoded at the next edge, which
-  // begins phase 0. Idle nibbles are counted before the first view_sync too, so
-  // a receiver on an idle line takes the first frame after alignment.
+  // begins phase 0. Idle nibbles count only once the time base is aligned,
+  // because the beat phase before the first view_sync is arbitrary.
   logic       sample_edge;
   logic       decode_edge;
   logic [3:0] sample_q;
@@ -64,9 +66,15 @@ module link_rx (
 
   logic present_base;
   logic present_second;
+  logic is_request;
 
   // accept a start bit only after four idle nibbles
   assign synced = zeros == 3'd4;
+  assign link_aligned = synced;
+
+  // A base frame of amplitude 0 is an alignment request. It ends after nibble
+  // 4 and is never presented, counted or checked.
+  assign is_request = (amp_q == '0) && (sample_q[3:1] == 3'd0);
 
   assign present_base = decode_edge & aligned & in_frame & (index == 4'd4);
   assign present_second = decode_edge & aligned & in_frame & (index == 4'd8);
@@ -84,14 +92,11 @@ module link_rx (
       base_stamp <= '0;
       offset_q <= '0;
       second_amp <= '0;
-    end else if (realign) begin
+    end else if (realign || !aligned) begin
       zeros <= '0;
       in_frame <= 1'b0;
     end else if (decode_edge) begin
-      if (!aligned) begin
-        in_frame <= 1'b0;
-        zeros <= (sample_q != 4'd0) ? 3'd0 : synced ? 3'd4 : zeros + 3'd1;
-      end else if (!synced) begin
+      if (!synced) begin
         zeros <= (sample_q == 4'd0) ? zeros + 3'd1 : 3'd0;
       end else if (!in_frame) begin
         if (sample_q[3]) begin
@@ -112,7 +117,7 @@ module link_rx (
           4'd4: begin
             base_ok <= delay_ok;
             base_stamp <= stamp;
-            in_frame <= sample_q[0];
+            in_frame <= sample_q[0] & !is_request;
           end
           4'd5: offset_q <= sample_q;
           4'd6: second_amp[11:8] <= sample_q;
@@ -132,12 +137,16 @@ module link_rx (
       rx_stamp <= '0;
       received <= 1'b0;
       error <= 1'b0;
+      request <= 1'b0;
     end else begin
       rx_valid <= 1'b0;
       received <= 1'b0;
       error <= 1'b0;
+      request <= 1'b0;
 
-      if (present_base) begin
+      if (present_base && is_request) begin
+        request <= 1'b1;
+      end else if (present_base) begin
         rx_valid <= delay_ok;
         rx_row <= row_q;
         rx_amp <= {amp_q, sample_q[3:1]};
@@ -155,6 +164,14 @@ module link_rx (
       end
     end
   end
+
+  // never present a request
+  assert property (@(posedge clk) disable iff (!dp_rst_n) request |-> !rx_valid && !received && !error)
+    else $error("link receiver presented an alignment request");
+
+  // lose alignment at a realignment and stay unaligned while the time base is
+  assert property (@(posedge clk) disable iff (!dp_rst_n) (realign || !aligned) |=> !link_aligned)
+    else $error("link receiver aligned across a realignment");
 
   // sample only at edges that begin a phase-3 cycle
   assert property (@(posedge clk) disable iff (!dp_rst_n) (!$stable(sample_q) && !realign && !$rose(aligned)) |-> cycle[1:0] == 2'd3)

@@ -6,6 +6,8 @@ module link_tx (
   input  logic [5:0]  cycle,
   input  logic        aligned,
   input  logic        realign,
+  input  logic        link_aligned,
+  input  logic        request,
   input  logic        ev_valid,
   input  logic        ev_row,
   input  logic [11:0] ev_amp,
@@ -19,6 +21,9 @@ module link_tx (
   localparam int MAX_WAIT = 20;
   localparam int COMPANION_LATE = 4;
   localparam int COMPANION_SPREAD = 7;
+  localparam int HOLD_OFF = 9;
+  localparam int IDLE_BEATS = 4;
+  localparam int REQUEST_PERIOD = 16;
 
   // Every decision is taken in the cycle before the phase-0 edge it launches at.
   // An event reaches the transmitter in its stamp cycle, so it is pending from
@@ -34,16 +39,33 @@ module link_tx (
   logic [5:0]  slot_stamp [2];
 
   logic        arrive;
+  logic        accept;
   logic        arrive_drop;
   logic        take;
   logic [1:0]  pend_valid;
   logic [11:0] pend_amp [2];
   logic [5:0]  pend_stamp [2];
+  logic [3:0]  hold;
+
+  // After the receiver aligns in cycle T, take only events stamped T+9 or
+  // later. A neighbor event within the largest window (7) of such an event
+  // then leaves in a frame that starts after T, which the receiver takes.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      hold <= 4'(HOLD_OFF);
+    end else if (!link_aligned) begin
+      hold <= 4'(HOLD_OFF);
+    end else if (hold != 4'd0) begin
+      hold <= hold - 4'd1;
+    end
+  end
+
+  assign accept = link_aligned & (hold == 4'd0);
 
   // check an arrival against the slots as they stand
   assign arrive = ev_valid & aligned & dp_rst_n;
-  assign arrive_drop = arrive & slot_valid[ev_row];
-  assign take = arrive & !slot_valid[ev_row];
+  assign arrive_drop = arrive & (!accept | slot_valid[ev_row]);
+  assign take = arrive & accept & !slot_valid[ev_row];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -59,6 +81,7 @@ module link_tx (
   end
 
   logic       active;
+  logic       requesting;
   logic [3:0] beat;
   logic       has_companion;
   logic       first_row;
@@ -80,6 +103,9 @@ module link_tx (
   logic       start;
   logic       pick;
   logic [5:0] pend_age [2];
+  logic [2:0] quiet;
+  logic [3:0] wait_beats;
+  logic       start_request;
 
   // drop stale events, then start a frame with the larger one
   always_comb begin
@@ -90,8 +116,39 @@ module link_tx (
     end
   end
 
-  assign opportunity = beat_edge & free;
-  assign start = opportunity & (|live);
+  assign opportunity = beat_edge & free & link_aligned;
+  assign start = opportunity & (quiet == 3'd0) & (|live);
+  assign start_request = beat_edge & free & !link_aligned & (wait_beats == 4'd0);
+
+  // send idle beats before the next frame once the neighbor asks to align
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      quiet <= '0;
+    end else if (request) begin
+      quiet <= 3'(IDLE_BEATS);
+    end else if (beat_edge && free && quiet != 3'd0) begin
+      quiet <= quiet - 3'd1;
+    end
+  end
+
+  // While the receiver is unaligned, send idle beats after the frame in flight
+  // and then a request every 16 beats. The request is a base frame of amplitude
+  // 0 stamped one cycle before it starts, so it passes the neighbor's stamp check.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      wait_beats <= 4'(IDLE_BEATS);
+    end else if (link_aligned || realign) begin
+      wait_beats <= 4'(IDLE_BEATS);
+    end else if (beat_edge) begin
+      if (start_request) begin
+        wait_beats <= 4'(REQUEST_PERIOD - 1);
+      end else if (active && !requesting && !last) begin
+        wait_beats <= 4'(IDLE_BEATS);
+      end else if (wait_beats != 4'd0) begin
+        wait_beats <= wait_beats - 4'd1;
+      end
+    end
+  end
   assign pick = live[1] & (!live[0] | pend_amp[1] > pend_amp[0]);
 
   logic       companion_edge;
@@ -104,14 +161,14 @@ module link_tx (
   logic       companion;
 
   // add the other row as companion if it was pending in time and close in stamp
-  assign companion_edge = beat_edge & active & (beat == 4'd3);
+  assign companion_edge = beat_edge & active & !requesting & (beat == 4'd3);
   assign other = !first_row;
   assign frame_start = next_cycle - 6'd16;
   assign lateness = slot_stamp[other] - frame_start;
   assign spread = slot_stamp[other] - first_stamp;
   assign late_ok = (lateness < 6'd32) | (lateness >= 6'(64 - COMPANION_LATE));
   assign spread_ok = (spread != 6'd0) & ((spread <= 6'(COMPANION_SPREAD)) | (spread >= 6'(64 - COMPANION_SPREAD)));
-  assign companion = companion_edge & slot_valid[other] & late_ok & spread_ok;
+  assign companion = companion_edge & link_aligned & slot_valid[other] & late_ok & spread_ok;
 
   // update the slots and report sent events
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -134,6 +191,10 @@ module link_tx (
           slot_valid[r] <= live[r] & !(start && pick == 1'(r));
         end
 
+        if (!link_aligned) begin
+          slot_valid[r] <= 1'b0;
+        end
+
         if (start && pick == 1'(r)) begin
           sent[r] <= 1'b1;
           sent_stamp[6*r +: 6] <= pend_stamp[r];
@@ -148,11 +209,14 @@ module link_tx (
     end
   end
 
-  // count drops of this cycle
+  // count drops of this cycle, and waiting events when alignment is lost
   always_comb begin
     dropped = 2'(arrive_drop);
     if (opportunity) begin
       dropped = dropped + 2'(stale[0]) + 2'(stale[1]);
+    end
+    if (!link_aligned) begin
+      dropped = dropped + 2'(slot_valid[0]) + 2'(slot_valid[1]);
     end
   end
 
@@ -161,6 +225,7 @@ module link_tx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
+      requesting <= 1'b0;
       beat <= '0;
       has_companion <= 1'b0;
       first_row <= 1'b0;
@@ -174,12 +239,22 @@ module link_tx (
     end else if (beat_edge) begin
       if (start) begin
         active <= 1'b1;
+        requesting <= 1'b0;
         beat <= 4'd0;
         has_companion <= 1'b0;
         first_row <= pick;
         first_stamp <= pend_stamp[pick];
         first_amp <= pend_amp[pick];
         tx_q <= {1'b1, pick, pend_stamp[pick][4:3]};
+      end else if (start_request) begin
+        active <= 1'b1;
+        requesting <= 1'b1;
+        beat <= 4'd0;
+        has_companion <= 1'b0;
+        first_row <= 1'b0;
+        first_stamp <= cycle;
+        first_amp <= '0;
+        tx_q <= {2'b10, cycle[4:3]};
       end else if (active && !last) begin
         beat <= beat + 4'd1;
         case (beat)
@@ -206,6 +281,14 @@ module link_tx (
   end
 
   assign tx_pins = tx_q;
+
+  // start no event frame while the receiver is unaligned
+  assert property (@(posedge clk) disable iff (!dp_rst_n) (sent != 2'b00) |-> $past(link_aligned))
+    else $error("link transmitter sent an event while unaligned");
+
+  // take no event in the nine cycles from alignment on
+  assert property (@(posedge clk) disable iff (!dp_rst_n) take |-> $past(link_aligned, HOLD_OFF))
+    else $error("link transmitter took an event too soon after alignment");
 
   // launch only at edges that begin a phase-0 cycle
   assert property (@(posedge clk) disable iff (!rst_n) !$stable(tx_q) |-> cycle[1:0] == 2'd0)

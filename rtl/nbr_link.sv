@@ -21,12 +21,14 @@ module nbr_link (
   output logic [15:0] sent_count,
   output logic [15:0] drop_count,
   output logic [15:0] recv_count,
-  output logic [15:0] err_count
+  output logic [15:0] err_count,
+  output logic        link_aligned
 );
 
   logic [1:0] dropped;
   logic       received;
   logic       error;
+  logic       request;
 
   link_tx u_tx (
     .clk        (clk),
@@ -35,6 +37,8 @@ module nbr_link (
     .cycle      (cycle),
     .aligned    (aligned),
     .realign    (realign),
+    .link_aligned (link_aligned),
+    .request    (request),
     .ev_valid   (ev_valid),
     .ev_row     (ev_row),
     .ev_amp     (ev_amp),
@@ -57,7 +61,9 @@ module nbr_link (
     .rx_amp   (rx_amp),
     .rx_stamp (rx_stamp),
     .received (received),
-    .error    (error)
+    .error    (error),
+    .link_aligned (link_aligned),
+    .request  (request)
   );
 
   // add to a counter and hold it at full scale

@@ -53,6 +53,8 @@ module skiffwake_core #(
   logic         aligned;
   logic         sync_pulse;
   logic         realign;
+  logic         link_aligned_w;
+  logic         link_aligned_e;
 
   // registers
   logic         dp_reset;
@@ -295,6 +297,8 @@ module skiffwake_core #(
     .lane_cap0        (lane_cap0),
     .lane_cap1        (lane_cap1),
     .lane_cap_valid   (lane_cap_valid),
+    .link_aligned_w   (link_aligned_w),
+    .link_aligned_e   (link_aligned_e),
     .link_sent_w      (link_sent_w),
     .link_drop_w      (link_drop_w),
     .link_recv_w      (link_recv_w),
@@ -459,7 +463,8 @@ module skiffwake_core #(
     .sent_count (link_sent_w),
     .drop_count (link_drop_w),
     .recv_count (link_recv_w),
-    .err_count  (link_err_w)
+    .err_count  (link_err_w),
+    .link_aligned (link_aligned_w)
   );
 
   // east neighbor link
@@ -485,7 +490,8 @@ module skiffwake_core #(
     .sent_count (link_sent_e),
     .drop_count (link_drop_e),
     .recv_count (link_recv_e),
-    .err_count  (link_err_e)
+    .err_count  (link_err_e),
+    .link_aligned (link_aligned_e)
   );
 
   // carry winners to the corrected memories

@@ -36,6 +36,8 @@ module spi_regs #(
   input  logic [39:0]          lane_cap0,
   input  logic [39:0]          lane_cap1,
   input  logic [3:0]           lane_cap_valid,
+  input  logic                 link_aligned_w,
+  input  logic                 link_aligned_e,
   input  logic [15:0]          link_sent_w,
   input  logic [15:0]          link_drop_w,
   input  logic [15:0]          link_recv_w,
@@ -135,8 +137,8 @@ module spi_regs #(
     case (address)
       7'h00: read_value = ChipId;
       7'h01: read_value = {7'd0, 1'b0, lane_phase, 2'd0, adc_reset, dp_reset};
-      7'h02: read_value = {4'd0, lane_cap_valid, spi_err_sticky, rejected_sticky, mbist_done,
-                           mbist_busy, counting_enabled, clear_busy, realign_sticky, aligned};
+      7'h02: read_value = {2'd0, link_aligned_e, link_aligned_w, lane_cap_valid, spi_err_sticky,
+                           rejected_sticky, mbist_done, mbist_busy, counting_enabled, clear_busy, realign_sticky, aligned};
       7'h04: read_value = {8'd0, mbist_fail};
       7'h05: read_value = {8'd0, mbist_inject};
       7'h10: read_value = {4'd0, trig};
