@@ -88,3 +88,36 @@ $(BUILD_DIR)/equivalence.pass: $(BUILD_DIR)/synth.v $(BUILD_DIR)/placed.v $(RTL_
 
 .PHONY: eqcheck
 eqcheck: $(BUILD_DIR)/equivalence.pass
+
+# Size of the link fix of release 1.1: nbr_link synthesized alone at release
+# 1.0.1 and at the working tree, with the chip's synthesis script and clock.
+# The net difference per cell kind sizes the spare group beside each link.
+LINK_FIX_DIR    = $(PROJECT_DIR)/build/link-fix
+LINK_FIX_COMMIT = 18be33f4368ddb878bc81c01ab81d99624f19b40
+LINK_FIX_FILES  = nbr_link link_tx link_rx
+
+.PHONY: link-fix-size
+link-fix-size:
+	rm -rf $(LINK_FIX_DIR) && mkdir -p $(LINK_FIX_DIR)/release-1.0.1 $(LINK_FIX_DIR)/current
+	for name in $(LINK_FIX_FILES); do \
+	  git -C $(PROJECT_DIR) show $(LINK_FIX_COMMIT):rtl/$$name.sv > $(LINK_FIX_DIR)/release-1.0.1/$$name.sv; \
+	  cp $(PROJECT_DIR)/rtl/$$name.sv $(LINK_FIX_DIR)/current/; \
+	done
+	period=$$($(PYTHON) -c 'import json; print(json.load(open("$(PROJECT_DIR)/design.json"))["clocks"][0]["period_ns"])'); \
+	  echo "create_clock -name clk_core -period $$period [get_ports clk]" > $(LINK_FIX_DIR)/clock.sdc
+	set -e; for version in release-1.0.1 current; do \
+	  dir=$(LINK_FIX_DIR)/$$version; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_NAME=$(SRAM_NAME) DESIGN_NAME=nbr_link \
+	  SYNTH_RTL="$(addprefix $$dir/,$(addsuffix .sv,$(LINK_FIX_FILES)))" SYNTH_SDC=$(LINK_FIX_DIR)/clock.sdc \
+	  SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_STAGES=$$dir/stages \
+	  SYNTH_REPORT=$$dir/cells.rpt SYNTH_NETLIST=$$dir/nbr_link.v \
+	  $(GATESYN) $(PROJECT_DIR)/tools/synth.tcl > $$dir/synth.log 2>&1 || { tail -20 $$dir/synth.log; exit 1; }; \
+	  echo "$$version: $$(grep -E '^(cells|registers|area) ' $$dir/synth.log | tr '\n' ' ')"; \
+	done
+	awk '$$3 ~ /^sg13g2_/ { count[FILENAME == ARGV[1] ? "old" : "new", $$3] += $$1; kinds[$$3] = 1 } \
+	  END { for (kind in kinds) { delta = count["new", kind] - count["old", kind]; \
+	    if (delta != 0) printf "  %-20s %+d\n", kind, delta; net += delta; \
+	    if (kind ~ /df/) flops += delta } \
+	    printf "link fix, net: %d cells, of which %d flops\n", net, flops; \
+	    if (net <= 0) exit 1 }' \
+	  $(LINK_FIX_DIR)/release-1.0.1/cells.rpt $(LINK_FIX_DIR)/current/cells.rpt
