@@ -146,3 +146,11 @@ sources.VSS = [["TopMetal1", 1562.0, 314.5], ["TopMetal2", 314.5, 2011.0],
 # them out at this size too, and they stay listed as not run.
 [decks]
 extra_rules = false
+
+# Release 1.1 keeps the pads, pins and outline of release 1.0.1, so that the
+# package, the bond plan and the module's assembly stay as they are. The start
+# layout is release 1.0.1 rebuilt from its commit by make start.
+[frozen]
+start = "build/start/release-1.0.1/build/skiffwake/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "new base layers for the link fix and the spare cells, with the package and bond plan of release 1.0.1"
