@@ -119,17 +119,17 @@ $(BUILD_DIR)/final_layout.png: $(BUILD_DIR)/final.def
 # result is judged only through the ports, pins, pin order and outline.
 START_COMMIT = 18be33f4368ddb878bc81c01ab81d99624f19b40
 START_DIR    = $(PROJECT_DIR)/build/start
-START_DEF    = $(START_DIR)/release-1.0.1/build/skiffwake/final.def
+START_ODB    = $(START_DIR)/release-1.0.1/build/skiffwake/final.odb
 
 .PHONY: start
-start: $(START_DEF)
+start: $(START_ODB)
 
-$(START_DEF):
+$(START_ODB):
 	@echo "start: building release 1.0.1 from commit $(START_COMMIT)"
 	rm -rf $(START_DIR)/release-1.0.1
 	mkdir -p $(START_DIR)/release-1.0.1
 	git -C $(PROJECT_DIR) archive $(START_COMMIT) | tar -x -C $(START_DIR)/release-1.0.1
-	cd $(START_DIR)/release-1.0.1 && $(MAKE) --no-print-directory "$$(pwd -P)/build/skiffwake/final.def" \
+	cd $(START_DIR)/release-1.0.1 && $(MAKE) --no-print-directory "$$(pwd -P)/build/skiffwake/final.odb" \
 	  > $(START_DIR)/build.log 2>&1 || { tail -20 $(START_DIR)/build.log; exit 1; }
 	md5sum $@
 
@@ -138,7 +138,7 @@ $(START_DEF):
 # The views, their comparison with flat timing and the timing with the metal
 # fill follow only a run whose verdict is SIGNOFF PASS, since they read its
 # parasitics and report. SIGNOFF_ARGS can add --record or --release.
-signoff: final $(START_DEF)
+signoff: final $(START_ODB)
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) checks bench-long bench-long-mutant
 	signoff run $(PROJECT_DIR)/signoff/skiffwake.toml -j 8 $(SIGNOFF_ARGS) --out $(PROJECT_DIR)/build/signoff-full \
 	  > $(PROJECT_DIR)/build/signoff-full.log 2>&1; status=$$?; \

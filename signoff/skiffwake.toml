@@ -151,6 +151,6 @@ extra_rules = false
 # package, the bond plan and the module's assembly stay as they are. The start
 # layout is release 1.0.1 rebuilt from its commit by make start.
 [frozen]
-start = "build/start/release-1.0.1/build/skiffwake/final.def"
+start = "build/start/release-1.0.1/build/skiffwake/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "new base layers for the link fix and the spare cells, with the package and bond plan of release 1.0.1"
