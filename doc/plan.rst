@@ -468,7 +468,8 @@ and ``tests/README.rst`` describes the script commands. While ``test_mode`` is
        and on the netlists, whose chains then hold zeros.
    * - ``resets``
      - Datapath, lane and SPI resets alone in mid-traffic, access in the first
-       slot after each.
+       slot after each. The receivers align once the busy neighbor streams
+       pause after the datapath reset.
    * - ``engine``
      - Pulse pairs 3 to 10 samples apart, baseline and pileup cases.
    * - ``memory``
@@ -494,7 +495,20 @@ and ``tests/README.rst`` describes the script commands. While ``test_mode`` is
      - Reset values and read-back of every register.
    * - ``links``
      - Links before the first ``view_sync``, receiver after reset, idle latency
-       and companion frames.
+       and companion frames. Alignment requests among back-to-back frames at
+       line rate in both directions (LA-1): no request is presented or counted,
+       and the chip sends its idle beats while its edge pixels load the link.
+   * - ``align``
+     - Link alignment next to a model neighbor that sends at line rate, with
+       the east input held at 0 as at the end of a row. A datapath reset of
+       the chip alone (B-1), one of the neighbor alone, and one whose release
+       meets a neighbor request while the chip is in reset. A realignment of
+       the chip alone in mid-frame, checked against the bound of 156 cycles
+       through ``STATUS`` (LA-2). ``rst_n`` of the chip alone, whose first
+       ``view_sync`` moves its beat phase (LA-3), and both chips reset three
+       cycles apart. Access in the first slot after each reset. It takes
+       about 10 s of simulation, which the sign-off bench has no room for, so
+       it runs with ``make bench-long``.
    * - ``testmode``
      - Transmit pads and counting while ``test_mode`` is 1 without a scan
        shift. It runs as an extra bench on the RTL only, because on the netlist

@@ -8,7 +8,7 @@ from . import script as S
 from .cluster import EAST, WEST, WindowEvent, decide
 from .engine import EngineConfig, PixelFilter
 from .histogram import FRAME_NIBBLES, Frame, Memories, bin_index
-from .link import LinkEvent, Receiver, Transmitter
+from .link import Link, LinkError, LinkEvent
 from .timing import (ENGINE_LATENCY, COUNT_AGE, DECIDE_AGE, adc_edge_after, adc_edge_at_cycle,
                      adc_edge_ps, core_edge_after, core_edge_ps, pop_edge)
 
@@ -42,7 +42,6 @@ class Variant:
     mbist_cycles: int = 5130
     raw_write_delay: int = 8
     corrected_write_delay: int = 6
-    rx_count_unaligned: bool = True
 
 
 NOMINAL = Variant()
@@ -51,7 +50,7 @@ SWEEP = (
     Variant("early", spi_write_latency=345, spi_read_latency=75, lane_first_offset=-1,
             readout_start_delay=1, readout_frame_cycles=2 * FRAME_NIBBLES,
             clear_cycles=512, fifo_span=39, mbist_cycles=5124,
-            raw_write_delay=3, corrected_write_delay=2, rx_count_unaligned=False),
+            raw_write_delay=3, corrected_write_delay=2),
     Variant("late", spi_write_latency=425, spi_read_latency=140, lane_first_offset=1,
             readout_start_delay=8, readout_frame_cycles=2 * FRAME_NIBBLES + 20,
             clear_cycles=530, mbist_cycles=10300, raw_write_delay=30,
@@ -112,13 +111,29 @@ class Chip:
         self._engines()
         self._readout_schedule()
         self._events()
-        self._transmit()
+        return self
+
+    # both links from the pin values of their inputs
+    def link(self, west_pins=None, east_pins=None):
+        self.west_pins = west_pins if west_pins is not None else self.rx_pins_from_script(WEST)
+        self.east_pins = east_pins if east_pins is not None else self.rx_pins_from_script(EAST)
+        self.tx = {}
+        self.rx = {}
+        for side, pins in ((WEST, self.west_pins), (EAST, self.east_pins)):
+            try:
+                self.tx[side], self.rx[side] = Link(self.timebase, self.cycles, side).run(
+                    self.tx_queues[side], pins)
+            except LinkError as error:
+                raise ModelError(f"{self.name}: {error}") from error
+        delivered = self.tx[WEST].delivered | self.tx[EAST].delivered
+        for event in self.local_events:
+            event.delivered = event.key in delivered
         return self
 
     # second pass: link input, decisions, memories and registers
     def finish(self, west_pins=None, east_pins=None):
-        self.west_pins = west_pins if west_pins is not None else self.rx_pins_from_script(WEST)
-        self.east_pins = east_pins if east_pins is not None else self.rx_pins_from_script(EAST)
+        if west_pins is not None or east_pins is not None or not hasattr(self, "tx"):
+            self.link(west_pins, east_pins)
         self._receive()
         self._decide()
         self._memories()
@@ -559,20 +574,6 @@ class Chip:
                 side = WEST if event.lane == 0 else EAST
                 self.tx_queues[side].append(LinkEvent(key, c, event.row, event.amp))
 
-    def _transmit(self):
-        self.tx = {}
-        for side in (WEST, EAST):
-            self.tx[side] = Transmitter(self.timebase, self.cycles).run(self.tx_queues[side])
-            for c in self.chip_resets_starts():
-                if c < self.cycles and c > 0 and self.tx[side].output[c - 1]:
-                    raise ModelError(f"{self.name}: chip reset at {c} cuts a link frame")
-        delivered = self.tx[WEST].delivered | self.tx[EAST].delivered
-        for event in self.local_events:
-            event.delivered = event.key in delivered
-
-    def chip_resets_starts(self):
-        return [start for start, _ in self.chip_resets]
-
     # ------------------------------------------------------------------
     # link input
     def rx_pins_from_script(self, side, stream=()):
@@ -597,13 +598,9 @@ class Chip:
         return pins
 
     def _receive(self):
-        self.rx = {}
         self.received = []
-        for side, pins in ((WEST, self.west_pins), (EAST, self.east_pins)):
-            result = Receiver(self.timebase, self.cycles, side,
-                              self.variant.rx_count_unaligned).run(pins)
-            self.rx[side] = result
-            for event in result.events:
+        for side in (WEST, EAST):
+            for event in self.rx[side].events:
                 if not self.same_epoch(event.presented, event.stamp + COUNT_AGE):
                     continue
                 self.received.append(WindowEvent(key=event.key, col=side, row=event.row,
@@ -763,6 +760,10 @@ class Chip:
         for lane in range(4):
             if self.lane_cap(lane, c)[2]:
                 value |= 1 << (8 + lane)
+        if self.rx[WEST].aligned[c]:
+            value |= R.ST_LINK_WEST
+        if self.rx[EAST].aligned[c]:
+            value |= R.ST_LINK_EAST
         return value, uncertain
 
     def read_in_reset(self, start):

@@ -49,6 +49,8 @@ module link_port #(
   int zero_run = 0;
   int frames = 0;
   int companions = 0;
+  int requests = 0;
+  int start_count = 0;
 
   initial begin
     rx = 4'h0;
@@ -209,6 +211,7 @@ module link_port #(
             nibbles[0] = nibble;
             nibble_count = 1;
             zero_run = 0;
+            start_count = base_count - 3;
             state = InFrame;
           end
         end
@@ -224,9 +227,16 @@ module link_port #(
           state = Idle;
         end else if (nibble_count == 5) begin
           amplitude = {nibbles[1][0], nibbles[2], nibbles[3], nibbles[4][3:1]};
-          if (amplitude == 12'd0)
-            fail($sformatf("nbr_%s_tx frame with amplitude 0 (cycle %0d)", Side, core_edge));
-          if (!nibbles[4][0]) begin
+          if (amplitude == 12'd0) begin
+            // An alignment request carries row 0, comp 0 and the stamp of the cycle before it
+            if (nibbles[0][2] || nibbles[4][0] ||
+                {nibbles[0][1:0], nibbles[1][3:1]} != 5'(start_count - 1))
+              fail($sformatf("nbr_%s_tx request %h%h%h%h%h with a wrong row, comp or stamp (cycle %0d)",
+                             Side, nibbles[0], nibbles[1], nibbles[2], nibbles[3], nibbles[4],
+                             core_edge));
+            requests++;
+            state = Idle;
+          end else if (!nibbles[4][0]) begin
             frames++;
             state = Idle;
           end
@@ -247,8 +257,8 @@ module link_port #(
   endtask
 
   task automatic report();
-    $display("link_port %s: %0d frames sent (%0d with companion), %0d beats compared", Side,
-             frames, companions, beats_checked);
+    $display("link_port %s: %0d frames sent (%0d with companion), %0d requests, %0d beats compared",
+             Side, frames, companions, requests, beats_checked);
     if (expecting && beat_zero >= 0 && core_edge < beat_zero + 4 * longint'(expect_count))
       $display("link_port %s: run ended at beat %0d of %0d expected beats", Side,
                (core_edge - beat_zero) / 4, expect_count);

@@ -16,7 +16,8 @@ from model.boundary import audit_pair  # noqa: E402
 from model.chip import NOMINAL, SWEEP, Chip, ModelError  # noqa: E402
 from model.cluster import EAST, WEST  # noqa: E402
 from model.histogram import SKIPPED  # noqa: E402
-from model.link import LinkEvent, Transmitter, encode_frame  # noqa: E402
+from model.link import (LinkEvent, Transmitter, encode_base, encode_frame,  # noqa: E402
+                        encode_request)
 from model import script as S  # noqa: E402
 from model.script import Script  # noqa: E402
 from model.stimulus import AdcStream, pulse_shape  # noqa: E402
@@ -46,28 +47,63 @@ class Case:
     frames_before: int = None
     audit: bool = False
     notes: list = field(default_factory=list)
+    neighbor_scripts: dict = field(default_factory=dict)
+    stream_variant: object = NOMINAL
+    unchecked: list = field(default_factory=list)
+    skip_near: list = field(default_factory=list)
+    verify: object = None
 
 
 # ----------------------------------------------------------------------
 # simulation of one case under one variant
-def simulate(case, variant):
+JOIN_ROUNDS = 40
+
+
+def join(dut, chips, beats):
+    """Run the DUT and its model neighbors until their link streams settle.
+
+    Each round runs the neighbors on the DUT's last transmit streams and then
+    the DUT on theirs. A request or its idle beats moves the other stream only
+    later in time, so every round settles a longer stretch of both.
+    """
+    dut_out = {WEST: [], EAST: []}
+    streams = {}
+    for _ in range(JOIN_ROUNDS):
+        for side, chip in chips.items():
+            zeros = bytearray(chip.cycles)
+            if side == WEST:
+                chip.link(zeros, chip.rx_pins_from_script(EAST, dut_out[WEST]))
+                streams[WEST] = chip.tx_stream(EAST, beats)
+            else:
+                chip.link(chip.rx_pins_from_script(WEST, dut_out[EAST]), zeros)
+                streams[EAST] = chip.tx_stream(WEST, beats)
+        dut.link(dut.rx_pins_from_script(WEST, streams.get(WEST, ())),
+                 dut.rx_pins_from_script(EAST, streams.get(EAST, ())))
+        out = {side: dut.tx_stream(side, beats) for side in (WEST, EAST)}
+        if out == dut_out:
+            return streams
+        dut_out = out
+    raise ModelError(f"link streams still change after {JOIN_ROUNDS} rounds")
+
+
+def simulate(case, variant, streams=None):
+    """DUT and neighbors joined, or the DUT alone on given streams."""
     dut = Chip("dut", TAPS, variant).prepare(case.script, case.adc, case.extra_cycles)
-    west = east = None
-    streams = dict(case.streams)
     beats = (dut.cycles - dut.stream_start) // 4 if dut.stream_start is not None else 0
-    if case.neighbors:
-        west = Chip("west", TAPS, variant).prepare(case.script, case.neighbors[WEST],
-                                                  case.extra_cycles)
-        east = Chip("east", TAPS, variant).prepare(case.script, case.neighbors[EAST],
-                                                  case.extra_cycles)
-        streams[WEST] = west.tx_stream(EAST, beats)
-        streams[EAST] = east.tx_stream(WEST, beats)
+    chips = {}
+    if streams is None:
+        streams = dict(case.streams)
+        for side, adc in case.neighbors.items():
+            name = "west" if side == WEST else "east"
+            script = case.neighbor_scripts.get(side, case.script)
+            chips[side] = Chip(name, TAPS, variant).prepare(script, adc, case.extra_cycles)
+        if chips:
+            streams.update(join(dut, chips, beats))
     dut.finish(dut.rx_pins_from_script(WEST, streams.get(WEST, ())),
                dut.rx_pins_from_script(EAST, streams.get(EAST, ())))
-    if case.neighbors:
-        west.finish(bytearray(west.cycles), west.rx_pins_from_script(EAST, dut.tx_stream(WEST, beats)))
-        east.finish(east.rx_pins_from_script(WEST, dut.tx_stream(EAST, beats)), bytearray(east.cycles))
-    return dut, west, east, streams
+    for chip in chips.values():
+        chip.finish()
+    return dut, chips.get(WEST), chips.get(EAST), streams
 
 
 def check_end(chip):
@@ -101,17 +137,29 @@ def outputs(case, dut, streams):
 # ----------------------------------------------------------------------
 # sweep, compare and write
 def build_expected(case, log):
+    # The streams of the reference run are the files, which every variant plays.
+    reference = simulate(case, case.stream_variant)
+    dut, west, east, streams = reference
+    if case.audit:
+        for pair in ((west, dut), (dut, east)):
+            if None in pair:
+                continue
+            audit = audit_pair(*pair)
+            log(f"  audit {pair[0].name}-{pair[1].name}: {audit.delivered} sent, "
+                f"{audit.received} received, {audit.unaligned} to an unaligned receiver, "
+                f"{audit.unchecked} near a reset, lost {len(audit.lost)}, "
+                f"disagree {len(audit.disagree)}, double {len(audit.double)}")
+            if not audit.ok:
+                raise ModelError(f"{case.name}: boundary audit failed: {audit}")
+    if case.verify is not None:
+        for note in case.verify(dut, west, east):
+            log(f"  {note}")
     runs = []
     for variant in SWEEP:
-        dut, west, east, streams = simulate(case, variant)
-        if case.audit and variant is NOMINAL:
-            for pair in ((west, dut), (dut, east)):
-                audit = audit_pair(*pair)
-                log(f"  audit {pair[0].name}-{pair[1].name}: {audit.delivered} sent, "
-                    f"{audit.received} received, lost {len(audit.lost)}, "
-                    f"disagree {len(audit.disagree)}, double {len(audit.double)}")
-                if not audit.ok:
-                    raise ModelError(f"{case.name}: boundary audit failed: {audit}")
+        if variant is case.stream_variant:
+            dut = reference[0]
+        else:
+            dut = simulate(case, variant, streams)[0]
         out = outputs(case, dut, streams)
         if out["truncated"]:
             raise ModelError(f"{case.name}/{variant.name}: readout frame cut by a reset")
@@ -147,11 +195,17 @@ def build_expected(case, log):
             for b, nibble in enumerate(other["tx"][side]):
                 if b < len(beats) and beats[b] != DONT_CARE and beats[b] != nibble:
                     cycle = nominal_dut.stream_start + 4 * b
-                    if not any(low <= cycle <= high for low, high in case.tolerant):
+                    if not any(low <= cycle <= high
+                               for low, high in case.tolerant + case.unchecked):
                         raise ModelError(f"{case.name}: tx beat {b} (cycle {cycle}) differs "
                                          f"in variant {variant.name}")
                     beats[b] = DONT_CARE
                     loose += 1
+        for b in range(len(beats)):
+            cycle = nominal_dut.stream_start + 4 * b
+            if beats[b] != DONT_CARE and any(low <= cycle <= high for low, high in case.unchecked):
+                beats[b] = DONT_CARE
+                loose += 1
         if loose:
             log(f"  tx {'west' if side == WEST else 'east'}: {loose} beats left unchecked")
         tx[side] = beats
@@ -164,12 +218,14 @@ def build_expected(case, log):
     frames = []
     for index in range(count):
         words = nominal["frames"][index]
-        differs = index in case.skippable
+        start = nominal_dut.frames[index].start
+        differs = index in case.skippable or any(low <= start <= high
+                                                 for low, high in case.skip_near)
         for variant, dut, other in runs:
             if len(other["frames"]) <= index or other["frame_ends"][index] >= dut.cycles:
                 raise ModelError(f"{case.name}: frame {index} does not finish in {variant.name}")
             if other["frames"][index] != words:
-                if index not in case.skippable:
+                if not differs:
                     raise ModelError(f"{case.name}: frame {index} differs in {variant.name}")
         if differs:
             words = [SKIPPED] + [0] * 64
@@ -474,13 +530,13 @@ def case_spi():
 
     # release, then an mbist start while the datapath runs
     script.spi_write(R.CTRL, 0x0000)
-    script.spi_read(R.STATUS, expected=0x0F05, note="first slot after the datapath reset")
-    script.spi_read(R.STATUS, expected=0x0F09)
+    script.spi_read(R.STATUS, expected=0x3F05, note="first slot after the datapath reset")
+    script.spi_read(R.STATUS, expected=0x3F09)
     script.spi_write(R.CTRL, R.CTRL_MBIST_START)
-    script.spi_read(R.STATUS, expected=0x0F49)
+    script.spi_read(R.STATUS, expected=0x3F49)
     script.spi_read(R.CTRL, expected=0x0000)
     script.spi_write(R.STATUS_CLR, R.ST_MBIST_REJECTED)
-    script.spi_read(R.STATUS, expected=0x0F09)
+    script.spi_read(R.STATUS, expected=0x3F09)
 
     # second chip reset with an access in the first slot
     script.chip_reset(40)
@@ -937,7 +993,7 @@ def case_resets():
     release_start = script.cursor
     script.lane_align(0)
     dp_release = spi_effect_window(release_start + 8 * 450)
-    script.spi_read(R.STATUS, expected=0x0F05, note="first slot after the datapath reset")
+    script.spi_read(R.STATUS, expected=0x3F05, note="first slot after the datapath reset")
     for addr in (R.LINK_SENT_W, R.LINK_SENT_E, R.LINK_RECV_W, R.LINK_RECV_E, R.LINK_ERR):
         script.spi_read(addr)
     reads_end = script.cursor
@@ -1010,11 +1066,13 @@ def case_resets():
                                     int(side_rng.integers(100, 4096))))
         streams[side] = synthetic_stream(events, k0, beats)
 
-    tolerant = [spi_effect_window(dp_assert), dp_release]
-    tolerant = [(low - 8, high + 44) for low, high in tolerant]
+    # The receivers align only once the busy streams pause, and until then the
+    # requests follow the release, whose cycle the SPI timing leaves open.
+    tolerant = [(low - 8, high + 44) for low, high in (spi_effect_window(dp_assert), dp_release)]
+    unchecked = [(dp_release[0] - 8, busy_to + 64)]
     return Case("resets", "datapath, chip and ADC lane resets alone in mid-traffic", script,
-                adc=adc, streams=streams, tolerant=tolerant, extra_cycles=4000,
-                notes=[f"lane release at cycle {release_at}"])
+                adc=adc, streams=streams, tolerant=tolerant, unchecked=unchecked,
+                extra_cycles=4000, notes=[f"lane release at cycle {release_at}"])
 
 
 # ----------------------------------------------------------------------
@@ -1135,7 +1193,7 @@ def case_memory():
     release_start = script.cursor
     script.lane_align(0)
     dp_release = spi_effect_window(release_start + 8 * 450)
-    script.spi_read(R.STATUS, expected=0x0F05)
+    script.spi_read(R.STATUS, expected=0x3F05)
     light = (dp_release[1] + 600, dp_release[1] + 1600)
     line.sync(light[1] + 150)
 
@@ -1213,7 +1271,7 @@ def case_mbist():
     # start while the datapath runs is rejected
     script.wait_until(sync + 1400)
     script.spi_write(R.CTRL, R.CTRL_MBIST_START, note="mbist start with the datapath running")
-    script.spi_read(R.STATUS, mask=0xFFF7, expected=R.ST_ALIGNED | R.ST_MBIST_REJECTED | 0x0F00)
+    script.spi_read(R.STATUS, mask=0xFFF7, expected=R.ST_ALIGNED | R.ST_MBIST_REJECTED | 0x3F00)
     script.spi_write(R.STATUS_CLR, R.ST_MBIST_REJECTED)
 
     # passing run
@@ -1236,7 +1294,7 @@ def case_mbist():
 
     # release and count again after the clear
     script.lane_align(0)
-    script.spi_read(R.STATUS, expected=R.ST_ALIGNED | R.ST_CLEAR_BUSY | R.ST_MBIST_DONE | 0x0F00)
+    script.spi_read(R.STATUS, expected=R.ST_ALIGNED | R.ST_CLEAR_BUSY | R.ST_MBIST_DONE | 0x3F00)
     script.spi_read(R.MBIST_FAIL, expected=0x24)
     sync = line.sync(script.cursor + 64)
     spans.append((sync + 80, sync + 2048 - 150))
@@ -1327,6 +1385,13 @@ def case_links():
     script.spi_read(R.LINK_ERR)
     sync = line.sync(script.cursor + 64)
 
+    # LA-1: requests among back-to-back frames at line rate in both directions
+    requests_at = sync + 200
+    script.wait_until(sync + 1100)
+    for addr in (R.LINK_RECV_W, R.LINK_RECV_E, R.LINK_ERR, R.LINK_DROP_W, R.LINK_DROP_E):
+        script.spi_read(addr)
+    sync = line.sync(script.cursor + 64)
+
     # chip reset: link inputs carry garbage until the next sync, nothing is sent or counted
     script.wait_until(sync + 1300)
     chip_reset_at = script.cursor
@@ -1392,6 +1457,30 @@ def case_links():
             base[beat] = nibble
         streams[side] = base
 
+    # Frames back to back with requests among them: a plain one, one of row 1
+    # with the comp bit and one whose stamp is out of range, all taken as
+    # requests. The DUT's edge pixels send at line rate meanwhile.
+    start = requests_at + (k0 - requests_at) % 4
+    for side in (WEST, EAST):
+        beat = (start - k0) // 4
+        for index in range(24):
+            cycle = k0 + 4 * beat
+            counter = (cycle - k0) % 64
+            kind = index % 6
+            if kind == 1:
+                nibbles = encode_request(counter)
+            elif kind == 3:
+                nibbles = encode_base(1, (counter - 1) % 32, 0, True)
+            elif kind == 5:
+                nibbles = encode_base(0, (counter - 27) % 32, 0, False)
+            else:
+                nibbles = encode_frame(index % 2, (counter - 1 - index % 3) % 32,
+                                       int(rng.integers(100, 4096)))
+            for offset, nibble in enumerate(nibbles):
+                streams[side][beat + offset] = nibble
+            beat += len(nibbles)
+    spikes(adc, (0, 1, 6, 7), requests_at - 60, requests_at + 560, rng)
+
     # stamp delay of 25: stamp field five cycles ahead of the latest legal one
     error_start = error_at + (k0 - error_at) % 4
     bad = encode_frame(0, ((error_start + 20 - 21 - 25 - k0) % 64) & 31, 777)
@@ -1415,8 +1504,232 @@ def case_links():
             streams[side][(remote_after - k0) // 4 + index] = nibble
 
     tolerant = [(low - 8, high + 44) for low, high in (spi_effect_window(dp_assert), dp_release)]
+    unchecked = [(dp_release[0] - 8, busy_to + 64)]
     return Case("links", "garbage before alignment, idle latency, receiver after a reset",
-                script, adc=adc, streams=streams, tolerant=tolerant, extra_cycles=4000)
+                script, adc=adc, streams=streams, tolerant=tolerant, unchecked=unchecked,
+                extra_cycles=4000)
+
+
+# ----------------------------------------------------------------------
+# link alignment next to a model neighbor that sends at line rate
+ALIGN_BOUND = 92
+REALIGN_BOUND = 156
+
+
+class Row:
+    """Scripts of the DUT and its west neighbor, kept cycle for cycle in step."""
+
+    def __init__(self):
+        self.dut = Script()
+        self.west = Script()
+
+    @property
+    def cursor(self):
+        return self.dut.cursor
+
+    def both(self, name, *args, **kwargs):
+        getattr(self.west, name)(*args, **kwargs)
+        return getattr(self.dut, name)(*args, **kwargs)
+
+    def only(self, who, name, *args, **kwargs):
+        script, other = (self.dut, self.west) if who == "dut" else (self.west, self.dut)
+        start = script.cursor
+        command = getattr(script, name)(*args, **kwargs)
+        other.wait(script.cursor - start)
+        return command
+
+
+def alignment_bounds(chips, sides):
+    """Check that each receiver aligns within the specified time; returns notes."""
+    notes = []
+    for chip, side in zip(chips, sides):
+        rx = chip.rx[side]
+        tb = chip.timebase
+        for count in rx.count_starts:
+            starts = [(c, REALIGN_BOUND if c in tb.realign_cycles else ALIGN_BOUND)
+                      for c in list(chip.sync_effects) + list(tb.realign_cycles)
+                      + list(chip.dp_releases) if c <= count]
+            start, bound = max(starts)
+            aligned = [t for t in rx.aligned_at if t > count]
+            if not aligned or aligned[0] - start > bound:
+                raise ModelError(f"{chip.name} {'west' if side == WEST else 'east'} receiver "
+                                 f"counts from {start} and is not aligned within {bound} cycles")
+            notes.append(f"{chip.name} {'west' if side == WEST else 'east'}: aligned "
+                         f"{aligned[0] - start} cycles after {start} (bound {bound})")
+    return notes
+
+
+def spikes(adc, pixels, low_cycle, high_cycle, rng, spacing=20):
+    """A spike on each pixel every spacing ADC edges, the rows half a period apart."""
+    for index, pixel in enumerate(pixels):
+        n = adc.next_edge(pixel, adc_edge_at_cycle(low_cycle) + index * spacing // 2)
+        while n < min(adc_edge_at_cycle(high_cycle), adc.edges):
+            adc.add_spike(pixel, n, int(rng.integers(40, 400)))
+            n = adc.next_edge(pixel, n + spacing)
+
+
+def case_align():
+    view = 2048
+    row = Row()
+    row.both("chip_reset", 16)
+    row.both("spi_write", R.CTRL, R.CTRL_DP_RESET)
+    row.both("lane_align", 0)
+    pattern_end = row.cursor + 60
+    row.both("wait", SETTLE)
+    first_sync = row.cursor
+    row.both("view_sync")
+    row.both("stream_start")
+    k0 = first_sync + 2
+    row.dut.spi_read(R.STATUS, mask=0x3000, expected=0x3000, note="both links aligned")
+    row.west.wait(S.SPI_SLOT)
+    syncs = [first_sync]
+    patterns = {"dut": [(0, pattern_end)], "west": [(0, pattern_end)]}
+    paused = {"dut": [], "west": []}
+    releases = []
+    asserts = []
+
+    def sync(earliest=None):
+        cycle = earliest if earliest is not None else row.cursor
+        cycle = syncs[0] + -(-(cycle - syncs[0]) // 64) * 64
+        row.both("wait_until", cycle)
+        syncs.append(row.cursor)
+        row.both("view_sync")
+        return syncs[-1]
+
+    # B-1: datapath reset of the DUT alone while the west sends back to back
+    at = sync(first_sync + view)
+    row.both("wait_until", at + 1400)
+    asserts.append(row.cursor)
+    row.only("dut", "spi_write", R.CTRL, R.CTRL_DP_RESET, note="B-1: DUT datapath reset")
+    releases.append(row.cursor + 8 * S.SPI_SLOT)
+    row.only("dut", "lane_align", 0)
+    row.only("dut", "spi_read", R.STATUS, note="first slot after the datapath reset")
+    for addr in (R.LINK_SENT_W, R.LINK_DROP_W, R.LINK_ERR):
+        row.only("dut", "spi_read", addr)
+
+    # datapath reset of the west alone while the DUT sends back to back
+    at = sync(row.cursor + 600)
+    row.both("wait_until", at + 1400)
+    row.only("west", "spi_write", R.CTRL, R.CTRL_DP_RESET)
+    row.only("west", "lane_align", 0)
+    row.only("dut", "spi_read", R.STATUS)
+
+    # A west request reaches the DUT while its receiver is in reset: the DUT
+    # enters its reset in the slot in which the west leaves its own.
+    at = sync(row.cursor + 600)
+    row.both("wait_until", at + 1400)
+    row.only("west", "spi_write", R.CTRL, R.CTRL_DP_RESET)
+    row.only("west", "lane_align", 0)
+    row.dut.commands.pop()
+    row.dut.cursor -= S.LANE_ALIGN_SLOTS * S.SPI_SLOT
+    row.dut.wait((S.LANE_ALIGN_SLOTS - 1) * S.SPI_SLOT)
+    asserts.append(row.dut.cursor)
+    row.dut.spi_write(R.CTRL, R.CTRL_DP_RESET, note="DUT reset while the west releases")
+    releases.append(row.cursor + 8 * S.SPI_SLOT)
+    row.only("dut", "lane_align", 0)
+    row.only("dut", "spi_read", R.STATUS, note="first slot after the datapath reset")
+
+    # LA-2: the DUT alone realigns in mid-frame and returns to the grid 12 cycles
+    # later. The view of 12 cycles drains the one before it at once, before its
+    # last counts are written, so that frame is not checked.
+    at = sync(row.cursor + 600)
+    back = at + 1280
+    row.both("wait_until", back - 12)
+    stray = row.cursor
+    row.only("dut", "view_sync")
+    row.both("wait_until", back)
+    sync(back)
+    row.both("wait_until", back + 2 + REALIGN_BOUND - min(v.spi_read_latency for v in SWEEP))
+    row.only("dut", "spi_read", R.STATUS, mask=0x3000, expected=0x3000,
+             note="LA-2: both links aligned within the bound after a realignment")
+    row.only("dut", "spi_read", R.STATUS)
+
+    # LA-3: rst_n of the DUT alone in mid-traffic; the first sync moves its beat phase.
+    # The stray sync added a view, so the readout needs a longer view to catch up.
+    at = sync(row.cursor + 2600)
+    row.both("wait_until", at + 1400)
+    reset_at = row.cursor
+    row.only("dut", "chip_reset", 17)
+    row.only("dut", "spi_read", R.STATUS, note="first slot after rst_n")
+    row.only("dut", "spi_write", R.CTRL, R.CTRL_DP_RESET)
+    row.only("dut", "lane_align", 0)
+    patterns["dut"].append((reset_at, row.cursor + 60))
+    paused["dut"].append((reset_at - 300, row.cursor + 200))
+    row.both("wait", SETTLE)
+    sync()
+    row.only("dut", "spi_read", R.STATUS, mask=0xEFFF, note="first slot after the first sync")
+
+    # both chips reset, the west three cycles after the DUT
+    at = sync(row.cursor + 1200)
+    row.both("wait_until", at + 1400)
+    reset_at = row.cursor
+    row.dut.chip_reset(16)
+    row.west.wait(3)
+    row.west.chip_reset(16)
+    row.dut.wait(3)
+    row.only("dut", "spi_read", R.STATUS, note="first slot after rst_n")
+    row.both("spi_write", R.CTRL, R.CTRL_DP_RESET)
+    row.both("lane_align", 0)
+    for who in ("dut", "west"):
+        patterns[who].append((reset_at, row.cursor + 60))
+        paused[who].append((reset_at - 300, row.cursor + 200))
+    row.both("wait", SETTLE)
+    sync()
+    row.only("dut", "spi_read", R.STATUS, mask=0x3000, expected=0x3000)
+    at = sync(row.cursor + 600)
+    traffic_end = at + 1000
+    row.both("wait_until", at + 1300)
+    sync()
+    row.only("dut", "spi_read", R.STATUS)
+    counter_checks(row.dut, (R.LINK_SENT_W, R.LINK_DROP_W, R.LINK_RECV_W, R.LINK_SENT_E,
+                             R.LINK_DROP_E, R.LINK_RECV_E, R.LINK_ERR, R.CLUSTER_DROP))
+    row.west.wait(row.dut.cursor - row.west.cursor)
+    row.both("wait_frames", 0)
+    row.both("end")
+
+    # edge pixels of both chips at line rate, paused around each chip reset
+    rng = np.random.default_rng(909)
+    adcs = {}
+    for who, pixels in (("dut", (0, 1, 6, 7)), ("west", (6, 7))):
+        adc = new_adc(row.dut, 4000)
+        spikes(adc, pixels, k0 + 60, traffic_end, rng)
+        for low, high in paused[who]:
+            adc.set_baseline(adc_edge_at_cycle(low), adc_edge_at_cycle(high), 60)
+        for low, high in patterns[who]:
+            adc.pattern(adc_edge_at_cycle(low), adc_edge_at_cycle(high))
+        adcs[who] = adc
+
+    # The first sample after a release sets the baseline, and counting resumes
+    # after a clear of open length, so the DUT's own pixels stay flat until then.
+    # After B-1 the DUT's edge events run from just after the latest release to
+    # past the alignment, so the held-off ones are dropped and counted, and then
+    # pause while the counters are read.
+    for index, start in enumerate(releases):
+        low, high = spi_effect_window(start)
+        flat = [(low - 60, high + 10), (high + 130, high + 1600)] if index == 0 else \
+            [(low - 60, high + 600)]
+        for first, last in flat:
+            adcs["dut"].set_baseline(adc_edge_at_cycle(first), adc_edge_at_cycle(last), 60)
+
+    # The DUT's own events near its realignments have unspecified results.
+    adcs["dut"].set_baseline(adc_edge_at_cycle(stray - 100), adc_edge_at_cycle(back + 80), 60)
+
+    def verify(dut, west, east):
+        return alignment_bounds((dut, dut, west), (WEST, EAST, EAST))
+
+    # beats around a realignment, and the requests after a DUT release, whose cycle
+    # the SPI timing leaves open
+    unchecked = [(stray - 4, stray + 12), (back - 4, back + 12)]
+    for start in releases:
+        low, high = spi_effect_window(start)
+        unchecked.append((low - 8, high + 100))
+    return Case("align", "link alignment after resets and realignments next to a neighbor "
+                "that sends at line rate, east input held at 0", row.dut, adc=adcs["dut"],
+                neighbors={WEST: adcs["west"]}, neighbor_scripts={WEST: row.west},
+                stream_variant=SWEEP[-1], audit=True, unchecked=unchecked, verify=verify,
+                skip_near=[(stray, back + 200)],
+                tolerant=[(low - 8, high + 44) for low, high in map(spi_effect_window, asserts)],
+                extra_cycles=4000)
 
 
 # ----------------------------------------------------------------------
@@ -1531,6 +1844,7 @@ RUNS = {
     "memory": case_memory,
     "mbist": case_mbist,
     "links": case_links,
+    "align": case_align,
     "testmode": case_testmode,
     "saturation": case_saturation,
     "link_count": case_link_count,

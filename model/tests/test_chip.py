@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 from model import registers as R
-from model.boundary import audit_pair
+from model.boundary import audit_pair, join_pair
 from model.chip import Chip, ModelError
 from model.cluster import EAST, WEST
 from model.link import encode_frame
@@ -57,7 +57,7 @@ def test_nothing_counted_or_sent_before_the_first_sync():
     assert chip.frames[0].words == [0] * 64
 
 
-def test_first_aligned_cycle_counts():
+def test_first_aligned_cycle_counts_but_the_link_drops_it():
     script, adc, first_sync = aligned_script(1)
     k0 = first_sync + 2
     n = adc_edge_at_cycle(k0 - 40)
@@ -67,7 +67,9 @@ def test_first_aligned_cycle_counts():
     chip = Chip(taps=WORKED_TAPS).prepare(script, adc, 3000).finish()
     (event,) = chip.engine_events
     assert event.cycle == k0
-    assert chip.tx[WEST].sent[0][0] == k0 + 4
+    assert not chip.tx[WEST].sent
+    assert chip.tx[WEST].dropped == [(k0 + 1, ("dut", 0, n & 1, k0))]
+    assert chip.rx[WEST].aligned_at == [k0 + 16]
     words = chip.frames[0].words
     assert sum(words) == 2 << (16 * (n & 1))
 
@@ -130,8 +132,9 @@ def test_two_chips_agree_at_full_edge_load():
     shared_charge((adc_west, adc_east), rng, start, stop, 30.0, pulse_shape())
     west = Chip("west").prepare(script, adc_west, 3000)
     east = Chip("east").prepare(script, adc_east, 3000)
-    west.finish(bytearray(west.cycles), east.tx[WEST].output)
-    east.finish(west.tx[EAST].output, bytearray(east.cycles))
+    join_pair(west, east)
+    west.finish()
+    east.finish()
     audit = audit_pair(west, east)
     assert audit.delivered > 100
     assert west.tx[EAST].dropped and east.tx[WEST].dropped
