@@ -3,7 +3,7 @@
 POPPY        ?= poppy
 POPPY_JOBS   ?= 4
 PYTHON3      ?= python3
-LONG_RUNS    ?= saturation link_count
+LONG_RUNS    ?= saturation link_count align
 LONG_DIR     ?= build/bench-long
 LONG_TIMEOUT ?= 1800
 KIT_REF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
