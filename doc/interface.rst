@@ -191,7 +191,8 @@ While a side's receiver is unaligned, its transmitter starts no event frame.
   transmitter sends alignment requests. It lets a frame in flight end, sends
   four idle beats, starts a request on the next beat, and starts another one
   every 16 beats (a 5-beat request and 11 idle beats) until the receiver is
-  aligned. A request that has started is sent in full.
+  aligned. No request starts in the cycle in which the receiver aligns, and a
+  request that has started is sent in full.
 
 Once the receiver is aligned in cycle T, the transmitter takes only events
 stamped T+9 or later (T plus the largest window of 7, plus 1). Earlier events
@@ -223,21 +224,23 @@ Idle beats on a received request
    phase-0 cycle without a frame in progress.
 
 How long alignment takes
-   With an idle neighbor, a receiver aligns 16 to 19 cycles after it starts to
-   count. With a neighbor that sends back to back at line rate, the time is set
-   by the request:
+   The pins are sampled through a datapath reset, so the first nibble decoded
+   after it counts. With an idle neighbor, a receiver aligns 13 to 16 cycles
+   after the cycle in which a datapath reset ends, and in cycle 16 after the
+   first ``view_sync`` or a realignment. With a neighbor that sends back to back
+   at line rate, the time is set by the request:
 
-   * The first request starts at most 20 cycles after the count starts (after
-     the cycle in which a datapath reset ends, after cycle 0 of the first view
-     after ``rst_n``, or after a realignment). This needs the datapath reset to
+   * The first request starts 17 to 20 cycles after the cycle in which a
+     datapath reset ends, and 20 cycles after cycle 0 of the first view after
+     ``rst_n`` or of a realignment. This needs the datapath reset to
      last at least 36 cycles, so that the frame in flight has ended. Any reset
      written over SPI lasts far longer.
    * The neighbor takes the request in cycle F+20. Its frame in flight ends by
      cycle F+56 (it may have started one of 9 nibbles in cycle F+20), and its
      four idle beats are decoded here by cycle F+72.
 
-   The receiver is therefore aligned within 92 cycles of the start of its count.
-   After a realignment the neighbor's receiver can still be reading the frame
+   The receiver is therefore aligned within 92 cycles of the end of a datapath
+   reset or of cycle 0 of the first view after ``rst_n``. After a realignment the neighbor's receiver can still be reading the frame
    that was cut, and may read the first request as data. It then takes the next
    one, 64 cycles later, so the bound after a realignment is 156 cycles.
 

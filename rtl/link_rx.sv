@@ -1,6 +1,7 @@
 // Neighbor link receiver
 module link_rx (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        dp_rst_n,
   input  logic [5:0]  cycle,
   input  logic        aligned,
@@ -13,6 +14,7 @@ module link_rx (
   output logic        received,
   output logic        error,
   output logic        link_aligned,
+  output logic        aligning,
   output logic        request
 );
 
@@ -29,8 +31,10 @@ module link_rx (
   assign sample_edge = cycle[1:0] == 2'd2;
   assign decode_edge = cycle[1:0] == 2'd3;
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
+  // Keep sampling through a datapath reset, so that the first nibble decoded
+  // after it is one the neighbor sent and not a reset value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sample_q <= '0;
     end else if (sample_edge) begin
       sample_q <= rx_pins;
@@ -71,6 +75,7 @@ module link_rx (
   // accept a start bit only after four idle nibbles
   assign synced = zeros == 3'd4;
   assign link_aligned = synced;
+  assign aligning = aligned & !realign & decode_edge & !synced & (zeros == 3'd3) & (sample_q == 4'd0);
 
   // A base frame of amplitude 0 is an alignment request. It ends after nibble
   // 4 and is never presented, counted or checked.

@@ -7,6 +7,7 @@ module link_tx (
   input  logic        aligned,
   input  logic        realign,
   input  logic        link_aligned,
+  input  logic        aligning,
   input  logic        request,
   input  logic        ev_valid,
   input  logic        ev_row,
@@ -118,7 +119,7 @@ module link_tx (
 
   assign opportunity = beat_edge & free & link_aligned;
   assign start = opportunity & (quiet == 3'd0) & (|live);
-  assign start_request = beat_edge & free & !link_aligned & (wait_beats == 4'd0);
+  assign start_request = beat_edge & free & !link_aligned & !aligning & (wait_beats == 4'd0);
 
   // send idle beats before the next frame once the neighbor asks to align
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -134,6 +135,7 @@ module link_tx (
   // While the receiver is unaligned, send idle beats after the frame in flight
   // and then a request every 16 beats. The request is a base frame of amplitude
   // 0 stamped one cycle before it starts, so it passes the neighbor's stamp check.
+  // No request starts in the cycle in which the receiver aligns.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       wait_beats <= 4'(IDLE_BEATS);

@@ -29,6 +29,7 @@ module nbr_link (
   logic       received;
   logic       error;
   logic       request;
+  logic       aligning;
 
   link_tx u_tx (
     .clk        (clk),
@@ -38,6 +39,7 @@ module nbr_link (
     .aligned    (aligned),
     .realign    (realign),
     .link_aligned (link_aligned),
+    .aligning   (aligning),
     .request    (request),
     .ev_valid   (ev_valid),
     .ev_row     (ev_row),
@@ -51,6 +53,7 @@ module nbr_link (
 
   link_rx u_rx (
     .clk      (clk),
+    .rst_n    (rst_n),
     .dp_rst_n (dp_rst_n),
     .cycle    (cycle),
     .aligned  (aligned),
@@ -63,6 +66,7 @@ module nbr_link (
     .received (received),
     .error    (error),
     .link_aligned (link_aligned),
+    .aligning (aligning),
     .request  (request)
   );
 
