@@ -307,6 +307,330 @@ abstract must allow TopMetal1 and TopMetal2 over it. Its signal pins cannot be
 reached as the layout stands, because all routing layers are blocked over the
 box. Both points are listed under What is open.
 
+Spare cells
+-----------
+
+The core carries 117 groups of spare cells, so that a functional fix after
+tapeout can be made by changing metal and vias alone. A spare is an ordinary
+cell of the kit's library, fixed in a placement row, with every input tied low
+and every output left open, and its instance name begins with ``spare_``. The
+spare stage of the layout (``flow/spares.tcl``) places the groups before
+global placement, and placement, the clock tree and every repair then work
+around them.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 52 18
+
+   * - Group
+     - Count
+     - Cells in each group
+     - Block (um)
+   * - Grid and unit groups
+     - 115
+     - 2 ``sg13g2_dfrbpq_1``, 2 ``sg13g2_inv_1``, one each of
+       ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
+       ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and ``sg13g2_buf_1``, and
+       4 ``sg13g2_tielo``
+     - 15.36 x 15.12 (4 rows)
+   * - Link groups ``spare_west`` and ``spare_east``
+     - 2
+     - 16 ``sg13g2_dfrbpq_1``, 8 of each of the ten gates above (80 gates),
+       and 27 ``sg13g2_tielo``
+     - 42.24 x 45.36 (12 rows)
+
+The flops are ``sg13g2_dfrbpq_1``, the flop with asynchronous reset that the
+synthesized netlist uses throughout. They are not scan flops. The inputs of a
+group go to its own tie-low cells, at most eight to each, which is the cells'
+fanout limit. Each spare flop therefore has D, CLK and RESET_B low, so it
+stays in reset with Q at 0 and its clock never moves. The outputs have no net.
+
+Each link group must hold at least twice the cells that the link fix of this
+release needs, so that a fix of that size can later be made in metal alone.
+Its contents are the table ``link_cells`` in ``flow/spares.tcl``. Until the
+fix is sized, each link group holds 16 flops and 80 gates.
+``make check-spares LINK_FIX=FLOPS,GATES`` judges both link groups against a
+fix of that many flops and gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Share of spares
+   * - ``sg13g2_dfrbpq_1``
+     - 262
+     - 12,835.1
+     - 49.3%
+   * - ``sg13g2_inv_1``
+     - 246
+     - 1,339.0
+     - 5.1%
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_buf_1``
+     - 131 each
+     - 950.7 each
+     - 3.6% each
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``
+     - 131 each
+     - 1,188.4 each
+     - 4.6% each
+   * - ``sg13g2_xor2_1``
+     - 131
+     - 1,901.5
+     - 7.3%
+   * - ``sg13g2_mux2_1``
+     - 131
+     - 2,376.9
+     - 9.1%
+   * - All spare cells
+     - 1,687
+     - 26,058.4
+     - 100%
+   * - ``sg13g2_tielo`` of the spares
+     - 514
+     - 3,730.4
+     -
+
+The logic cells of the chip (the cells of the synthesized netlist as they
+stand in the routed layout, with their scan flops, and without buffers and
+ties) take 1,071,556 um2. The spare cells are 2.43% of that, and 2.78% with
+their tie cells. This is above the 1.5 to 2% that the release aims at,
+because the 150 um grid over the standard-cell area needs 110 groups of the
+contents above. A grid of at least 180 um (11 by 11 steps) would give about
+1.8%.
+
+Where the groups are
+~~~~~~~~~~~~~~~~~~~~
+
+The grid divides the core into the largest whole number of steps of at least
+150 um, which is 13 by 13 steps of 156.80 by 157.02 um. A grid group stands
+at the middle of each step where its block fits in the placement rows, moved
+by at most 22.5 um to fit. The rows are cut around the SRAMs, their halos and
+the keep-out, so the 57 steps there get no group, and no spare stands in the
+keep-out or the SRAM block. The channel between the SRAM pairs and the north
+channel each carry a row of grid groups. A grid group is named after its step,
+``spare_cCCrRR``, counted in columns and rows from the south-west corner of
+the core.
+
+The units that a fix is most likely to touch each have a group beside them:
+both ``nbr_link`` units, the eight ``hist_rmw`` units, the ``readout``, the
+``spi_regs`` and the four columns of the cluster unit. Where these units will
+lie is not known before placement, so the stage takes the middle of each
+unit's cells from the first global placement, which the scan stitching needs
+anyway. The cells are then placed again around the fixed spares. Each link
+gets its link group at the middle of its cells, in place of the grid group
+nearest to it. Every other unit whose nearest group is more than half a step
+(78.5 um) from its middle gets a group of its own there, named after the
+unit. In the present build these are the readout and the histogram units 0,
+2, 4 and 6, whose cells lie along the SRAMs' pin edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 18 18
+
+   * - Unit
+     - Nearest group
+     - From the unit's middle (um)
+     - From its nearest cell (um)
+   * - ``u_link_west``
+     - ``spare_west``
+     - 27.5
+     - 27.8
+   * - ``u_link_east``
+     - ``spare_east``
+     - 58.5
+     - 66.2
+   * - ``u_readout``
+     - ``spare_readout``
+     - 23.3
+     - 40.4
+   * - ``u_spi_regs``
+     - ``spare_c06r03``
+     - 69.3
+     - 16.2
+   * - ``g_memory[0].u_hist``
+     - ``spare_hist0``
+     - 30.5
+     - 9.5
+   * - ``g_memory[1].u_hist``
+     - ``spare_c06r08``
+     - 59.2
+     - 10.5
+   * - ``g_memory[2].u_hist``
+     - ``spare_hist2``
+     - 22.6
+     - 8.8
+   * - ``g_memory[3].u_hist``
+     - ``spare_c10r08``
+     - 31.4
+     - 13.3
+   * - ``g_memory[4].u_hist``
+     - ``spare_hist4``
+     - 17.3
+     - 9.5
+   * - ``g_memory[5].u_hist``
+     - ``spare_c06r12``
+     - 27.8
+     - 10.9
+   * - ``g_memory[6].u_hist``
+     - ``spare_hist6``
+     - 5.0
+     - 8.8
+   * - ``g_memory[7].u_hist``
+     - ``spare_c10r12``
+     - 20.5
+     - 12.3
+   * - ``u_cluster.g_col[0]``
+     - ``spare_c01r03``
+     - 56.0
+     - 11.5
+   * - ``u_cluster.g_col[1]``
+     - ``spare_c02r05``
+     - 26.7
+     - 29.1
+   * - ``u_cluster.g_col[2]``
+     - ``spare_c02r07``
+     - 41.6
+     - 10.9
+   * - ``u_cluster.g_col[3]``
+     - ``spare_c02r09``
+     - 48.0
+     - 11.5
+
+Distances are from the middle of the group's block in the routed build, and a
+unit's middle is the mean of its placed cells' centres (the SRAMs left out).
+The spare check requires a group within 100 um of each unit's middle.
+
+.. image:: images/spare_groups.png
+   :width: 70%
+
+The picture shows the core of the routed build: the spare groups in red with
+a square around each, the cells of the units above in blue, the other cells in
+grey, the SRAMs in dark grey and the keep-out outlined. The larger squares are
+the link groups, and each group that serves a unit carries its name.
+``make final`` draws it as ``build/skiffwake/final_spares.png``.
+
+Instance names are the group's name, the cell kind and a number
+(``spare_c03r02_nand20``, ``spare_west_dfrbpq15``), and each tie net is the
+tie cell's name with ``_net`` appended. The stage lists every group, unit and
+cell with its place in ``build/skiffwake/spares.txt``.
+
+How the flow keeps them
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are placed as FIXED and marked dont_touch, so that global and
+detailed placement, repair, resizing, buffer and tie removal and the routed
+ECO leave them as they are. ``make check-spares`` (part of ``make checks``)
+compares the final DEF with the stage's list and fails unless:
+
+* every listed spare is still there, FIXED, with its master, place and
+  orientation, and no other instance is named ``spare_*``,
+* no spare output drives a net and every spare input is on a spare tie net
+  with one to eight loads,
+* every spare flop is a plain flop with its clock on a tie-low cell and no scan
+  pin in use,
+* no spare lies in the keep-out or in an SRAM with its halo, and
+* each unit of the table has a group within 100 um of its middle.
+
+It prints each step as it goes, and it fails when it cannot read its inputs.
+With a copy of the final DEF that lacked ``spare_east``, it failed on the
+missing cells, the empty group and the east link, whose nearest group was
+then 166 um away. With a spare output joined to a signal net it failed on
+that output.
+
+How the checks count them
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Spares
+   * - Scan stitching
+     - Leaves the spare flops out and says so (``Scan chains: 8 stitched,
+       ... 262 spare flops left out``). It stops if a spare is a scan flop.
+       The chains come out as in release 1.0.1.
+   * - ``make flowcheck``
+     - The group balance reads the synthesized netlist, which has no spares.
+       On the placed DEF the floorplan check counts the spare flops apart
+       from the scan flops (``262 spare flops left plain``) and fails if one
+       of them is a scan flop.
+   * - ``make check-scan``
+     - Traces the chains from the pads, reports the spare flops and fails if
+       one of them is on a chain or is a scan flop.
+   * - ``make equivalence``
+     - Pairs the 10,392 registers of the synthesized and placed netlists. The
+       262 spare flops stay unpaired, because they drive no compare point.
+   * - Sign-off ``structure``, ``crossings``
+     - Pass with no entry. The spare outputs have no net, so none counts as a
+       constant output, and a tied clock pin cannot switch, so no spare flop
+       counts as an unclocked register.
+   * - Sign-off ``equiv`` and ``rtl``
+     - Compare the outputs, the registers and the SRAM inputs. The spare flops
+       reach none of them, so neither check counts them: ``equiv`` proved
+       10,392 of the 10,392 registers of the synthesized netlist, and ``rtl``
+       proved 10,002 of 10,342 registers, with the rest on the random runs
+       (no difference).
+   * - Sign-off ``lvs``
+     - Extracts the spares from the GDS like any other cell and compares
+       them with the database, in which each spare output is a pin without a
+       net. The build of this section was not put through LVS, so this is not
+       yet shown.
+   * - Sign-off timing
+     - The tie nets are constant and no spare flop has a clock, so no timed
+       path starts or ends at a spare. ``slack``, ``electrical`` and
+       ``constrained`` pass with no entry, and each tie net keeps to the
+       fanout limit of 8.
+
+A fix in metal
+~~~~~~~~~~~~~~
+
+A fix that the spares can carry changes only the wiring: Metal1 to TopMetal2
+and the vias from Via1 to TopVia2, with the metal fill on those layers made
+again. The base layers stay as released, which are NWell, Activ, GatPoly, the
+implants, Cont and every shape inside the cells, including the cells' own
+Metal1. Only the masks of the metal and via layers are then made again.
+
+#. Pick the spares nearest to the logic that changes. A fix of the links
+   takes the cells of ``spare_west`` and ``spare_east``.
+#. In a copy of the released ``6_final.odb``, disconnect each spare input
+   that you use from its tie net and connect it to the net of the fix, and
+   connect the spare outputs. A spare flop's CLK goes to the clock net of the
+   flops around it, and its RESET_B to their reset net. Add, remove, move or
+   resize no cell, fill and tie cells included. A tie cell whose loads are
+   all taken stays where it is.
+#. Reroute only the nets you changed: ``global_route -start_incremental``,
+   ``odb::dbWire_destroy`` on each of them, ``global_route -end_incremental``
+   and ``detailed_route``. Do not use the repair ECO of the flow
+   (``flow/eco.tcl``), because it removes the fill cells and adds buffers.
+#. Write the GDS with the flow's last steps, so that the seal ring and the
+   metal fill are made as before, and time the chip again.
+
+Sign-off's ``frozen`` check proves that the change is in metal alone when you
+point it at the released layout. Add to ``signoff/skiffwake.toml``:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/release/final.def"   # the DEF of the released layout
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+   reason = "metal-only fix on the spare cells"
+
+``base_layers`` holds every cell, fill cells too, to its master and place, so
+an added buffer, a resized gate or a moved cell fails it. Give the check the
+netlist of the fixed RTL as ``files.synth``, so that ``equiv`` and ``rtl``
+compare the routed fix with the new design. The check also reports
+``cells_added``, ``cells_removed``, ``cells_resized``, ``cells_moved`` and
+``nets_rerouted``. In a change in metal alone the first four are 0.
+
 Clocks
 ------
 
@@ -870,5 +1194,8 @@ What is open
   has no fix for this.
 * The IR drops are static, with ideal supplies at the pads and no package.
   Dynamic drop and current density are not judged.
-* The layout has no spare cells, so a functional fix after tapeout needs new
-  base layers (*Design review*, item L-10).
+* The spare cells take 2.43% of the logic cell area, above the 1.5 to 2% that
+  the release aims at (see Spare cells).
+* The link fix of this release is not sized yet. The link groups hold 16 flops
+  and 80 gates each until it is, and ``make check-spares`` judges them against
+  it only when ``LINK_FIX`` is given.

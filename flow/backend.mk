@@ -18,7 +18,8 @@ grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
 gds: $(BUILD_DIR)/final.gds
-final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_layout.png
+final: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_layout.png \
+	$(BUILD_DIR)/final_spares.png
 
 # clock tree and timing repair
 CTS_INPUTS = $(BUILD_DIR)/3_place.odb $(RESULTS)/3_place.sdc $(SDC_FILES) $(TEST_SDCS) \
@@ -113,6 +114,12 @@ $(BUILD_DIR)/final_layout.png: $(BUILD_DIR)/final.def
 	cd $(BUILD_DIR) && $(PICTURE_ENV) PICTURE_DEF=$< \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/final_picture.log; exit 1; }
+
+# picture of the core with the spare groups marked
+$(BUILD_DIR)/final_spares.png: $(BUILD_DIR)/final.def $(PROJECT_DIR)/scripts/spare_picture.py
+	$(PYTHON) $(PROJECT_DIR)/scripts/spare_picture.py --def $< --manifest $(BUILD_DIR)/spares.txt \
+	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --output $@
 
 # Release 1.0.1 is rebuilt from its commit, untouched, as the start layout of
 # the frozen check. Its own flow writes into its own build folder, and the

@@ -67,6 +67,7 @@ export MAX_ROUTING_LAYER = TopMetal2
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/spares.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_capture.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl

@@ -54,9 +54,9 @@ $(BUILD_DIR)/floorplan.def: $(BUILD_DIR)/floorplan.inputs
 	$(ORFS) do-1_synth do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.odb
 
-# placement: scan stitching, global and detailed placement
+# placement: spare cells, scan stitching, global and detailed placement
 PLACE_INPUTS = $(BUILD_DIR)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FLOW_DIR)/config.mk \
-	$(addprefix $(FLOW_DIR)/,scan_stitch.tcl sram_capture.tcl placed.tcl)
+	$(addprefix $(FLOW_DIR)/,spares.tcl scan_stitch.tcl sram_capture.tcl placed.tcl)
 
 $(BUILD_DIR)/place.inputs: $(BUILD_DIR)/floorplan.def FORCE
 	@set -e; $(call digest,$(PLACE_INPUTS))

@@ -58,7 +58,8 @@ proc clock_group {iterm} {
 }
 
 # The stock step skips the first placement when every port sits on a pad,
-# and the chains are ordered by where the flops land.
+# and the chains are ordered by where the flops land. The spare stage runs it
+# first, since it needs it too, and then nothing is left unplaced here.
 set unplaced 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
@@ -69,11 +70,23 @@ if {$unplaced > 0} {
   global_placement -skip_io -density $::env(PLACE_DENSITY)
 }
 
-# sort the scan flops into groups by their clock
+# Sort the scan flops into groups by their clock. Spare flops stay plain
+# flops with their clock tied low, and out of the chains.
 set groups {0 {} 1 {} 2 {} 3 {}}
 set falling {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    if {[string match sg13g2_sdf* $master]} {
+      utl::error FLW 936 "Spare [$inst getName] is a scan flop."
+    }
+    if {[[$inst getMaster] isSequential]} {
+      incr spare_flops
+    }
+    continue
+  }
+  if {![string match sg13g2_sdf* $master]} {
     continue
   }
   lassign [clock_group [$inst findITerm CLK]] group inverted
@@ -194,4 +207,4 @@ dict for {group flops} $groups {
     utl::report "Scan chain $chain: [llength $order] flops, group $group, ends at [[lindex $order end 0] getName]"
   }
 }
-utl::report "Scan chains: [llength $lengths] stitched, lengths $lengths"
+utl::report "Scan chains: [llength $lengths] stitched, lengths $lengths, $spare_flops spare flops left out"

@@ -490,11 +490,16 @@ def check_scan(checks, layout, library):
 
     group_of = {inst: group for group, flops in groups.items() for inst in flops}
     scan_flops = {inst for inst, master in netlist.master.items() if master.startswith("sg13g2_sdf")}
+    spares = set(group_balance.spare_flops(netlist))
     plain = [inst for inst, master in netlist.master.items()
              if group_balance.is_flop(master) and inst not in scan_flops
-             and not group_balance.UNGROUPED.search(inst)]
-    checks.result("scan flops", not plain, f"{len(scan_flops)} scan flops, {len(plain)} other flops"
-                  + (f" such as {plain[0]}" if plain else ""))
+             and not group_balance.UNGROUPED.search(inst) and inst not in spares]
+    spare_scan = [inst for inst in spares if inst in scan_flops]
+    checks.result("scan flops", not plain and not spare_scan,
+                  f"{len(scan_flops)} scan flops, {len(plain)} other flops"
+                  + (f" such as {plain[0]}" if plain else "")
+                  + f", {len(spares)} spare flops left plain"
+                  + (f" but {len(spare_scan)} of them scan flops" if spare_scan else ""))
 
     successor = {}
     heads = {}

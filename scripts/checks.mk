@@ -24,16 +24,31 @@ CHECK_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 CHECK_SIM_ARGS = $(addprefix --model ,$(CHECK_MODELS)) --simulator '$(CHECK_SIM)'
 
-.PHONY: checks check-scan check-xprop check-mbist-gates check-edges check-ir-shift
+.PHONY: checks check-scan check-xprop check-mbist-gates check-edges check-ir-shift check-spares
 
 # Run every check, and fail at the end if any failed.
 checks:
 	@failed=""; \
-	for check in check-scan check-xprop check-mbist-gates check-edges check-ir-shift; do \
+	for check in check-spares check-scan check-xprop check-mbist-gates check-edges check-ir-shift; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
 	echo "checks: passed"
+
+# Spare cells on the final layout, else the placed one. LINK_FIX gives the
+# link fix as flops,gates (make link-fix-size), against which the two link
+# groups are judged.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAME    ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+SPARE_DEF    ?= $(firstword $(wildcard $(CHECK_BUILD)/final.def) $(CHECK_BUILD)/placed.def)
+LINK_FIX     ?= 13,61
+
+check-spares:
+	$(PYTHON3) $(CHECK_ROOT)/scripts/check_spares.py --def $(SPARE_DEF) --manifest $(CHECK_BUILD)/spares.txt \
+	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --netlist $(CHECK_BUILD)/synth.v \
+	  $(if $(LINK_FIX),--link-fix $(LINK_FIX))
 
 # scan shift through every chain
 check-scan:

@@ -6,8 +6,10 @@ import re
 import sys
 from collections import defaultdict
 
-# Registers outside the scan groups: the stagger counter on the ungated clock.
+# Registers outside the scan groups: the stagger counter on the ungated clock,
+# and the spare flops, whose clocks are tied low.
 UNGROUPED = re.compile(r"u_test_ctrl\.stagger")
+SPARE = re.compile(r"spare_")
 GATE_GROUP = re.compile(r"g_group\[(\d+)\]")
 TOLERANCE = 0.05
 
@@ -110,12 +112,16 @@ def clock_group(netlist, inst, pin="CLK"):
     return None
 
 
+def spare_flops(netlist):
+    return sorted(inst for inst, master in netlist.master.items() if is_flop(master) and SPARE.match(inst))
+
+
 def group_flops(netlist):
-    """Map each group to its flops; flops that reach no group are returned apart."""
+    """Map each group to its flops; flops that reach no group are returned apart. Spares count in neither."""
     groups = defaultdict(list)
     lost = []
     for inst, master in netlist.master.items():
-        if not is_flop(master) or UNGROUPED.search(inst):
+        if not is_flop(master) or UNGROUPED.search(inst) or SPARE.match(inst):
             continue
         group = clock_group(netlist, inst)
         if group is None:
@@ -159,6 +165,7 @@ def main():
         print(f"reading {args.netlist}")
         netlist = read_verilog(args.netlist, read_lef_outputs(args.lef))
         groups, lost = group_flops(netlist)
+        print(f"{len(spare_flops(netlist))} spare flops left out of the groups")
         passed = check_balance(groups, lost)
     except Exception as error:  # a check that cannot run fails
         print(f"FAIL group balance could not run: {error!r}")

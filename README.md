@@ -168,7 +168,8 @@ review item L-7).
 | `make early` | `signoff run --early` on the placed DEF |
 | `make equivalence` | RTL against the synthesized netlist, and that against the placed one |
 | `make cts`, `make route`, `make eco`, `make final` | The back-end stages to the GDS |
-| `make checks` | Scan shift, four-state, MBIST gate-level simulations, group edges, clock insertion and skew, shift IR drop |
+| `make checks` | Spare cells, scan shift, four-state, MBIST gate-level simulations, group edges, clock insertion and skew, shift IR drop |
+| `make check-spares` | The spare cells on the final (else the placed) DEF: kept in place, inputs tied, outputs open, off the chains, a group beside each unit named in the integration notes |
 | `make bench-long` | The counter saturation and sent-count runs in the simulator |
 | `make bench-long-mutant` | The sent-count run on a copy of the RTL whose east sent counter saturates at 0xFFF7; passes only when the bench catches it |
 | `make signoff` | Rebuilds the chip to the GDS, runs the own checks, the long runs, the whole sign-off and, if it passes, `make views`, `make views-compare` and `make fill-timing` (`SIGNOFF_ARGS=--release` or `--record` are passed on) |
