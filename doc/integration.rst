@@ -339,9 +339,10 @@ Contents
      - 15.36 x 15.12 (4 rows)
    * - Link groups ``spare_west`` and ``spare_east``
      - 2
-     - 16 ``sg13g2_dfrbpq_1``, 8 of each of the ten gates above (80 gates),
-       and 27 ``sg13g2_tielo``
-     - 42.24 x 45.36 (12 rows)
+     - 26 ``sg13g2_dfrbpq_1`` and 124 gates (20 each of inverters, NAND2 and
+       NOR2, 12 each of AND2, OR2, AOI21 and OAI21, 8 XOR2, 4 MUX2 and 4
+       buffers), and 42 ``sg13g2_tielo``
+     - about 52 x 53 (14 rows)
 
 The flops are ``sg13g2_dfrbpq_1``, the flop with asynchronous reset that the
 synthesized netlist uses throughout. They are not scan flops. The inputs of a
@@ -349,12 +350,13 @@ group go to its own tie-low cells, at most eight to each, which is the cells'
 fanout limit. Each spare flop therefore has D, CLK and RESET_B low, so it
 stays in reset with Q at 0 and its clock never moves. The outputs have no net.
 
-Each link group must hold at least twice the cells that the link fix of this
-release needs, so that a fix of that size can later be made in metal alone.
-Its contents are the table ``link_cells`` in ``flow/spares.tcl``. Until the
-fix is sized, each link group holds 16 flops and 80 gates.
-``make check-spares LINK_FIX=FLOPS,GATES`` judges both link groups against a
-fix of that many flops and gates.
+Each link group holds at least twice the cells of the link fix of this
+release, so that a fix of that size can later be made in metal alone.
+``make link-fix-size`` synthesizes ``nbr_link`` alone at release 1.0.1 and at
+the present RTL, and the fix came to 74 cells net, 13 flops and 61 gates. The
+link groups therefore hold 26 flops and 124 gates each (the table
+``link_cells`` in ``flow/spares.tcl``), and ``make check-spares`` judges both
+against a fix of 13 flops and 61 gates (``LINK_FIX`` gives another).
 
 .. list-table::
    :header-rows: 1
@@ -365,46 +367,51 @@ fix of that many flops and gates.
      - Area (um2)
      - Share of spares
    * - ``sg13g2_dfrbpq_1``
-     - 262
-     - 12,835.1
-     - 49.3%
+     - 282
+     - 13,814.8
+     - 50.0%
    * - ``sg13g2_inv_1``
-     - 246
-     - 1,339.0
-     - 5.1%
-   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_buf_1``
-     - 131 each
-     - 950.7 each
-     - 3.6% each
+     - 270
+     - 1,469.7
+     - 5.3%
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 155 each
+     - 1,124.9 each
+     - 4.1% each
    * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
        ``sg13g2_o21ai_1``
-     - 131 each
-     - 1,188.4 each
+     - 139 each
+     - 1,261.0 each
      - 4.6% each
    * - ``sg13g2_xor2_1``
      - 131
      - 1,901.5
-     - 7.3%
+     - 6.9%
    * - ``sg13g2_mux2_1``
-     - 131
-     - 2,376.9
-     - 9.1%
+     - 123
+     - 2,231.7
+     - 8.1%
+   * - ``sg13g2_buf_1``
+     - 123
+     - 892.7
+     - 3.2%
    * - All spare cells
-     - 1,687
-     - 26,058.4
+     - 1,795
+     - 27,604.3
      - 100%
    * - ``sg13g2_tielo`` of the spares
-     - 514
-     - 3,730.4
+     - 544
+     - 3,948.1
      -
 
 The logic cells of the chip (the cells of the synthesized netlist as they
 stand in the routed layout, with their scan flops, and without buffers and
-ties) take 1,071,556 um2. The spare cells are 2.43% of that, and 2.78% with
-their tie cells. This is above the 1.5 to 2% that the release aims at,
-because the 150 um grid over the standard-cell area needs 110 groups of the
-contents above. A grid of at least 180 um (11 by 11 steps) would give about
-1.8%.
+ties) take 1,075,310 um2. The spare cells are 2.57% of that, and 2.93% with
+their tie cells. This is above the 1.5 to 2% that the plan estimated. The 115
+grid and unit groups alone come to 2.1%, because a grid of about 150 um over
+this standard-cell area holds 109 groups, and the two link groups add 0.4%.
+A grid of at least 180 um (11 by 11 steps) would have cut the share to about
+2.0%, at 185 um between groups, and the plan's pitch was kept.
 
 Where the groups are
 ~~~~~~~~~~~~~~~~~~~~
@@ -413,7 +420,7 @@ The grid divides the core into the largest whole number of steps of at least
 150 um, which is 13 by 13 steps of 156.80 by 157.02 um. A grid group stands
 at the middle of each step where its block fits in the placement rows, moved
 by at most 22.5 um to fit. The rows are cut around the SRAMs, their halos and
-the keep-out, so the 57 steps there get no group, and no spare stands in the
+the keep-out, so the 58 steps there get no group, and no spare stands in the
 keep-out or the SRAM block. The channel between the SRAM pairs and the north
 channel each carry a row of grid groups. A grid group is named after its step,
 ``spare_cCCrRR``, counted in columns and rows from the south-west corner of
@@ -425,11 +432,14 @@ both ``nbr_link`` units, the eight ``hist_rmw`` units, the ``readout``, the
 lie is not known before placement, so the stage takes the middle of each
 unit's cells from the first global placement, which the scan stitching needs
 anyway. The cells are then placed again around the fixed spares. Each link
-gets its link group at the middle of its cells, in place of the grid group
-nearest to it. Every other unit whose nearest group is more than half a step
+gets its link group as near the middle of its cells as the rows allow, within
+a whole grid step, in place of the grid group nearest to it. The east link
+lies where the rows end at the SRAM block, so its group stands 85 um from
+the link's middle. Every other unit whose nearest group is more than half a step
 (78.5 um) from its middle gets a group of its own there, named after the
-unit. In the present build these are the readout and the histogram units 0,
-2, 4 and 6, whose cells lie along the SRAMs' pin edges.
+unit. In the present build these are the readout, the histogram units 0,
+2, 4 and 6, whose cells lie along the SRAMs' pin edges, and column 0 of the
+cluster unit.
 
 .. list-table::
    :header-rows: 1
@@ -441,68 +451,68 @@ unit. In the present build these are the readout and the histogram units 0,
      - From its nearest cell (um)
    * - ``u_link_west``
      - ``spare_west``
-     - 27.5
-     - 27.8
+     - 26.0
+     - 44.5
    * - ``u_link_east``
      - ``spare_east``
-     - 58.5
-     - 66.2
+     - 85.1
+     - 45.4
    * - ``u_readout``
      - ``spare_readout``
-     - 23.3
-     - 40.4
+     - 21.8
+     - 30.0
    * - ``u_spi_regs``
      - ``spare_c06r03``
-     - 69.3
-     - 16.2
+     - 52.9
+     - 45.3
    * - ``g_memory[0].u_hist``
      - ``spare_hist0``
-     - 30.5
-     - 9.5
+     - 25.4
+     - 10.2
    * - ``g_memory[1].u_hist``
      - ``spare_c06r08``
-     - 59.2
-     - 10.5
+     - 46.8
+     - 9.5
    * - ``g_memory[2].u_hist``
      - ``spare_hist2``
-     - 22.6
+     - 31.3
      - 8.8
    * - ``g_memory[3].u_hist``
      - ``spare_c10r08``
-     - 31.4
-     - 13.3
+     - 34.0
+     - 11.7
    * - ``g_memory[4].u_hist``
      - ``spare_hist4``
-     - 17.3
-     - 9.5
+     - 9.8
+     - 14.3
    * - ``g_memory[5].u_hist``
      - ``spare_c06r12``
-     - 27.8
-     - 10.9
+     - 26.2
+     - 16.2
    * - ``g_memory[6].u_hist``
      - ``spare_hist6``
-     - 5.0
+     - 5.7
      - 8.8
    * - ``g_memory[7].u_hist``
      - ``spare_c10r12``
-     - 20.5
-     - 12.3
+     - 19.3
+     - 9.5
    * - ``u_cluster.g_col[0]``
      - ``spare_c01r03``
-     - 56.0
-     - 11.5
+     - 41.4
+     - 13.2
    * - ``u_cluster.g_col[1]``
      - ``spare_c02r05``
-     - 26.7
-     - 29.1
+     - 29.8
+     - 20.0
    * - ``u_cluster.g_col[2]``
      - ``spare_c02r07``
-     - 41.6
-     - 10.9
+     - 58.7
+     - 15.4
    * - ``u_cluster.g_col[3]``
      - ``spare_c02r09``
-     - 48.0
-     - 11.5
+     - 72.0
+     - 18.6
 
 Distances are from the middle of the group's block in the routed build, and a
 unit's middle is the mean of its placed cells' centres (the SRAMs left out).
@@ -620,7 +630,7 @@ point it at the released layout. Add to ``signoff/skiffwake.toml``:
 .. code-block:: toml
 
    [frozen]
-   start = "build/release/final.def"   # the DEF of the released layout
+   start = "build/release/final.odb"   # the database of the released layout
    keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
    reason = "metal-only fix on the spare cells"
 
@@ -706,12 +716,19 @@ Bring the chip up as follows:
    the module, with a view period that is a multiple of 64 cycles and at least
    1,100 cycles. The first pulse starts view 0 and sets ``STATUS.aligned``, and
    counting begins once the memories are clear (``STATUS.counting_enabled``).
+#. Read ``STATUS`` bits 12 and 13. Each link is aligned 16 cycles into view 0
+   when its neighbor is idle or reset with it, and within 92 cycles when the
+   neighbor already sends at line rate. An end chip of a row whose link input
+   is tied to 0 aligns that side in the same 16 cycles.
 
 Because nothing is counted before the first ``view_sync``, the lane alignment
 and the register writes can all be done before it. ``CTRL.adc_reset`` resets
 the lanes alone and ``CTRL.dp_reset`` the datapath. Their effects are given in
 the interface, section "Resets". After a lane reset you must find the lane
-order again.
+order again. After a datapath reset or ``rst_n`` of one chip, its links
+align again on their own, because a chip whose receiver is unaligned asks its
+neighbor for idle beats. Boundary results within 64 cycles of such a reset, on
+both chips, are not specified (interface, section "Link alignment").
 
 In ``test_mode`` the synchronizers are bypassed, and ``rst_n`` drives all
 asynchronous resets directly.
@@ -1188,14 +1205,7 @@ What is open
   Its abstract, its supply connection to the keep-out straps and the routing
   of its signal pins, which the blockage over the box prevents today, must be
   added when it is placed. The keep-out receives no fill.
-* A chip that leaves a datapath reset while a neighbor sends frames back to
-  back misses them until that link has been idle for four beats, and charge
-  shared across that border can be lost (*Design review*, item B-1). The chip
-  has no fix for this.
 * The IR drops are static, with ideal supplies at the pads and no package.
   Dynamic drop and current density are not judged.
-* The spare cells take 2.43% of the logic cell area, above the 1.5 to 2% that
-  the release aims at (see Spare cells).
-* The link fix of this release is not sized yet. The link groups hold 16 flops
-  and 80 gates each until it is, and ``make check-spares`` judges them against
-  it only when ``LINK_FIX`` is given.
+* The spare cells take 2.57% of the logic cell area, above the 1.5 to 2% that
+  the plan estimated (see Spare cells).

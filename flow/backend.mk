@@ -110,13 +110,13 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.gds $(FLOW_DIR)/export_odb.tcl
 	mv $@.new $@
 
 # picture of the routed chip
-$(BUILD_DIR)/final_layout.png: $(BUILD_DIR)/final.def
+$(BUILD_DIR)/final_layout.png: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	cd $(BUILD_DIR) && $(PICTURE_ENV) PICTURE_DEF=$< \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/final_picture.log; exit 1; }
 
 # picture of the core with the spare groups marked
-$(BUILD_DIR)/final_spares.png: $(BUILD_DIR)/final.def $(PROJECT_DIR)/scripts/spare_picture.py
+$(BUILD_DIR)/final_spares.png: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(PROJECT_DIR)/scripts/spare_picture.py
 	$(PYTHON) $(PROJECT_DIR)/scripts/spare_picture.py --def $< --manifest $(BUILD_DIR)/spares.txt \
 	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
 	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --output $@

@@ -244,6 +244,9 @@ proc find_spot {middle_x middle_y width count radius} {
 set taken {}
 set groups {}
 proc reserve {name kind cells middle_x middle_y radius} {
+  if {[dict exists $::groups $name]} {
+    utl::error FLW 965 "Spare group $name is reserved twice."
+  }
   lassign [group_layout $cells] width count layout
   set spot [find_spot $middle_x $middle_y $width $count $radius]
   if {$spot eq ""} {
@@ -271,11 +274,13 @@ set step_x [expr {$core_width / $columns}]
 set step_y [expr {$core_height / $lines}]
 set reach [expr {max($step_x, $step_y) / 2}]
 
-# link groups at the middle of each link
+# Place the link groups nearest the middle of each link. A link group is
+# about four times a grid group, and the east link lies by the rows' end at
+# the SRAM block, so it may take up to a whole step to find room.
 foreach unit $link_units {
   lassign [dict get $anchors $unit] x y
-  if {![reserve spare_$unit link $link_cells [expr {$x * $dbu}] [expr {$y * $dbu}] [expr {$reach * $dbu}]]} {
-    utl::error FLW 963 "No room for the $unit link group within $reach um of the link."
+  if {![reserve spare_$unit link $link_cells [expr {$x * $dbu}] [expr {$y * $dbu}] [expr {2 * $reach * $dbu}]]} {
+    utl::error FLW 963 "No room for the $unit link group within [expr {2 * $reach}] um of the link."
   }
 }
 
@@ -323,7 +328,10 @@ dict for {unit anchor} $anchors {
       set best [list $name $distance]
     }
   }
-  if {[lindex $best 1] > $reach} {
+  if {$unit in $link_units} {
+    lassign [group_middle spare_$unit] group_x group_y
+    set best [list spare_$unit [expr {hypot($group_x - $x, $group_y - $y)}]]
+  } elseif {[lindex $best 1] > $reach} {
     if {![reserve spare_$unit unit $grid_cells [expr {$x * $dbu}] [expr {$y * $dbu}] [expr {$reach * $dbu}]]} {
       utl::error FLW 964 "No room for a group within $reach um of unit $unit."
     }

@@ -53,6 +53,7 @@ if {$stage eq "power"} {
   # clock.
   set counts {}
   set unclocked {}
+  set spares 0
   foreach flop [all_registers -cells -edge_triggered] {
     set period 0.0
     foreach pin [get_pins -of_objects $flop -filter "is_clock == 1"] {
@@ -63,6 +64,11 @@ if {$stage eq "power"} {
           set name [get_name $clock]
         }
       }
+    }
+    # Spare flops have their clock tied low and never switch.
+    if {$period == 0.0 && [string match spare_* [get_full_name $flop]]} {
+      incr spares
+      continue
     }
     if {$period == 0.0} {
       lappend unclocked [get_full_name $flop]
@@ -111,6 +117,7 @@ if {$stage eq "power"} {
     puts $result "flops $key $count"
   }
   puts $result "unclocked [llength $unclocked]"
+  puts $result "spare $spares"
   puts $result "done"
   close $result
   exit 0
