@@ -232,17 +232,18 @@ How long alignment takes
 
    * The first request starts 17 to 20 cycles after the cycle in which a
      datapath reset ends, and 20 cycles after cycle 0 of the first view after
-     ``rst_n`` or of a realignment. This needs the datapath reset to
-     last at least 36 cycles, so that the frame in flight has ended. Any reset
-     written over SPI lasts far longer.
+     ``rst_n`` or of a realignment. This needs the datapath reset to last at
+     least 36 cycles, so that the frame in flight has ended. Any reset written
+     over SPI lasts far longer.
    * The neighbor takes the request in cycle F+20. Its frame in flight ends by
      cycle F+56 (it may have started one of 9 nibbles in cycle F+20), and its
      four idle beats are decoded here by cycle F+72.
 
    The receiver is therefore aligned within 92 cycles of the end of a datapath
-   reset or of cycle 0 of the first view after ``rst_n``. After a realignment the neighbor's receiver can still be reading the frame
-   that was cut, and may read the first request as data. It then takes the next
-   one, 64 cycles later, so the bound after a realignment is 156 cycles.
+   reset or of cycle 0 of the first view after ``rst_n``. After a realignment
+   the neighbor's receiver can still be reading the frame that was cut, and may
+   read the first request as data. It then takes the next one, 64 cycles later,
+   so the bound after a realignment is 156 cycles.
 
 Results near a neighbor's reset
    A neighbor's ``rst_n`` drops its link to 0 at once and can cut a frame, which

@@ -213,3 +213,15 @@ load.
      - 0
      - 1,233,490
      - ``r3_release.rst``
+   * - M2
+     - ``d9fae8e``
+     - release 1.1 link alignment: the ``align`` case fails on release
+       1.0.1's RTL and passes on the new RTL; bench 37.1 s, 27 of 30 and 19 of
+       20 by the main bench, the survivors of M1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``m2_link_alignment.rst``
