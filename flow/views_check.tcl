@@ -131,12 +131,14 @@ switch $check {
     read_spef $::env(VIEW_SPEF)
 
     # Count the unannotated drivers of routed nets alone. The pad nets join a
-    # port, its bond pad and the pad cell by abutment and have no wire.
+    # port, its bond pad and the pad cell by abutment and have no wire, and
+    # the outputs of the spare cells are on no net at all.
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set lines [split [sta::redirect_string_end] \n]
     set block [ord::get_db_block]
     set unwired 0
+    set open_pins 0
     set routed {}
     foreach line $lines {
       set name [string trim $line]
@@ -149,7 +151,9 @@ switch $check {
       } elseif {[$block findBTerm $name] ne "NULL"} {
         set net [[$block findBTerm $name] getNet]
       }
-      if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      if {$net eq "NULL" && [string match spare_* $name]} {
+        incr open_pins
+      } elseif {$net ne "NULL" && [$net getWire] eq "NULL"} {
         incr unwired
       } else {
         lappend routed $name
@@ -162,7 +166,8 @@ switch $check {
     } elseif {[llength $routed]} {
       puts "views_check: FAIL [llength $routed] drivers of routed nets without parasitics, such as [lindex $routed 0]"
     } else {
-      puts "views_check: PASS $nets routed nets annotated, $unwired pad nets without wire"
+      puts "views_check: PASS $nets routed nets annotated, $unwired pad nets without wire,\
+        $open_pins spare outputs on no net"
     }
   }
 
