@@ -246,13 +246,14 @@ wires. TopMetal1 and TopMetal2 are filled by the kit's fill script.
   loads clock and data nets unevenly. Crosstalk through the fill is not
   analysed, as sign-off does not analyse it for the wires either.
 * With the fill, the capacitance of all nets rises by 14% and that of the
-  clock nets by 24%. The least setup slack falls from +0.740 to +0.521 ns
-  (``func``, slow) and from +4.791 to +4.285 ns (shift and capture), and the
-  least hold slack from +0.121 to +0.115 ns (fast, fill on clock nets only).
-  ``clk_core`` insertion rises by 0.14 ns at slow, to 2.31 ns, and skew by at
-  most 0.013 ns, to 0.18 ns. The closest shift group edges stay 12.85 ns
-  apart. Every timing target therefore holds with the fill, and no net needs
-  to be kept further from it (run F1; the release run repeats the check).
+  clock nets by 23%. In the record run S3 of release 1.1 the least setup
+  slack falls from +0.911 to +0.601 ns (``func``, slow) and from +4.026 to
+  +3.407 ns (shift and capture), and the least hold slack from +0.115 to
+  +0.113 ns (fast, fill on clock nets only). ``clk_core`` insertion rises by
+  0.16 ns at slow, to 2.36 ns, and skew by at most 0.011 ns, to 0.19 ns. The
+  closest shift group edges stay 12.84 ns apart. Every timing target
+  therefore holds with the fill, and no net needs to be kept further from it
+  (runs F1 and S3; the release run repeats the check).
 
 Keep-out
 --------
@@ -677,12 +678,12 @@ The clock tree runs from the ``clk_core`` pad to the four group gates, each near
 the centroid of its group, and on to the flops and SRAM clock pins. The
 specification (section "Floorplan", Clock tree) limits the insertion delay to
 3.5 ns and the skew to 0.6 ns, both measured from the pad. From the
-extracted parasitics of run R3, the insertion delay is 2.167 ns with 0.178 ns
-of skew at the slow corner and 0.905 ns with 0.070 ns at the fast corner, and
-with the metal fill 2.308 ns with 0.183 ns and 0.962 ns with 0.083 ns
+extracted parasitics of run S3, the insertion delay is 2.200 ns with 0.178 ns
+of skew at the slow corner and 0.911 ns with 0.075 ns at the fast corner, and
+with the metal fill 2.361 ns with 0.189 ns and 0.963 ns with 0.070 ns
 (``make fill-timing``). ``make checks``, which runs before the chip is
-extracted, estimates the wires from placement and reads more (2.710 ns with
-0.386 ns at slow, 1.577 ns with 0.410 ns at fast). All 32 chips of a module must take
+extracted, estimates the wires from placement and reads more (2.766 ns with
+0.369 ns at slow, 1.583 ns with 0.379 ns at fast). All 32 chips of a module must take
 ``clk_core`` from one source, because each chip samples the link nibbles of
 its neighbors and the shared ``view_sync`` on its local ``clk_core``.
 
@@ -874,11 +875,11 @@ test cycle. The counter is reset by ``rst_n``, so the first rising edge after
 the release pulses group 0, the next group 1, and so on. Each group thus
 shifts at 12.5 MHz, and the short high phase keeps the edges of one group at
 least 10 ns from those of any other, which leaves 4 ns for pad duty-cycle
-distortion and group skew. From the extracted parasitics of run R3 the
-closest edges of two groups at their flops are 12.881 ns apart at the slow
-corner and 13.517 ns at the fast corner, and 12.852 ns and 13.519 ns with the
-metal fill. The placement estimate of ``make checks`` reads 12.726 ns and
-13.248 ns. With ``scan_en`` low all four groups pulse on the
+distortion and group skew. From the extracted parasitics of run S3 the
+closest edges of two groups at their flops are 12.865 ns apart at the slow
+corner and 13.530 ns at the fast corner, and 12.841 ns and 13.519 ns with the
+metal fill. The placement estimate of ``make checks`` reads 12.642 ns and
+13.195 ns. With ``scan_en`` low all four groups pulse on the
 same edge. The counter keeps counting through capture, so the order of the
 groups continues after it.
 
@@ -1061,15 +1062,14 @@ once and the threads of each.
 Results
 -------
 
-The figures come from the release run R3, which rebuilt the routed chip of
-runs B4 and R2 unchanged from a clean checkout of commit ``18be33f`` and
-signed it off with the release bars, and from ``make ir-results`` on the B4
-build (see the run records). IR drops are
+The figures come from the record run S3 of release 1.1 at commit
+``a89053f``, its own checks and ``make ir-results`` on its build (see the run
+records). IR drops are
 static, at the typical corner, in percent of the 1.2 V supply, fed at the
 four core supply pads of each rail. The maps show each rail at 1.25 times the
-workload's power. Sign-off gives the pileup workload 88.1 mW at the typical
+workload's power. Sign-off gives the pileup workload 88.8 mW at the typical
 corner, of which 10.8 mW is in the pad cells. The IR analysis loads only the
-core grid, with the 77.4 mW of its standard cells and SRAMs; the pad cells
+core grid, with the 78.1 mW of its standard cells and SRAMs; the pad cells
 draw through the pad ring's own rails, which it does not model.
 
 .. list-table::
@@ -1081,87 +1081,91 @@ draw through the pad ring's own rails, which it does not model.
      - Worst location (um)
      - Limit
      - Run
-   * - IR drop, pileup workload (77.4 mW), own power, VDD
-     - 0.845%
-     - clock buffer at (1192, 934)
+   * - IR drop, pileup workload (78.1 mW), own power, VDD
+     - 0.839%
+     - cell at (1993, 971)
      - 1.6%
-     - R3
+     - S3
    * - IR drop, pileup workload, own power, VSS
-     - 0.979%
-     - clock buffer at (1905, 923)
+     - 0.980%
+     - cell at (1978, 976)
      - 1.6%
-     - R3
+     - S3
    * - IR drop, pileup workload, 1.25 times, VDD
-     - 1.057%
-     - as at its own power
+     - 1.049%
+     - clock buffer at (2002, 972)
      - 2%
-     - B4, ``make ir-results``
+     - S3, ``make ir-results``
    * - IR drop, pileup workload, 1.25 times, VSS
-     - 1.223%
+     - 1.225%
      - as at its own power
      - 2%
-     - B4, ``make ir-results``
-   * - IR drop, scan shift (51.7 mW), own power, VDD
-     - 0.923%
-     - (2358, 881), east of the cluster strip
+     - S3, ``make ir-results``
+   * - IR drop, scan shift (53.7 mW), own power, VDD
+     - 1.014%
+     - (2136, 623), south-east of the core
      - none
-     - R3, ``make checks``
+     - S3, ``make checks``
    * - IR drop, scan shift, own power, VSS
-     - 1.021%
-     - (2357, 885)
+     - 1.006%
+     - (2136, 620)
      - none
-     - R3, ``make checks``
+     - S3, ``make checks``
    * - IR drop, scan shift, 1.25 times, VDD
-     - 1.154%
-     - (2358, 881)
+     - 1.267%
+     - (2136, 623)
      - 2%
-     - R3, ``make checks``
+     - S3, ``make checks``
    * - IR drop, scan shift, 1.25 times, VSS
-     - 1.277%
-     - (2358, 884)
+     - 1.258%
+     - (2136, 620)
      - 2%
-     - R3, ``make checks``
+     - S3, ``make checks``
    * - Scan shift simulation, all eight chains
-     - pass, chains of 1260, 1261, 1342, 1343, 1347, 1348, 1242 and 1243 flops
-     -
+     - pass, chains of 1260, 1261, 1349, 1349, 1354, 1354, 1242 and 1243 flops, the 282 spare flops on none
+     - 
      - each chain returns its load after its length, capture changes flops
-     - R3, ``make checks``
+     - S3, ``make checks``
    * - MBIST simulation, final routed netlist
      - pass, ``MBIST_FAIL`` 0x00 clean and 0x24 with 0x24 injected, 54 us a run
-     -
+     - 
      - as written
-     - R3, ``make checks``
+     - S3, ``make checks``
    * - Four-state reset check, final netlist
      - pass, no output unknown in 2,984 cycles after the release
-     -
+     - 
      - none unknown
-     - R3, ``make checks``
-   * - Sign-off with the release bars
-     - SIGNOFF PASS, 30 checks passed (frozen, rebuilt, levels and faults not
-       applicable)
-     -
+     - S3, ``make checks``
+   * - Spare cells
+     - pass, 117 groups and 2,339 cells (ties included) as placed, inputs tied, outputs open, none on a chain, a group within 100 um of each named unit
+     - 
+     - as written
+     - S3, ``make check-spares``
+   * - Sign-off
+     - SIGNOFF PASS, 30 checks passed with frozen among them (rebuilt, levels and faults not applicable)
+     - 
      - SIGNOFF PASS
-     - R3
+     - S3
    * - DRC with the kit's extra rules
-     - 863 rules and density, 0 markers
-     -
+     - not run on the layout of release 1.1; 863 rules and density, 0 markers on release 1.0's layout
+     - 
      - clean
      - D2, ``make drc-extra``
    * - Hand-off views
      - 13 of 13 read-backs passed
-     -
+     - 
      - all pass
-     - R3, ``make views``
+     - S3, ``make views``
    * - Timing models against flat timing, every port at three corners
-     - at most 0.001 ns optimistic, 0.184 ns pessimistic
-     -
+     - at most 0.001 ns optimistic, 0.204 ns pessimistic
+     - 
      - 0.010 optimistic, 0.250 pessimistic
-     - R3, ``make views-compare``
+     - S3, ``make views-compare``
    * - Timing with the metal fill, least slack of every mode
-     - setup +0.521 ns (slow), hold +0.115 ns (fast)
-     -
+     - setup +0.601 ns (slow), hold +0.113 ns (fast)
+     - 
      - 0
-     - R3, ``make fill-timing``
+     - S3, ``make fill-timing``
 
 .. image:: images/ir_pileup_vdd.png
    :width: 45%

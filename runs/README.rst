@@ -225,3 +225,15 @@ load.
      - n/a
      - n/a
      - ``m2_link_alignment.rst``
+   * - S3
+     - ``a89053f``
+     - release 1.1 layout (link alignment, spare cells), ``make signoff
+       SIGNOFF_ARGS=--record``: SIGNOFF PASS with frozen against release
+       1.0.1, views after a fix of their read-back, fill timing passed
+     - +0.911
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 1,262,008
+     - ``s3_release_1_1_record.rst``

@@ -12,128 +12,129 @@ staggered clock groups.
 
 <img src="doc/images/final_layout.png" width="330" alt="routed layout">
 
-*The routed chip (run B4): 88 pads, the SRAM block in the north-east, the
-keep-out in the north-west corner.*
+*The routed chip of release 1.1: 88 pads, the SRAM block in the north-east,
+the keep-out in the north-west corner. `doc/images/spare_groups.png` marks its
+117 spare-cell groups.*
 
-**Status: release 1.0.1.** Release 1.0.1 is the design of commit `18be33f`.
-Run R3 built it from a clean checkout with `make signoff
-SIGNOFF_ARGS=--release`, alone on the machine, and ended in **SIGNOFF PASS**
-(30 checks passed; frozen, rebuilt, levels and faults not applicable). Every
-own check passed, all 13 hand-off views were read back, the timing models
-agreed with flat timing at all three corners, and every timing target held
-with the metal fill. The record is `runs/r3_release.rst`. `signoff/pending`
-is empty. Release 1.0.1 has the layout of release 1.0 (run R2, commit
-`b28e0c9`, record `runs/r2_release.rst`): the same netlists and DEF byte for
-byte and the same GDS records with the dates left out. It adds a bound on the
-fill's effect on timing, timing models that agree with the chip at `rst_n`,
-and bench tests for the mutants that release 1.0 left alive. Commits after
-`18be33f` change documents and run records only. What stays open is listed
-below.
-
-The figures below come from run R3 at commit `18be33f` (its sign-off report
-and the checks that `make signoff` ran around it), unless a row says
-otherwise. RTL freeze was declared at commit `fab8a6c`; the RTL changed after
-it twice, each time for a reason from a review or a report (the delay FIFO's
-index, `585dae4`, and the packed delay lines, `2e36059`).
+**Status: release 1.1, in sign-off.** Release 1.1 fixes review finding B-1
+(a chip that leaves a datapath reset misses a busy neighbor's frames) with an
+aligned state in each link receiver and an alignment request, and adds spare
+cells to the base layers (L-10). The pads, pins, pin order and outline of
+release 1.0.1 are kept, which sign-off's frozen check proves against release
+1.0.1 rebuilt from its commit (`make start`). The figures below come from the
+record run S3 at commit `a89053f` (`runs/s3_release_1_1_record.rst`), unless a
+row says otherwise. Releases 1.0 and 1.0.1 are recorded in
+`runs/r2_release.rst` and `runs/r3_release.rst`. RTL freeze was declared at
+commit `fab8a6c`; the RTL changed after it three times, each for a reason from
+a review or a report (the delay FIFO's index, `585dae4`, the packed delay
+lines, `2e36059`, and the link alignment of release 1.1, `69838ab` and
+`d9fae8e`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func register paths +0.740 ns slow, +3.273 ns fast; outputs +1.408 ns slow, +1.383 ns fast | R3 |
-| Hold | met at both corners | func +0.321 ns slow, +0.121 ns fast | R3 |
-| Shift and capture | setup and hold met | setup +5.706 ns on register paths and +4.791 ns on outputs (slow), hold +0.124 ns (fast) | R3 |
-| Timing with the metal fill | every slack above and the clock limits hold with the fill | least setup +0.521 ns (func, slow), +4.285 ns (shift, slow); least hold +0.115 ns (fast) and +0.313 ns (slow), with grounded fill on all nets, clock nets or data nets | R3, `make fill-timing` (F1) |
-| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.184 ns pessimistic, at all three corners | R3, `make views-compare` (V2) |
-| Group edges in shift | 10 ns apart at the flops | 12.881 ns closest (slow), 13.517 ns (fast); with the metal fill 12.852 and 13.519 ns | R3, `make fill-timing` |
-| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad | 2.167 / 0.178 ns slow, 0.905 / 0.070 ns fast; with the metal fill 2.308 / 0.183 and 0.962 / 0.083 ns | R3, `make fill-timing` |
-| Hold buffers | under 8% of cell area | 1.38% | R3, `make checks` |
-| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.85% VDD, 0.98% VSS | R3 |
-| Static IR drop, pileup workload at 1.25 times | 2% | 1.06% VDD, 1.22% VSS | B4, `make ir-results` |
-| Static IR drop, shift | 2% at 1.25 times its power | 1.15% VDD, 1.28% VSS | R3, `make checks` |
-| Power, pileup workload | reported | 88.1 mW at the typical corner, pad cells included: 77.4 mW in core cells and SRAMs, which the IR figures use, and 10.8 mW in the pad cells | R3 |
-| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | R3 bench `workload` |
-| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | R3 bench `workload` |
-| Cells | about 33,000 | 54,856 logic cells, buffers and ties aside (57,173 in all) | R3 |
+| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func register paths +0.911 ns slow, +3.342 ns fast; outputs +1.782 ns slow, +1.482 ns fast | S3 |
+| Hold | met at both corners | func +0.335 ns slow, +0.115 ns fast | S3 |
+| Shift and capture | setup and hold met | setup +4.984 ns on register paths and +4.026 ns on outputs (slow), hold +0.128 ns (fast) | S3 |
+| Timing with the metal fill | every slack above and the clock limits hold with the fill | least setup +0.601 ns (func, slow), +3.407 ns (shift, slow); least hold +0.113 ns (fast) and +0.327 ns (slow), with grounded fill on all nets, clock nets or data nets | S3, `make fill-timing` |
+| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.204 ns pessimistic, at all three corners | S3, `make views-compare` |
+| Group edges in shift | 10 ns apart at the flops | 12.865 ns closest (slow), 13.530 ns (fast); with the metal fill 12.841 and 13.519 ns | S3, `make fill-timing` |
+| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad | 2.200 / 0.178 ns slow, 0.911 / 0.075 ns fast; with the metal fill 2.361 / 0.189 and 0.963 / 0.070 ns | S3, `make fill-timing` |
+| Hold buffers | under 8% of cell area | 1.35% | S3, `make checks` |
+| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.84% VDD, 0.98% VSS | S3 |
+| Static IR drop, pileup workload at 1.25 times | 2% | 1.05% VDD, 1.23% VSS | S3, `make ir-results` |
+| Static IR drop, shift | 2% at 1.25 times its power | 1.27% VDD, 1.26% VSS | S3, `make checks` |
+| Power, pileup workload | reported | 88.8 mW at the typical corner, pad cells included: 78.1 mW in core cells and SRAMs, which the IR figures use, and 10.8 mW in the pad cells | S3 |
+| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | S3 bench `workload` |
+| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232, as in release 1.0.1 | S3 bench `workload` |
+| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | worst 76 and 84 cycles in the model; the bench checks every beat against it | M2, `make bench-long` (`align`) |
+| Cells | about 33,000 | 54,954 logic cells, buffers and ties aside (57,383 in all), and 1,795 spare cells | S3 |
+| Spare cells | groups on a grid of about 150 um and beside each named unit; 1.5 to 2% of the logic cell area | 117 groups (109 on a 13 x 13 grid of 157 um, 2 beside the links with 26 flops and 124 gates each, 6 beside units), 2.57% of the logic cell area | `make check-spares` |
 | `MF_TAPS` | 4 to 8, nearest the estimate | 4 | synthesis |
 | Pads | 88, sides as planned | south 29, west 26, east 14, north 19 | `make flowcheck` |
-| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), 52.9% at the floorplan | `make flowcheck`, R3 goals |
-| Die | pad-limited, 2970 um | 2970 x 2970 um | R3 goals |
+| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), kept from release 1.0.1 | S3 `frozen` and goals |
+| Die | pad-limited, 2970 um | 2970 x 2970 um | S3 goals |
 | SRAM pairs | apart by what NW.b1 and M2.b need | 1.80 um | `make flowcheck` |
-| Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains of 1242 to 1348 flops, groups -2.9, +3.4, +3.8, -4.3% | `make flowcheck`, R3 `make checks` |
-| Coverage, mutants | 90% lines and branches; at a release 85% of mutants and 70% of control mutants, by the main bench alone | 99.0% / 97.4%; 27 of 30 (90.0%) and 19 of 20 (95%); mutant 26 caught by `make bench-long-mutant`, 6, 7 and 102 argued unobservable (M1) | R3 |
-| DRC, LVS | clean | main rules clean (591 rules and density), LVS 24 of 24 | R3 |
-| DRC, the kit's extra rules | clean | 863 rules and density, 0 markers (left out of the release run at this size, run on its own) | D2, `make drc-extra` |
-| Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | A1, on the B4 GDS |
+| Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains of 1242 to 1354 flops, spare flops left out | `make flowcheck`, S3 `make checks` |
+| Coverage, mutants | 90% lines and branches; at a release 85% of mutants and 70% of control mutants, by the main bench alone | 99.1% / 97.3%; 27 of 30 (90.0%) and 19 of 20 (95%); mutant 26 caught by `make bench-long-mutant`, 6, 7 and 104 argued unobservable (M1, M2) | S3 |
+| DRC, LVS | clean | main rules clean (591 rules and density), LVS 24 of 24 | S3 |
+| DRC, the kit's extra rules | clean | not run on the layout of release 1.1 (see the open list); 0 markers on release 1.0's layout | D2, `make drc-extra` |
+| Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | S3, `make check-antenna-strict` |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface
-(`doc/interface.rst`), the integration notes (`doc/integration.rst`), the
-design review table with the findings L-1 to L-9 (`doc/design_review.rst`),
-the RTL of every unit at full size, the reference model and its tests, the
-bench with nine runs, two long runs and an extra test-mode run, coverage and
-a test or a written argument for every surviving mutant (run M1), the
-constraints of all four modes, the flow from RTL to a GDS with seal ring and
-fill, timing in every mode at three corners, timing with the metal fill
-(`make fill-timing`, run F1, review item L-6), clock insertion and skew, the
-hold-buffer share, IR drop of both workloads, the gate-level scan shift,
-four-state and MBIST simulations, equivalence of the placed netlist, the
-sign-off RTL comparison, DRC on the main rules and on the kit's extra rules
-(D2), LVS, the strict antenna deck, the hand-off views and their agreement
-with flat timing (`make views-compare`, run V2, review item L-8), and the
-release run from a clean checkout (R3).
+(`doc/interface.rst`, with the link alignment of release 1.1), the
+integration notes (`doc/integration.rst`, with the spare cells and how a
+metal-only change uses them), the design review table with the findings L-1
+to L-10 and LA-1 to LA-4 (`doc/design_review.rst`), the RTL of every unit at
+full size, the reference model and its tests, the bench with nine runs, three
+long runs and an extra test-mode run, coverage and a test or a written
+argument for every surviving mutant (runs M1 and M2), the constraints of all
+four modes, the flow from RTL to a GDS with seal ring and fill, spare cells
+placed before global placement (`make check-spares`), the frozen check against
+release 1.0.1, timing in every mode at three corners, timing with the metal
+fill (`make fill-timing`), clock insertion and skew, the hold-buffer share, IR
+drop of both workloads, the gate-level scan shift, four-state and MBIST
+simulations, equivalence of the placed netlist, the sign-off RTL comparison,
+DRC on the main rules, LVS, the strict antenna deck, and the hand-off views
+and their agreement with flat timing (`make views-compare`). Review finding
+B-1 is fixed: the `align` case fails on the RTL of release 1.0.1 and passes on
+release 1.1 (run M2).
 
 Open:
 
+- `make drc-extra`, DRC with the kit's extra rules, was not run on the layout
+  of release 1.1. It takes about two hours alone on the machine, and this
+  release's record and release runs took the time. It passed on release 1.0's
+  layout (run D2). Release 1.1 changes the placement and routing, so the
+  extra rules are not shown clean on it.
+- The spare cells take 2.57% of the logic cell area, above the 1.5 to 2% that
+  the plan estimated, because a grid of about 150 um over this core holds 109
+  groups of the planned contents and the link groups hold twice the link fix
+  (`doc/integration.rst`, Spare cells).
+- The `align` case, which holds the B-1, LA-2 and LA-3 checks, runs with the
+  long runs (`make bench-long`, part of CI and of `make signoff`), because
+  the nine main bench runs already take about 37 s of the 40 s that sign-off
+  allows. Its checks are therefore outside the sign-off mutant count. The
+  transmitted beats are not compared while a chip's own link is aligning
+  after its datapath reset, and for 16 cycles around a realignment
+  (`runs/m2_link_alignment.rst`).
 - Three drawn mutants survive every bench, because no input that the
   specification allows tells them from the design: a window leader that needs
   two events of one pixel one cycle apart (6), a FIFO word reset that no read
   can see (7), and an SPI error flag that needs two frames closer than the
-  200 ns that the interface requires (control mutant 102). Each has a written
-  argument in `runs/m1_surviving_mutants.rst`, not a proof. Mutant 26, the
-  east sent counter's saturation value, is caught only by the long run
-  `make bench-long-mutant` (1.2 million cycles), which CI and `make signoff`
-  run but the sign-off mutant count does not.
-- The layout carries no spare cells, so a functional fix after tapeout, such
-  as one for B-1, needs new base layers (review item L-10). Spare cells are to
-  be placed with the next functional change.
-- The sign-off RTL comparison rests 345 of 33,398 compare points in the
+  200 ns that the interface requires (control mutant 104 in this draw, 102 in
+  run M1). Each has a written argument in `runs/m1_surviving_mutants.rst`,
+  not a proof. Mutant 26, the east sent counter's saturation value, is caught
+  only by the long run `make bench-long-mutant` (1.2 million cycles), which CI
+  and `make signoff` run but the sign-off mutant count does not.
+- The sign-off RTL comparison rests 340 of 33,562 compare points in the
   matched filters and the pileup test's product on random runs, not a proof.
   The flow's equivalence job proves them.
-- After a neighbor's datapath reset, a chip can miss that neighbor's frames
-  until its link has been idle for four beats (`doc/design_review.rst`, B-1).
 - The cell count is well above the first estimate, mainly because of the
   cluster unit (B-2).
-- The nine bench runs are close to the 40 s that sign-off allows: 34.3 s in
-  R3, and 40.2 s in the CI run of commit `00c5927`, where the mutant and
-  coverage builds ran beside them. Sign-off passed the bench there with the
-  note that over 40 s makes the gate-level and mutant checks slow.
-- Of the 2,976 antenna diodes at the SRAM edges, 345 were legalized more than
-  30 um from their pins, up to 81 um.
+- Of the 2,976 antenna diodes at the SRAM edges, 340 were legalized more than
+  30 um from their pins, up to 80.5 um.
 - The bound on the fill's effect takes the fill as grounded and analyses no
   crosstalk through it, as sign-off analyses none between wires
   (`doc/integration.rst`, Metal fill).
-- IR drop is static, with ideal supplies at the pads. The shift workload's
-  drop on VSS would be about 1.9% if scaled to 1.25 times the pileup
-  workload's power, which is under the 2% limit but closer to it.
+- IR drop is static, with ideal supplies at the pads.
 - The process-monitor and temperature-sensor macro for the keep-out is not
   part of this repository (see `doc/integration.rst`).
 - The counter saturation and sent-count cases need 311,000 and 1.2 million
-  cycles and run outside the sign-off bench (`make bench-long`, part of CI and
-  of `make signoff`).
+  cycles and run outside the sign-off bench (`make bench-long`).
 - The timing models state `rst_n` against its latest end, a bypass mux input
   that no clock captures, so each `rst_n` arc alone is up to 1.6 ns
   pessimistic against its own clock. The models are compared with flat timing
-  at zero input slew only, and the readout outputs read up to 0.18 ns
-  pessimistic (run V2).
+  at zero input slew only.
 - The clock insertion, skew and group-edge figures of `make checks`, which
   runs before the chip is extracted, come from placement estimates; the
   extracted figures are those of `make fill-timing` in the table.
 - Flat timing across a hierarchy does not apply: the chip is one flat level.
-- The release run's report carries notes on what its checks left out or
-  estimated (glitch power, the Gray sequence of the ADC FIFOs checked by the
-  bench only, the nominal extraction rules and others). Each is listed with
-  what stands for it, or as open, in `runs/r2_release.rst`; R3 gave the same
-  notes (`runs/r3_release.rst`).
+- The sign-off report carries notes on what its checks left out or estimated
+  (glitch power, the Gray sequence of the ADC FIFOs checked by the bench only,
+  the nominal extraction rules and others). Each is listed with what stands
+  for it, or as open, in `runs/r2_release.rst`.
 
 ## Using the repository
 
@@ -167,10 +168,12 @@ review item L-7).
 | `make flowcheck` | Floorplan, pad, layer and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make equivalence` | RTL against the synthesized netlist, and that against the placed one |
-| `make cts`, `make route`, `make eco`, `make final` | The back-end stages to the GDS |
+| `make cts`, `make route`, `make eco`, `make final` | The back-end stages to the GDS, and the pictures of the layout and of the spare groups |
+| `make start` | Builds release 1.0.1 from its commit into `build/start/`, the start layout of the frozen check (about 12 minutes; `make signoff` runs it) |
+| `make link-fix-size` | Synthesizes `nbr_link` at release 1.0.1 and now, and prints the cells of the link fix by kind |
 | `make checks` | Spare cells, scan shift, four-state, MBIST gate-level simulations, group edges, clock insertion and skew, shift IR drop |
 | `make check-spares` | The spare cells on the final (else the placed) DEF: kept in place, inputs tied, outputs open, off the chains, a group beside each unit named in the integration notes |
-| `make bench-long` | The counter saturation and sent-count runs in the simulator |
+| `make bench-long` | The counter saturation, sent-count and link alignment (`align`) runs in the simulator |
 | `make bench-long-mutant` | The sent-count run on a copy of the RTL whose east sent counter saturates at 0xFFF7; passes only when the bench catches it |
 | `make signoff` | Rebuilds the chip to the GDS, runs the own checks, the long runs, the whole sign-off and, if it passes, `make views`, `make views-compare` and `make fill-timing` (`SIGNOFF_ARGS=--release` or `--record` are passed on) |
 | `make ir-results` | Static IR drop of both workloads at 1x and 1.25x on both rails, with drop maps, on the final database |
