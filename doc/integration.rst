@@ -1062,9 +1062,9 @@ once and the threads of each.
 Results
 -------
 
-The figures come from the record run S3 of release 1.1 at commit
-``a89053f``, its own checks and ``make ir-results`` on its build (see the run
-records). IR drops are
+The figures come from the release run R4 of release 1.1 at commit
+``6954c21``, which equal those of the record run S3 of the same layout, and
+from ``make ir-results`` on the S3 build (see the run records). IR drops are
 static, at the typical corner, in percent of the 1.2 V supply, fed at the
 four core supply pads of each rail. The maps show each rail at 1.25 times the
 workload's power. Sign-off gives the pileup workload 88.8 mW at the typical
@@ -1184,14 +1184,16 @@ the pad ring, with the rail's own pads in black.
 Running the sign-off
 --------------------
 
-``make signoff`` rebuilds the chip from the committed files, runs the own
-checks and the long bench, signs off with eight jobs, and after SIGNOFF PASS
-writes the views, compares the timing models with flat timing and times the
-chip with its metal fill. In run R3, from a clean checkout on a machine of 15
-cores and 47 GB, it took 75 minutes: 4 to the routed database, 4 for the GDS,
-5 for the own checks and the long bench, 41 for sign-off, 5 for the views and
-their comparison, and 15 for the timing with fill. It used 5 cores on average
-and peaked at 21.3 GiB in use on the machine, 9.0 GiB in its largest process.
+``make signoff`` rebuilds the chip from the committed files, builds release
+1.0.1 from its commit as the start of the frozen check, runs the own checks
+and the long bench, signs off with eight jobs, and after SIGNOFF PASS writes
+the views, compares the timing models with flat timing and times the chip
+with its metal fill. In run R4, from a clean checkout on a machine of 15
+cores and 47 GB, it took 1 h 42 min: 11 to the GDS, 12 for release 1.0.1, 6
+for the own checks and the long bench, 50 for sign-off, 6 for the views and
+their comparison, and 15 for the timing with fill. It used 4.4 cores on
+average and peaked at 20.0 GiB in use on the machine, 10.7 GiB in its largest
+process.
 ``make drc-extra`` runs DRC with the kit's extra rules, which the release bars
 leave out at this size. In run D2 it took 1 h 57 min, most of it in one rule
 group that runs flat on one core (109 minutes), and peaked at 15.3 GB in use

@@ -237,3 +237,15 @@ load.
      - 0
      - 1,262,008
      - ``s3_release_1_1_record.rst``
+   * - R4
+     - ``6954c21``
+     - release 1.1, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       checkout, run alone: SIGNOFF PASS with frozen and record, views
+       compared, fill timing passed; layout equal to S3
+     - +0.911
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 1,262,008
+     - ``r4_release.rst``

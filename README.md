@@ -16,47 +16,60 @@ staggered clock groups.
 the keep-out in the north-west corner. `doc/images/spare_groups.png` marks its
 117 spare-cell groups.*
 
-**Status: release 1.1, in sign-off.** Release 1.1 fixes review finding B-1
-(a chip that leaves a datapath reset misses a busy neighbor's frames) with an
-aligned state in each link receiver and an alignment request, and adds spare
-cells to the base layers (L-10). The pads, pins, pin order and outline of
-release 1.0.1 are kept, which sign-off's frozen check proves against release
-1.0.1 rebuilt from its commit (`make start`). The figures below come from the
-record run S3 at commit `a89053f` (`runs/s3_release_1_1_record.rst`), unless a
-row says otherwise. Releases 1.0 and 1.0.1 are recorded in
-`runs/r2_release.rst` and `runs/r3_release.rst`. RTL freeze was declared at
-commit `fab8a6c`; the RTL changed after it three times, each for a reason from
-a review or a report (the delay FIFO's index, `585dae4`, the packed delay
-lines, `2e36059`, and the link alignment of release 1.1, `69838ab` and
-`d9fae8e`).
+**Status: release 1.1.** Release 1.1 is the design of commit `6954c21`. Run
+R4 built it from a clean checkout with `make signoff SIGNOFF_ARGS=--release`,
+alone on the machine, and ended in **SIGNOFF PASS** (31 checks passed, the
+frozen check and the record among them; rebuilt, levels and faults not
+applicable). Every own check and long run passed, all 13 hand-off views were
+read back, the timing models agreed with flat timing at all three corners,
+and every timing target held with the metal fill. The record is
+`runs/r4_release.rst`. `signoff/pending` is empty.
+
+Release 1.1 fixes review finding B-1, in which a chip that leaves a datapath
+reset misses a busy neighbor's frames, with an aligned state in each link
+receiver and an alignment request (`doc/interface.rst`, Link alignment), and
+it adds spare cells to the base layers (L-10, `doc/integration.rst`, Spare
+cells). It keeps the pads, pins, pin order and outline of release 1.0.1,
+which sign-off's frozen check proves against release 1.0.1 rebuilt from its
+commit (`make start`). Commits after `6954c21` change documents and run
+records only. Releases 1.0 and 1.0.1 are recorded in `runs/r2_release.rst`
+and `runs/r3_release.rst`. What stays open is listed below.
+
+The figures below come from run R4 at commit `6954c21`, which equal those of
+the record run S3 of the same layout (`runs/s3_release_1_1_record.rst`), and
+from the checks that `make signoff` ran around it, unless a row says
+otherwise. RTL freeze was declared at commit `fab8a6c`; the RTL changed after
+it three times, each for a reason from a review or a report (the delay FIFO's
+index, `585dae4`, the packed delay lines, `2e36059`, and the link alignment of
+release 1.1, `69838ab` and `d9fae8e`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func register paths +0.911 ns slow, +3.342 ns fast; outputs +1.782 ns slow, +1.482 ns fast | S3 |
-| Hold | met at both corners | func +0.335 ns slow, +0.115 ns fast | S3 |
-| Shift and capture | setup and hold met | setup +4.984 ns on register paths and +4.026 ns on outputs (slow), hold +0.128 ns (fast) | S3 |
-| Timing with the metal fill | every slack above and the clock limits hold with the fill | least setup +0.601 ns (func, slow), +3.407 ns (shift, slow); least hold +0.113 ns (fast) and +0.327 ns (slow), with grounded fill on all nets, clock nets or data nets | S3, `make fill-timing` |
-| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.204 ns pessimistic, at all three corners | S3, `make views-compare` |
-| Group edges in shift | 10 ns apart at the flops | 12.865 ns closest (slow), 13.530 ns (fast); with the metal fill 12.841 and 13.519 ns | S3, `make fill-timing` |
-| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad | 2.200 / 0.178 ns slow, 0.911 / 0.075 ns fast; with the metal fill 2.361 / 0.189 and 0.963 / 0.070 ns | S3, `make fill-timing` |
-| Hold buffers | under 8% of cell area | 1.35% | S3, `make checks` |
-| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.84% VDD, 0.98% VSS | S3 |
+| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func register paths +0.911 ns slow, +3.342 ns fast; outputs +1.782 ns slow, +1.482 ns fast | R4 |
+| Hold | met at both corners | func +0.335 ns slow, +0.115 ns fast | R4 |
+| Shift and capture | setup and hold met | setup +4.984 ns on register paths and +4.026 ns on outputs (slow), hold +0.128 ns (fast) | R4 |
+| Timing with the metal fill | every slack above and the clock limits hold with the fill | least setup +0.601 ns (func, slow), +3.407 ns (shift, slow); least hold +0.113 ns (fast) and +0.327 ns (slow), with grounded fill on all nets, clock nets or data nets | R4, `make fill-timing` |
+| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.204 ns pessimistic, at all three corners | R4, `make views-compare` |
+| Group edges in shift | 10 ns apart at the flops | 12.865 ns closest (slow), 13.530 ns (fast); with the metal fill 12.841 and 13.519 ns | R4, `make fill-timing` |
+| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad | 2.200 / 0.178 ns slow, 0.911 / 0.075 ns fast; with the metal fill 2.361 / 0.189 and 0.963 / 0.070 ns | R4, `make fill-timing` |
+| Hold buffers | under 8% of cell area | 1.35% | R4, `make checks` |
+| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.84% VDD, 0.98% VSS | R4 |
 | Static IR drop, pileup workload at 1.25 times | 2% | 1.05% VDD, 1.23% VSS | S3, `make ir-results` |
-| Static IR drop, shift | 2% at 1.25 times its power | 1.27% VDD, 1.26% VSS | S3, `make checks` |
-| Power, pileup workload | reported | 88.8 mW at the typical corner, pad cells included: 78.1 mW in core cells and SRAMs, which the IR figures use, and 10.8 mW in the pad cells | S3 |
-| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | S3 bench `workload` |
-| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232, as in release 1.0.1 | S3 bench `workload` |
-| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | worst 76 and 84 cycles in the model; the bench checks every beat against it | M2, `make bench-long` (`align`) |
-| Cells | about 33,000 | 54,954 logic cells, buffers and ties aside (57,383 in all), and 1,795 spare cells | S3 |
+| Static IR drop, shift | 2% at 1.25 times its power | 1.27% VDD, 1.26% VSS | R4, `make checks` |
+| Power, pileup workload | reported | 88.8 mW at the typical corner, pad cells included: 78.1 mW in core cells and SRAMs, which the IR figures use, and 10.8 mW in the pad cells | R4 |
+| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | R4 bench `workload` |
+| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232, as in release 1.0.1 | R4 bench `workload` |
+| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | worst 76 and 84 cycles in the model; the bench compares the transmitted beats with the model outside the alignment windows and reads `STATUS` at the 156-cycle bound | M2, `make bench-long` (`align`) |
+| Cells | about 33,000 | 54,954 logic cells, buffers and ties aside (57,383 in all), and 1,795 spare cells | R4 |
 | Spare cells | groups on a grid of about 150 um and beside each named unit; 1.5 to 2% of the logic cell area | 117 groups (109 on a 13 x 13 grid of 157 um, 2 beside the links with 26 flops and 124 gates each, 6 beside units), 2.57% of the logic cell area | `make check-spares` |
 | `MF_TAPS` | 4 to 8, nearest the estimate | 4 | synthesis |
 | Pads | 88, sides as planned | south 29, west 26, east 14, north 19 | `make flowcheck` |
-| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), kept from release 1.0.1 | S3 `frozen` and goals |
-| Die | pad-limited, 2970 um | 2970 x 2970 um | S3 goals |
+| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), kept from release 1.0.1 | R4 `frozen` and goals |
+| Die | pad-limited, 2970 um | 2970 x 2970 um | R4 goals |
 | SRAM pairs | apart by what NW.b1 and M2.b need | 1.80 um | `make flowcheck` |
-| Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains of 1242 to 1354 flops, spare flops left out | `make flowcheck`, S3 `make checks` |
-| Coverage, mutants | 90% lines and branches; at a release 85% of mutants and 70% of control mutants, by the main bench alone | 99.1% / 97.3%; 27 of 30 (90.0%) and 19 of 20 (95%); mutant 26 caught by `make bench-long-mutant`, 6, 7 and 104 argued unobservable (M1, M2) | S3 |
-| DRC, LVS | clean | main rules clean (591 rules and density), LVS 24 of 24 | S3 |
+| Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains of 1242 to 1354 flops, groups -3.2, +3.6, +4.0, -4.5%, the 282 spare flops left out of both | `make flowcheck`, R4 `make checks` |
+| Coverage, mutants | 90% lines and branches; at a release 85% of mutants and 70% of control mutants, by the main bench alone | 99.1% / 97.3%; 27 of 30 (90.0%) and 19 of 20 (95%); mutant 26 caught by `make bench-long-mutant`, 6, 7 and 104 argued unobservable (M1, M2) | R4 |
+| DRC, LVS | clean | main rules clean (591 rules and density), LVS 24 of 24 | R4 |
 | DRC, the kit's extra rules | clean | not run on the layout of release 1.1 (see the open list); 0 markers on release 1.0's layout | D2, `make drc-extra` |
 | Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | S3, `make check-antenna-strict` |
 
@@ -94,11 +107,15 @@ Open:
   (`doc/integration.rst`, Spare cells).
 - The `align` case, which holds the B-1, LA-2 and LA-3 checks, runs with the
   long runs (`make bench-long`, part of CI and of `make signoff`), because
-  the nine main bench runs already take about 37 s of the 40 s that sign-off
-  allows. Its checks are therefore outside the sign-off mutant count. The
+  the nine main bench runs already take 39.9 s of the 40 s that sign-off
+  allows (R4). Its checks are therefore outside the sign-off mutant count. The
   transmitted beats are not compared while a chip's own link is aligning
   after its datapath reset, and for 16 cycles around a realignment
   (`runs/m2_link_alignment.rst`).
+- The nine main bench runs take 39.9 s of the 40 s that sign-off allows (R4).
+  In S3, with a second sign-off beside it, they took 40.9 s, and sign-off
+  passed the bench with the note that over 40 s makes the gate-level and
+  mutant checks slow.
 - Three drawn mutants survive every bench, because no input that the
   specification allows tells them from the design: a window leader that needs
   two events of one pixel one cycle apart (6), a FIFO word reset that no read
@@ -126,7 +143,8 @@ Open:
 - The timing models state `rst_n` against its latest end, a bypass mux input
   that no clock captures, so each `rst_n` arc alone is up to 1.6 ns
   pessimistic against its own clock. The models are compared with flat timing
-  at zero input slew only.
+  at zero input slew only, and the readout outputs read up to 0.20 ns
+  pessimistic (R4).
 - The clock insertion, skew and group-edge figures of `make checks`, which
   runs before the chip is extracted, come from placement estimates; the
   extracted figures are those of `make fill-timing` in the table.
@@ -144,13 +162,14 @@ synthesis, layout, simulation and equivalence programs named in
 Python 3. `build/` should be a link to a folder outside the checkout.
 
 A full run needs the machine to itself. `make signoff` rebuilds the chip,
-runs the own checks and the whole sign-off with eight jobs, then writes the
-views, compares the timing models with flat timing and times the chip with
-its metal fill. In run R3, from a clean checkout on 15 cores and 47 GB, it
-took 75 minutes (4 to the routed database, 4 for the GDS, 5 for the own
-checks and the long bench, 41 for sign-off, 5 for the views and their
-comparison, 15 for the timing with fill), used 5 cores on average, and peaked
-at 21.3 GiB in use on the machine, 9.0 GiB in its largest process.
+builds release 1.0.1 from its commit as the start of the frozen check, runs
+the own checks and the whole sign-off with eight jobs, then writes the views,
+compares the timing models with flat timing and times the chip with its metal
+fill. In run R4, from a clean checkout on 15 cores and 47 GB, it took 1 h 42
+min (11 to the GDS, 12 for release 1.0.1, 6 for the own checks and the long
+bench, 50 for sign-off, 6 for the views and their comparison, 15 for the
+timing with fill), used 4.4 cores on average, and peaked at 20.0 GiB in use
+on the machine, 10.7 GiB in its largest process.
 `make drc-extra`, DRC with the kit's extra rules, took 1 h 57 min in run D2, most of
 it in one rule group that runs flat on one core (109 minutes), and peaked at
 15.3 GB in use on the machine, 5.6 GB in its largest process. Do not start a
