@@ -113,9 +113,10 @@ Open:
   after its datapath reset, and for 16 cycles around a realignment
   (`runs/m2_link_alignment.rst`).
 - The nine main bench runs take 39.9 s of the 40 s that sign-off allows (R4).
-  In S3, with a second sign-off beside it, they took 40.9 s, and sign-off
-  passed the bench with the note that over 40 s makes the gate-level and
-  mutant checks slow.
+  In S3, with a second sign-off beside it, they took 40.9 s, and in the CI run
+  of commit `a04829e` 40 s, with the mutant and coverage builds beside them.
+  Sign-off passed the bench there with the note that over 40 s makes the
+  gate-level and mutant checks slow.
 - Three drawn mutants survive every bench, because no input that the
   specification allows tells them from the design: a window leader that needs
   two events of one pixel one cycle apart (6), a FIFO word reset that no read
