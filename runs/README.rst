@@ -249,3 +249,16 @@ load.
      - 0
      - 1,262,008
      - ``r4_release.rst``
+   * - W1
+     - ``6954c21``
+     - power of release 1.1 by class, unit and register bank from the R4
+       sign-off folder (``scripts/power_breakdown.py``): 88.85 mW, flops
+       50.64, clock tree 19.81, pads 10.78; 43 to 46 mW estimated after
+       gating 9,518 flops
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``w1_power_release_1_1.rst``
