@@ -81,6 +81,7 @@ module cluster_unit (
   logic [1:0]  rx_hit;
   logic [1:0]  rx_hit_row;
   logic [11:0] rx_con_amp [2];
+  logic [1:0]  rx_dec_valid;
 
   // hand accepted edge events to the transmitters in their stamp cycle
   assign west_tx_valid = accept[0];
@@ -244,11 +245,27 @@ module cluster_unit (
         from_left_q <= '0;
         from_own_q <= '0;
         from_right_q <= '0;
-        pos_q <= '0;
       end else begin
         from_left_q <= from_left;
         from_own_q <= from_own;
         from_right_q <= from_right;
+      end
+    end
+
+    // Keep the row maxima only in a cycle that can send a contribution here:
+    // a decision in this column or a neighbor, or of the received pool at an edge.
+    logic pos_load;
+
+    if (EDGE) begin : g_pos_edge
+      assign pos_load = dec_valid[LEFT] | dec_valid[c] | dec_valid[RIGHT] | rx_dec_valid[SIDE];
+    end else begin : g_pos_inner
+      assign pos_load = dec_valid[LEFT] | dec_valid[c] | dec_valid[RIGHT];
+    end
+
+    always_ff @(posedge clk_col[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        pos_q <= '0;
+      end else if (pos_load) begin
         pos_q <= max_pos[c];
       end
     end
@@ -265,20 +282,33 @@ module cluster_unit (
       logic [1:0] merge;
       logic [1:0] apart;
 
-      // note where a received event lands and whether that event is also the row maximum
+      // note where a received event lands
       always_ff @(posedge clk_col[c] or negedge rst_n) begin
         if (!rst_n) begin
           rx_hit_q <= '0;
-          same_q <= '0;
-          dpos_q <= '0;
         end else begin
           rx_hit_q <= {rx_hit[SIDE] & rx_hit_row[SIDE], rx_hit[SIDE] & !rx_hit_row[SIDE]};
+        end
+      end
+
+      // note whether that event is also the row maximum, only while the pool decides
+      always_ff @(posedge clk_col[c] or negedge rst_n) begin
+        if (!rst_n) begin
+          same_q <= '0;
+          dpos_q <= '0;
+        end else if (rx_dec_valid[SIDE]) begin
           dpos_q <= dmax_pos[c];
           for (int r = 0; r < 2; r++) begin
             same_q[r] <= max_pos[c][4*r +: 4] == dmax_pos[c][4*r +: 4];
           end
         end
       end
+
+      /* verilator lint_off SYNCASYNCNET */
+      delivered_pos_hold: assert property (@(posedge clk_col[c]) disable iff (!rst_n)
+        !rx_dec_valid[SIDE] |=> $stable({dpos_q, same_q}))
+        else $error("cluster unit took delivered positions of column %0d without a pool decision", c);
+      /* verilator lint_on SYNCASYNCNET */
 
       // fold a received contribution into the row update when both hit one event
       assign merge = rx_hit_q & same_q;
@@ -319,20 +349,52 @@ module cluster_unit (
     end
 
     // Register the amounts, clamped to 4095 like the sums they feed, so that
-    // the window adds only one operand to the stored sum.
+    // the window adds only one operand to the stored sum. Each position and
+    // amount loads only with its valid bit.
     always_ff @(posedge clk_col[c] or negedge rst_n) begin
       if (!rst_n) begin
         upd_valid <= '0;
+      end else begin
+        upd_valid <= next_valid;
+      end
+    end
+
+    always_ff @(posedge clk_col[c] or negedge rst_n) begin
+      if (!rst_n) begin
         upd_pos <= '0;
         upd_amount <= '0;
       end else begin
-        upd_valid <= next_valid;
-        upd_pos <= next_pos;
         for (int u = 0; u < 3; u++) begin
-          upd_amount[12*u +: 12] <= (next_total[u] > 14'd4095) ? 12'd4095 : next_total[u][11:0];
+          if (next_valid[u]) begin
+            upd_pos[4*u +: 4] <= next_pos[4*u +: 4];
+            upd_amount[12*u +: 12] <= (next_total[u] > 14'd4095) ? 12'd4095 : next_total[u][11:0];
+          end
         end
       end
     end
+
+    // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
+    /* verilator lint_off SYNCASYNCNET */
+
+    // check that positions and amounts hold without a contribution
+    for (genvar u = 0; u < 3; u++) begin : g_update_check
+      update_hold: assert property (@(posedge clk_col[c]) disable iff (!rst_n)
+        !upd_valid[u] |-> $stable({upd_pos[4*u +: 4], upd_amount[12*u +: 12]}))
+        else $error("cluster unit loaded update %0d of column %0d without a contribution", u, c);
+    end
+
+    if (EDGE) begin : g_pos_check
+      pos_hold: assert property (@(posedge clk_col[c]) disable iff (!rst_n)
+        !(dec_valid[LEFT] || dec_valid[c] || dec_valid[RIGHT] || rx_dec_valid[SIDE])
+        |=> $stable(pos_q))
+        else $error("cluster unit took row maxima of column %0d without a decision", c);
+    end else begin : g_pos_check
+      pos_hold: assert property (@(posedge clk_col[c]) disable iff (!rst_n)
+        !(dec_valid[LEFT] || dec_valid[c] || dec_valid[RIGHT]) |=> $stable(pos_q))
+        else $error("cluster unit took row maxima of column %0d without a decision", c);
+    end
+
+    /* verilator lint_on SYNCASYNCNET */
 
   end
 
@@ -396,16 +458,23 @@ module cluster_unit (
 
     logic [11:0] con_amp_q;
 
-    // keep the amplitude for the contribution cycle
+    // keep the amplitude of a decided entry for the contribution cycle
     always_ff @(posedge clk_col[COL] or negedge rst_n) begin
       if (!rst_n) begin
         con_amp_q <= '0;
-      end else begin
+      end else if (dec_rx_valid) begin
         con_amp_q <= dec_rx_amp;
       end
     end
 
     assign rx_con_amp[s] = con_amp_q;
+    assign rx_dec_valid[s] = dec_rx_valid;
+
+    /* verilator lint_off SYNCASYNCNET */
+    con_amp_hold: assert property (@(posedge clk_col[COL]) disable iff (!rst_n)
+      !dec_rx_valid |=> $stable(con_amp_q))
+      else $error("cluster unit took a pool amplitude without a pool decision");
+    /* verilator lint_on SYNCASYNCNET */
 
   end
 

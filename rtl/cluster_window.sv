@@ -66,6 +66,18 @@ module cluster_window #(
 
   localparam int GT_BITS = gt_base(GROUP);
 
+  // mark the comparison bits that travel with the event at index k
+  function automatic logic [GT_BITS-1:0] gt_at(input int k);
+    logic [GT_BITS-1:0] mask;
+    mask = '0;
+    for (int d = 1; d < GROUP; d++) begin
+      if (k < gt_length(d)) begin
+        mask[gt_base(d) + k] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
   logic [SPAN-1:0]    valid_q;
   logic [LAST:0]      row_q;
   logic [DECIDE:0]    count_q;
@@ -77,6 +89,9 @@ module cluster_window #(
   logic [GT_BITS-1:0] gt_next;
   logic [SPAN-1:0]    deliv_q;
   logic [SPAN-1:0]    in_window;
+  logic [11:0]        cur_sum [LAG:LAST-1];
+  logic [11:0]        next_sum [LAG+1:LAST];
+  logic [11:0]        new_sum [3];
 
   // compare the new event with the seven events ahead of it
   always_comb begin
@@ -89,26 +104,91 @@ module cluster_window #(
     end
   end
 
-  // shift the events through the window
+  // move the valid bits and counted winner flags every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
-      row_q <= '0;
-      count_q <= '0;
-      view_q <= '0;
-      gt_q <= '0;
-      for (int k = 0; k < SPAN; k++) begin
-        amp_q[k] <= '0;
-      end
+      winner_q <= '0;
     end else begin
       valid_q <= {valid_q[SPAN-2:0], in_valid};
-      row_q <= {row_q[LAST-1:0], in_row};
-      count_q <= {count_q[DECIDE-1:0], in_count};
-      view_q <= {view_q[LAST-1:0], in_view};
-      gt_q <= gt_next;
+      winner_q <= {winner_q[LAST-1:DECIDE+1], dec_winner & count_q[DECIDE]};
+    end
+  end
+
+  // Stage 0 takes the FIFO head in every cycle, because the release compare
+  // behind in_valid is too deep for a gate enable. Every later stage loads
+  // only when a valid event enters it, so an empty stage keeps a stale event
+  // that nothing reads without its valid bit. Past the decision only the
+  // counted winners carry their sum, row and view on to the exit.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < SPAN; k++) begin
+        amp_q[k] <= '0;
+        row_q[k] <= 1'b0;
+        for (int d = 1; d < GROUP; d++) begin
+          if (k < gt_length(d)) begin
+            gt_q[gt_base(d) + k] <= 1'b0;
+          end
+        end
+      end
+      for (int k = 0; k <= DECIDE; k++) begin
+        count_q[k] <= 1'b0;
+      end
+      for (int k = SPAN; k <= LAST; k++) begin
+        row_q[k] <= 1'b0;
+      end
+      for (int k = 0; k <= LAST; k++) begin
+        view_q[k] <= 1'b0;
+      end
+      for (int k = LAG + 1; k <= LAST; k++) begin
+        sum_q[k] <= '0;
+      end
+    end else begin
       amp_q[0] <= in_amp;
+      row_q[0] <= in_row;
+      count_q[0] <= in_count;
+      view_q[0] <= in_view;
+      for (int d = 1; d < GROUP; d++) begin
+        gt_q[gt_base(d)] <= gt_next[gt_base(d)];
+      end
+
       for (int k = 1; k < SPAN; k++) begin
-        amp_q[k] <= amp_q[k-1];
+        if (valid_q[k-1]) begin
+          amp_q[k] <= amp_q[k-1];
+          row_q[k] <= row_q[k-1];
+          for (int d = 1; d < GROUP; d++) begin
+            if (k < gt_length(d)) begin
+              gt_q[gt_base(d) + k] <= gt_next[gt_base(d) + k];
+            end
+          end
+        end
+      end
+      for (int k = 1; k <= DECIDE; k++) begin
+        if (valid_q[k-1]) begin
+          count_q[k] <= count_q[k-1];
+        end
+      end
+      for (int k = 1; k <= DECIDE + 1; k++) begin
+        if (valid_q[k-1]) begin
+          view_q[k] <= view_q[k-1];
+        end
+      end
+      for (int k = LAG + 1; k <= DECIDE + 1; k++) begin
+        if (valid_q[k-1]) begin
+          sum_q[k] <= next_sum[k];
+        end
+      end
+
+      for (int k = DECIDE + 2; k <= LAST; k++) begin
+        if (winner_q[k-1]) begin
+          sum_q[k] <= next_sum[k];
+          view_q[k] <= view_q[k-1];
+        end
+      end
+      for (int k = SPAN; k <= LAST; k++) begin
+        if (winner_q[k-1]) begin
+          row_q[k] <= row_q[k-1];
+        end
       end
     end
   end
@@ -164,6 +244,8 @@ module cluster_window #(
   logic [SPAN-1:0] member [CLASSES];
   logic [16:0]     young_q [CLASSES];
   logic [16:0]     old_q [CLASSES];
+  logic [16:0]     young_next [CLASSES];
+  logic [16:0]     old_next [CLASSES];
 
   // sort the window into classes
   always_comb begin
@@ -172,8 +254,18 @@ module cluster_window #(
       if (c >= 2) begin
         member[c] = member[c] & deliv_q;
       end
+      young_next[c] = leader(member[c], 0, GROUP - 1);
+      old_next[c] = leader(member[c], GROUP, SPAN - 1);
     end
   end
+
+  // Keep the valid bit of each leader in every cycle, and load its index and
+  // amplitude only while its group holds a valid event.
+  logic young_load;
+  logic old_load;
+
+  assign young_load = |valid_q[GROUP-1:0];
+  assign old_load = |valid_q[SPAN-1:GROUP];
 
   // register the group leaders
   always_ff @(posedge clk or negedge rst_n) begin
@@ -184,8 +276,14 @@ module cluster_window #(
       end
     end else begin
       for (int c = 0; c < CLASSES; c++) begin
-        young_q[c] <= leader(member[c], 0, GROUP - 1);
-        old_q[c] <= leader(member[c], GROUP, SPAN - 1);
+        young_q[c][16] <= young_next[c][16];
+        old_q[c][16] <= old_next[c][16];
+        if (young_load) begin
+          young_q[c][15:0] <= young_next[c][15:0];
+        end
+        if (old_load) begin
+          old_q[c][15:0] <= old_next[c][15:0];
+        end
       end
     end
   end
@@ -242,22 +340,36 @@ module cluster_window #(
     end
   end
 
+  // The maxima load only while a leader of their classes is valid. Their valid
+  // bits load in every cycle and are read ahead of them.
+  logic local_load;
+
+  assign local_load = young_q[0][16] | old_q[0][16] | young_q[1][16] | old_q[1][16];
+
   // register the maxima
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       max_valid <= '0;
-      max_amp <= '0;
-      max_pos <= '0;
       col_valid <= 1'b0;
-      col_row <= 1'b0;
-      col_amp <= '0;
     end else begin
       for (int r = 0; r < 2; r++) begin
         max_valid[r] <= row_best[r][16];
+      end
+      col_valid <= column_best[0][12];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_amp <= '0;
+      max_pos <= '0;
+      col_row <= 1'b0;
+      col_amp <= '0;
+    end else if (local_load) begin
+      for (int r = 0; r < 2; r++) begin
         max_pos[4*r +: 4] <= row_best[r][15:12];
         max_amp[12*r +: 12] <= row_best[r][11:0];
       end
-      col_valid <= column_best[0][12];
       col_row <= column_row[0];
       col_amp <= column_best[0][11:0];
     end
@@ -265,34 +377,62 @@ module cluster_window #(
 
   if (EDGE) begin : g_delivered
 
-    // shift the delivered flags along
+    // carry the delivered flags with their events
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         deliv_q <= '0;
       end else begin
-        deliv_q <= {deliv_q[SPAN-2:0], in_delivered};
+        deliv_q[0] <= in_delivered;
+        for (int k = 1; k < SPAN; k++) begin
+          if (valid_q[k-1]) begin
+            deliv_q[k] <= deliv_q[k-1];
+          end
+        end
+      end
+    end
+
+    logic delivered_load;
+
+    assign delivered_load = young_q[2][16] | old_q[2][16] | young_q[3][16] | old_q[3][16];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dmax_valid <= '0;
+        dcol_valid <= 1'b0;
+      end else begin
+        for (int r = 0; r < 2; r++) begin
+          dmax_valid[r] <= row_best[2+r][16];
+        end
+        dcol_valid <= column_best[CLASSES/2-1][12];
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        dmax_valid <= '0;
         dmax_amp <= '0;
         dmax_pos <= '0;
-        dcol_valid <= 1'b0;
         dcol_row <= 1'b0;
         dcol_amp <= '0;
-      end else begin
+      end else if (delivered_load) begin
         for (int r = 0; r < 2; r++) begin
-          dmax_valid[r] <= row_best[2+r][16];
           dmax_pos[4*r +: 4] <= row_best[2+r][15:12];
           dmax_amp[12*r +: 12] <= row_best[2+r][11:0];
         end
-        dcol_valid <= column_best[CLASSES/2-1][12];
         dcol_row <= column_row[CLASSES/2-1];
         dcol_amp <= column_best[CLASSES/2-1][11:0];
       end
     end
+
+    // check that empty stages and maxima hold
+    /* verilator lint_off SYNCASYNCNET */
+    delivered_stage_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      (~valid_q[SPAN-1:1] & (deliv_q[SPAN-1:1] ^ $past(deliv_q[SPAN-1:1]))) == '0)
+      else $error("cluster window moved a delivered flag into an empty stage");
+
+    delivered_max_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      dmax_valid == 2'b00 |-> $stable({dmax_amp, dmax_pos, dcol_row, dcol_amp}))
+      else $error("cluster window loaded delivered maxima without a valid leader");
+    /* verilator lint_on SYNCASYNCNET */
 
   end else begin : g_local
 
@@ -315,10 +455,6 @@ module cluster_window #(
   assign dec_amp = amp_q[DECIDE];
   assign dec_delivered = deliv_q[DECIDE];
   assign con_amp = amp_q[DECIDE+1];
-
-  logic [11:0] cur_sum [LAG:LAST-1];
-  logic [11:0] next_sum [LAG+1:LAST];
-  logic [11:0] new_sum [3];
 
   // Add the registered amounts into the target sums. Indices 15 to 19 exist
   // only to catch contributions to an event in its last window cycle.
@@ -353,21 +489,6 @@ module cluster_window #(
     end
   end
 
-  // carry sums and counted winner flags to the exit
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      winner_q <= '0;
-      for (int k = LAG + 1; k <= LAST; k++) begin
-        sum_q[k] <= '0;
-      end
-    end else begin
-      winner_q <= {winner_q[LAST-1:DECIDE+1], dec_winner & count_q[DECIDE]};
-      for (int k = LAG + 1; k <= LAST; k++) begin
-        sum_q[k] <= next_sum[k];
-      end
-    end
-  end
-
   // Only the low view bit travels with the event. It leaves 60 cycles after its
   // stamp and a view lasts 64 cycles unless a sync realigns the counter, so the
   // event belongs to the current view or the one before.
@@ -375,5 +496,56 @@ module cluster_window #(
   assign out_row = row_q[LAST];
   assign out_sum = sum_q[LAST];
   assign out_view = (view_q[LAST] == view[0]) ? view : view - 6'd1;
+
+  // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // check that an empty stage keeps its event
+  for (genvar k = 1; k < SPAN; k++) begin : g_stage_check
+    localparam logic [GT_BITS-1:0] GT_MASK = gt_at(k);
+
+    stage_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !valid_q[k] |-> $stable({amp_q[k], row_q[k], gt_q & GT_MASK}))
+      else $error("cluster window loaded stage %0d without a valid event", k);
+  end
+
+  flags_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    (~valid_q[DECIDE:1] & (count_q[DECIDE:1] ^ $past(count_q[DECIDE:1]))) == '0
+    && (~valid_q[DECIDE+1:1] & (view_q[DECIDE+1:1] ^ $past(view_q[DECIDE+1:1]))) == '0)
+    else $error("cluster window moved a count or view flag into an empty stage");
+
+  // check that sums load with valid events and, past the decision, with winners
+  for (genvar k = LAG + 1; k <= LAST; k++) begin : g_sum_check
+    if (k <= DECIDE + 1) begin : g_window
+      sum_hold: assert property (@(posedge clk) disable iff (!rst_n)
+        !valid_q[k] |-> $stable(sum_q[k]))
+        else $error("cluster window loaded the sum of empty stage %0d", k);
+    end else begin : g_exit
+      sum_hold: assert property (@(posedge clk) disable iff (!rst_n)
+        !winner_q[k] |-> $stable({sum_q[k], view_q[k]}))
+        else $error("cluster window loaded the sum of stage %0d without a winner", k);
+    end
+  end
+
+  exit_row_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    (~winner_q[LAST:SPAN] & (row_q[LAST:SPAN] ^ $past(row_q[LAST:SPAN]))) == '0)
+    else $error("cluster window moved a row flag to the exit without a winner");
+
+  // check that leaders and maxima hold while their groups are empty
+  for (genvar c = 0; c < CLASSES; c++) begin : g_leader_check
+    young_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      valid_q[GROUP-1:0] == '0 |=> $stable(young_q[c][15:0]))
+      else $error("cluster window loaded young leader %0d of an empty group", c);
+
+    old_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      valid_q[SPAN-1:GROUP] == '0 |=> $stable(old_q[c][15:0]))
+      else $error("cluster window loaded old leader %0d of an empty group", c);
+  end
+
+  max_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    max_valid == 2'b00 |-> $stable({max_amp, max_pos, col_row, col_amp}))
+    else $error("cluster window loaded maxima without a valid leader");
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

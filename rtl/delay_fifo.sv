@@ -75,7 +75,7 @@ module delay_fifo #(
   assign head_age = cycle - head_stamp;
   assign out_valid = (level != 4'd0) & (head_age >= 6'(RELEASE_AGE));
 
-  // store entries
+  // store entries, each word only in its own write cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_q <= '0;
@@ -151,5 +151,18 @@ module delay_fifo #(
     assign out_delivered = 1'b0;
 
   end
+
+  // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // check that a word changes only when an accepted event is written to it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word_check
+    word_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !(accept && wr_ptr == 4'(i))
+      |=> $stable({row_q[i], count_q[i], stamp_q[i], amp_q[i], view_q[i]}))
+      else $error("delay FIFO wrote word %0d without an accepted event", i);
+  end
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

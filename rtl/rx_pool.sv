@@ -68,29 +68,48 @@ module rx_pool (
   assign arrival_age = cycle - rx_stamp;
   assign arrive = rx_valid & (arrival_age <= 6'(LATEST_ARRIVAL));
 
+  logic [ENTRIES-1:0] place;
+
+  always_comb begin
+    logic earlier_free;
+
+    earlier_free = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      place[i] = arrive & free[i] & !earlier_free;
+      earlier_free = earlier_free | free[i];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (expire[i]) begin
+          valid_q[i] <= 1'b0;
+        end
+
+        if (place[i]) begin
+          valid_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // load an entry's event only when an arrival is placed in it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       row_q <= '0;
       for (int i = 0; i < ENTRIES; i++) begin
         amp_q[i] <= '0;
         stamp_q[i] <= '0;
       end
     end else begin
-      logic placed;
-
-      placed = 1'b0;
       for (int i = 0; i < ENTRIES; i++) begin
-        if (expire[i]) begin
-          valid_q[i] <= 1'b0;
-        end
-
-        if (arrive && free[i] && !placed) begin
-          valid_q[i] <= 1'b1;
+        if (place[i]) begin
           row_q[i] <= rx_row;
           amp_q[i] <= rx_amp;
           stamp_q[i] <= rx_stamp;
-          placed = 1'b1;
         end
       end
     end
@@ -151,25 +170,54 @@ module rx_pool (
     end
   end
 
-  // register the maxima and the decided entry
+  // Register the maxima and the decided entry. Their amplitudes and the
+  // decided row load only while the pool holds an entry, and are read only
+  // with their valid bits.
+  logic pool_load;
+
+  assign pool_load = |valid_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       max_valid <= '0;
-      max_amp <= '0;
       any_valid <= 1'b0;
-      any_amp <= '0;
       dec_valid <= 1'b0;
-      dec_row <= 1'b0;
-      dec_amp <= '0;
     end else begin
       max_valid <= {row_best[1][12], row_best[0][12]};
-      max_amp <= {row_best[1][11:0], row_best[0][11:0]};
       any_valid <= all_best[12];
-      any_amp <= all_best[11:0];
       dec_valid <= next_dec_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_amp <= '0;
+      any_amp <= '0;
+      dec_row <= 1'b0;
+      dec_amp <= '0;
+    end else if (pool_load) begin
+      max_amp <= {row_best[1][11:0], row_best[0][11:0]};
+      any_amp <= all_best[11:0];
       dec_row <= next_dec_row;
       dec_amp <= next_dec_amp;
     end
   end
+
+  // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // check that entries load only with a placed arrival
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry_check
+    entry_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !(rx_valid && (!valid_q[i] || expire[i])) |=> $stable({row_q[i], amp_q[i], stamp_q[i]}))
+      else $error("receive pool loaded entry %0d without a free slot for an arrival", i);
+  end
+
+  // check that the outputs hold while the pool is empty
+  output_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    valid_q == '0 |=> $stable({max_amp, any_amp, dec_row, dec_amp}))
+    else $error("receive pool loaded its outputs while empty");
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
