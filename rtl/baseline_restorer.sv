@@ -25,6 +25,7 @@ module baseline_restorer (
   logic               update_first;
   logic [15:0]        update_base;
   logic signed [16:0] update_step;
+  logic [44:0]        update_fields;
 
   logic [2:0]         shift;
   logic [15:0]        step_shifted;
@@ -43,21 +44,26 @@ module baseline_restorer (
     if (!rst_n) begin
       y_valid      <= 1'b0;
       y_row        <= 1'b0;
-      y            <= '0;
       update_valid <= 1'b0;
-      update_first <= 1'b0;
-      update_base  <= '0;
-      update_step  <= '0;
     end else begin
       y_valid      <= sample_valid;
       y_row        <= sample_row;
-      y            <= first ? 11'sd0 : level;
       update_valid <= sample_valid & follow;
-      update_first <= first;
-      update_base  <= base_read;
-      update_step  <= step;
     end
   end
+
+  // The output and update fields are one register, so that a stuck load
+  // enable fails the hold check below right after reset, through the
+  // first-sample flag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_fields <= '0;
+    end else if (sample_valid) begin
+      update_fields <= {first ? 11'sd0 : level, first, base_read, step};
+    end
+  end
+
+  assign {y, update_first, update_base, update_step} = update_fields;
 
   // move the baseline by the shifted step, or load the sample on the first one
   assign shift        = update_first ? 3'd0 : ((bl_shift == 3'd0) ? 3'd1 : bl_shift);
@@ -71,10 +77,23 @@ module baseline_restorer (
       base[0] <= '0;
       base[1] <= '0;
       seeded  <= '0;
-    end else if (update_valid) begin
-      base[y_row]   <= base_next;
-      seeded[y_row] <= 1'b1;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (update_valid && y_row == 1'(r)) begin
+          base[r]   <= base_next;
+          seeded[r] <= 1'b1;
+        end
+      end
     end
   end
+
+  /* verilator lint_off SYNCASYNCNET */
+
+  // hold the output and update fields between samples
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !sample_valid |=> $stable({y, update_first, update_base, update_step}))
+    else $error("baseline restorer fields changed without a sample");
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

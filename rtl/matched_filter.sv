@@ -18,6 +18,8 @@ module matched_filter #(
   logic signed [10:0] tap [MF_TAPS];
 
   logic signed [18:0] product [MF_TAPS];
+  logic [MF_TAPS*19-1:0] product_next;
+  logic [MF_TAPS*19-1:0] products;
   logic               product_valid;
   logic               product_row;
 
@@ -44,9 +46,13 @@ module matched_filter #(
           history[r][i] <= '0;
         end
       end
-    end else if (y_valid) begin
-      for (int i = 0; i < MF_TAPS - 1; i++) begin
-        history[y_row][i] <= tap[i];
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (y_valid && y_row == 1'(r)) begin
+          for (int i = 0; i < MF_TAPS - 1; i++) begin
+            history[r][i] <= tap[i];
+          end
+        end
       end
     end
   end
@@ -56,15 +62,25 @@ module matched_filter #(
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_row   <= 1'b0;
-      for (int i = 0; i < MF_TAPS; i++) begin
-        product[i] <= '0;
-      end
     end else begin
       product_valid <= y_valid;
       product_row   <= y_row;
-      for (int i = 0; i < MF_TAPS; i++) begin
-        product[i] <= 19'(tap[i] * $signed(mf_coef[8*i +: 8]));
-      end
+    end
+  end
+
+  // The products are one register. The first tap alone repeats its value
+  // between samples, so the hold check below would miss a stuck load enable
+  // on it.
+  for (genvar i = 0; i < MF_TAPS; i++) begin : g_product
+    assign product_next[19*i +: 19] = 19'(tap[i] * $signed(mf_coef[8*i +: 8]));
+    assign product[i]               = products[19*i +: 19];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      products <= '0;
+    end else if (y_valid) begin
+      products <= product_next;
     end
   end
 
@@ -107,5 +123,13 @@ module matched_filter #(
       end
     end
   end
+
+  /* verilator lint_off SYNCASYNCNET */
+
+  // hold the products between samples
+  assert property (@(posedge clk) disable iff (!rst_n) !y_valid |=> $stable(products))
+    else $error("matched filter products changed without a sample");
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -37,6 +37,7 @@ module peak_finder (
   logic               det_negative;
   logic               det_top;
   logic [15:0]        det_rest;
+  logic [61:0]        det_fields;
 
   logic               div_sample [STEPS+1];
   logic               div_valid [STEPS+1];
@@ -77,11 +78,13 @@ module peak_finder (
         newer[r]  <= '0;
         filled[r] <= '0;
       end
-    end else if (f_valid) begin
-      older[f_row] <= b;
-      newer[f_row] <= c;
-      if (filled[f_row] != 2'd2) begin
-        filled[f_row] <= filled[f_row] + 1'b1;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (f_valid && f_row == 1'(r)) begin
+          older[r]  <= b;
+          newer[r]  <= c;
+          filled[r] <= filled[r] + 2'(filled[r] != 2'd2);
+        end
       end
     end
   end
@@ -90,25 +93,30 @@ module peak_finder (
   // exactly when b equals c, and the quotient is then 8.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      det_sample    <= 1'b0;
-      det_row       <= 1'b0;
-      det_peak      <= 1'b0;
-      det_height    <= '0;
-      det_curvature <= '0;
-      det_amp       <= '0;
-      det_negative  <= 1'b0;
-      det_top       <= 1'b0;
-      det_rest      <= '0;
+      det_fields <= '0;
+    end else if (f_valid) begin
+      det_fields <= {b[14:0],
+                     curvature,
+                     (b[14:12] != 3'd0) ? 12'd4095 : b[11:0],
+                     negative,
+                     b == c,
+                     (b == c) ? 16'd0 : (negative ? fall : rise)};
+    end
+  end
+
+  assign {det_height, det_curvature, det_amp, det_negative, det_top, det_rest} = det_fields;
+
+  // The sample and row flags load in every cycle, because the pileup check
+  // follows each pixel's samples through them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_sample <= 1'b0;
+      det_row    <= 1'b0;
+      det_peak   <= 1'b0;
     end else begin
-      det_sample    <= f_valid;
-      det_row       <= f_row;
-      det_peak      <= peak;
-      det_height    <= b[14:0];
-      det_curvature <= curvature;
-      det_amp       <= (b[14:12] != 3'd0) ? 12'd4095 : b[11:0];
-      det_negative  <= negative;
-      det_top       <= (b == c);
-      det_rest      <= (b == c) ? 16'd0 : (negative ? fall : rise);
+      det_sample <= f_valid;
+      det_row    <= f_row;
+      det_peak   <= peak;
     end
   end
 
@@ -136,35 +144,51 @@ module peak_finder (
     assign trial[s]          = {1'b0, trial_dividend[s]} - {2'b0, div_divisor[s-1]};
     assign quotient_bit[s]   = ~trial[s][18];
 
+    // pass the flags on
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        div_sample[s]   <= 1'b0;
-        div_valid[s]    <= 1'b0;
-        div_row[s]      <= 1'b0;
-        div_amp[s]      <= '0;
-        div_negative[s] <= 1'b0;
-        quotient        <= '0;
+        div_sample[s] <= 1'b0;
+        div_valid[s]  <= 1'b0;
+        div_row[s]    <= 1'b0;
       end else begin
-        div_sample[s]   <= div_sample[s-1];
-        div_valid[s]    <= div_valid[s-1];
-        div_row[s]      <= div_row[s-1];
-        div_amp[s]      <= div_amp[s-1];
-        div_negative[s] <= div_negative[s-1];
-        quotient        <= {quotient_in, quotient_bit[s]};
+        div_sample[s] <= div_sample[s-1];
+        div_valid[s]  <= div_valid[s-1];
+        div_row[s]    <= div_row[s-1];
       end
     end
 
-    // keep the remainder for the next bit
+    // Each stage's event fields are one register that loads with the event
+    // only. A stuck load enable then fails the hold check at once after
+    // reset, because the quotient bit taken from the reset state is 1.
     if (s < STEPS) begin : g_rest
+      logic [s+47:0] fields;
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-          div_divisor[s] <= '0;
-          div_rest[s]    <= '0;
-        end else begin
-          div_divisor[s] <= div_divisor[s-1];
-          div_rest[s]    <= quotient_bit[s] ? trial[s][16:0] : trial_dividend[s][16:0];
+          fields <= '0;
+        end else if (div_valid[s-1]) begin
+          fields <= {div_amp[s-1],
+                     div_negative[s-1],
+                     quotient_in,
+                     quotient_bit[s],
+                     div_divisor[s-1],
+                     quotient_bit[s] ? trial[s][16:0] : trial_dividend[s][16:0]};
         end
       end
+
+      assign {div_amp[s], div_negative[s], quotient, div_divisor[s], div_rest[s]} = fields;
+    end else begin : g_last
+      logic [s+13:0] fields;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          fields <= '0;
+        end else if (div_valid[s-1]) begin
+          fields <= {div_amp[s-1], div_negative[s-1], quotient_in, quotient_bit[s]};
+        end
+      end
+
+      assign {div_amp[s], div_negative[s], quotient} = fields;
     end
   end
 
@@ -176,5 +200,27 @@ module peak_finder (
   assign pk_row    = div_row[STEPS];
   assign pk_amp    = div_amp[STEPS];
   assign pk_fine   = div_negative[STEPS] ? -$signed(magnitude) : $signed(magnitude);
+
+  /* verilator lint_off SYNCASYNCNET */
+
+  // hold the detection fields between samples
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !f_valid |=> $stable({det_height, det_curvature, det_amp, det_negative, det_top, det_rest}))
+    else $error("peak finder detection fields changed without a sample");
+
+  // hold the event fields of each division stage between events
+  for (genvar s = 1; s <= STEPS; s++) begin : g_step_hold
+    if (s < STEPS) begin : g_rest
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !div_valid[s-1] |=> $stable({div_amp[s], div_negative[s], g_step[s].quotient, div_divisor[s], div_rest[s]}))
+        else $error("peak finder event fields changed without an event");
+    end else begin : g_last
+      assert property (@(posedge clk) disable iff (!rst_n)
+        !div_valid[s-1] |=> $stable({div_amp[s], div_negative[s], g_step[s].quotient}))
+        else $error("peak finder event fields changed without an event");
+    end
+  end
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

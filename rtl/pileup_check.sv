@@ -55,12 +55,12 @@ module pileup_check (
       gap_count[0] <= '0;
       gap_count[1] <= '0;
       gap_seen     <= '0;
-    end else if (pk_sample) begin
-      if (pk_valid) begin
-        gap_count[pk_row] <= 8'd1;
-        gap_seen[pk_row]  <= 1'b1;
-      end else if (gap_count[pk_row] != 8'd255) begin
-        gap_count[pk_row] <= gap_count[pk_row] + 1'b1;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (pk_sample && pk_row == 1'(r)) begin
+          gap_count[r] <= pk_valid ? 8'd1 : gap_count[r] + 8'(gap_count[r] != 8'd255);
+          gap_seen[r]  <= gap_seen[r] | pk_valid;
+        end
       end
     end
   end
@@ -88,8 +88,12 @@ module pileup_check (
     if (!rst_n) begin
       last_fine[0] <= '0;
       last_fine[1] <= '0;
-    end else if (pk_valid) begin
-      last_fine[pk_row] <= pk_fine;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (pk_valid && pk_row == 1'(r)) begin
+          last_fine[r] <= pk_fine;
+        end
+      end
     end
   end
 
