@@ -21,10 +21,21 @@ module count_router (
       cor_view <= '0;
     end else begin
       cor_valid <= win_valid;
-      cor_row <= win_row;
-      cor_amp <= win_sum;
-      cor_view <= win_view;
+      for (int c = 0; c < 4; c++) begin
+        if (win_valid[c]) begin
+          cor_row[c] <= win_row[c];
+          cor_amp[12*c +: 12] <= win_sum[12*c +: 12];
+          cor_view[6*c +: 6] <= win_view[6*c +: 6];
+        end
+      end
     end
+  end
+
+  // keep each column's fields between its winners
+  for (genvar c = 0; c < 4; c++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !$past(win_valid[c]) |-> $stable({cor_row[c], cor_amp[12*c +: 12], cor_view[6*c +: 6]}))
+      else $error("count router fields changed without a winner");
   end
 
 endmodule

@@ -124,9 +124,6 @@ module hist_rmw (
       read_row     <= 1'b0;
       read_forward <= 1'b0;
       wait_valid   <= 1'b0;
-      wait_row     <= 1'b0;
-      wait_addr    <= 9'd0;
-      wait_forward <= 1'b0;
       calc_valid   <= 1'b0;
       calc_row     <= 1'b0;
       calc_addr    <= 9'd0;
@@ -135,13 +132,23 @@ module hist_rmw (
       read_row     <= queue_head[9];
       read_forward <= issue_forward;
       wait_valid   <= a_ren;
-      wait_row     <= read_row;
-      wait_addr    <= a_addr;
-      wait_forward <= read_forward;
       calc_valid   <= wait_valid;
       calc_row     <= wait_row;
       calc_addr    <= wait_addr;
       calc_forward <= wait_forward;
+    end
+  end
+
+  // take the issued read into the wait stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_row     <= 1'b0;
+      wait_addr    <= 9'd0;
+      wait_forward <= 1'b0;
+    end else if (a_ren) begin
+      wait_row     <= read_row;
+      wait_addr    <= a_addr;
+      wait_forward <= read_forward;
     end
   end
 
@@ -154,10 +161,12 @@ module hist_rmw (
   // needs the read data.
   assign dout_rst_n = rst_n | (bist_en & ~test_mode);
 
+  // Load on a counting read and in every cycle of MBIST, whose reads the datapath does not track. The
+  // enable reaches only this register's clock gate, never the SRAM clock.
   always_ff @(posedge clk or negedge dout_rst_n) begin
     if (!dout_rst_n) begin
       read_data <= 32'd0;
-    end else begin
+    end else if (wait_valid || bist_en) begin
       read_data <= a_dout;
     end
   end
@@ -180,14 +189,22 @@ module hist_rmw (
       a_men  <= 1'b0;
       a_wen  <= 1'b0;
       a_ren  <= 1'b0;
-      a_addr <= 9'd0;
       a_row  <= 1'b0;
     end else begin
       a_men  <= issue | calc_valid;
       a_wen  <= calc_valid;
       a_ren  <= issue;
-      a_addr <= calc_valid ? calc_addr : queue_head[8:0];
       a_row  <= calc_row;
+    end
+  end
+
+  // Load the address in every read slot, taken or not, and with every write. Decoding the taken read
+  // instead would put the queue compare in front of the clock gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_addr <= 9'd0;
+    end else if (write_slot || calc_valid) begin
+      a_addr <= calc_valid ? calc_addr : queue_head[8:0];
     end
   end
 
@@ -242,23 +259,30 @@ module hist_rmw (
       b_wen      <= clear_issue | b_ren;
       b_ren      <= drain_issue;
       drain_wait <= b_ren;
+      // Take the drain address only with a request to this memory, since port B is idle in between.
       if (clear_issue) begin
         b_addr <= clear_addr;
-      end else if (!b_ren) begin
+      end else if (!b_ren && drain_req) begin
         b_addr <= drain_addr;
       end
     end
   end
 
-  // capture B_DOUT with no logic in front
+  // capture B_DOUT with no logic in front, on drain reads only
   logic [31:0] b_dout;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_data  <= 32'd0;
+      drain_data <= 32'd0;
+    end else if (drain_wait) begin
+      drain_data <= b_dout;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       drain_valid <= 1'b0;
     end else begin
-      drain_data  <= b_dout;
       drain_valid <= drain_wait;
     end
   end
@@ -311,6 +335,27 @@ module hist_rmw (
 
   drain_accepted: assert property (@(posedge clk) disable iff (!rst_n)
     drain_req |-> drain_issue);
+
+  // hold the gated banks between their loads
+  wait_stage_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(a_ren) |-> $stable({wait_row, wait_addr, wait_forward}))
+    else $error("histogram wait stage changed without a read");
+
+  port_a_address_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(write_slot) && !$past(calc_valid) |-> $stable(a_addr))
+    else $error("histogram port A address changed outside a read slot or write");
+
+  read_data_held: assert property (@(posedge clk) disable iff (!dout_rst_n)
+    !$past(wait_valid) && !$past(bist_en) |-> $stable(read_data))
+    else $error("histogram read data changed without a counting read or MBIST");
+
+  port_b_address_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(clear_issue) && !$past(drain_req) |-> $stable(b_addr))
+    else $error("histogram port B address changed without a drain request");
+
+  drain_data_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(drain_wait) |-> $stable(drain_data))
+    else $error("histogram drain data changed without a drain read");
 
   /* verilator lint_on SYNCASYNCNET */
 

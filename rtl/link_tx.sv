@@ -172,21 +172,33 @@ module link_tx (
   assign spread_ok = (spread != 6'd0) & ((spread <= 6'(COMPANION_SPREAD)) | (spread >= 6'(64 - COMPANION_SPREAD)));
   assign companion = companion_edge & link_aligned & slot_valid[other] & late_ok & spread_ok;
 
-  // update the slots and report sent events
+  // A slot takes an event's fields whenever one arrives for its row while the slot is empty, even if the
+  // event is then dropped. The slot stays empty in that case, so the fields are never read.
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      slot_valid <= '0;
       slot_amp[0] <= '0;
       slot_amp[1] <= '0;
       slot_stamp[0] <= '0;
       slot_stamp[1] <= '0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (ev_valid && ev_row == 1'(r) && !slot_valid[r]) begin
+          slot_amp[r] <= ev_amp;
+          slot_stamp[r] <= ev_stamp;
+        end
+      end
+    end
+  end
+
+  // update the slots and report sent events
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      slot_valid <= '0;
       sent <= '0;
       sent_stamp <= '0;
     end else begin
       for (int r = 0; r < 2; r++) begin
         slot_valid[r] <= pend_valid[r];
-        slot_amp[r] <= pend_amp[r];
-        slot_stamp[r] <= pend_stamp[r];
         sent[r] <= 1'b0;
 
         if (opportunity) begin
@@ -291,6 +303,15 @@ module link_tx (
   // take no event in the nine cycles from alignment on
   assert property (@(posedge clk) disable iff (!dp_rst_n) take |-> $past(link_aligned, HOLD_OFF))
     else $error("link transmitter took an event too soon after alignment");
+
+  // keep each slot's fields until an event arrives for its empty row
+  assert property (@(posedge clk) disable iff (!dp_rst_n)
+    !$past(ev_valid && !ev_row && !slot_valid[0]) |-> $stable(slot_amp[0]) && $stable(slot_stamp[0]))
+    else $error("link transmitter slot 0 changed without an arrival");
+
+  assert property (@(posedge clk) disable iff (!dp_rst_n)
+    !$past(ev_valid && ev_row && !slot_valid[1]) |-> $stable(slot_amp[1]) && $stable(slot_stamp[1]))
+    else $error("link transmitter slot 1 changed without an arrival");
 
   // launch only at edges that begin a phase-0 cycle
   assert property (@(posedge clk) disable iff (!rst_n) !$stable(tx_q) |-> cycle[1:0] == 2'd0)

@@ -88,9 +88,20 @@ module nbr_link (
     end else begin
       sent_count <= saturate(sent_count, 2'(sent[0]) + 2'(sent[1]));
       drop_count <= saturate(drop_count, dropped);
-      recv_count <= saturate(recv_count, 2'(received));
-      err_count <= saturate(err_count, 2'(error));
+      if (received) begin
+        recv_count <= saturate(recv_count, 2'd1);
+      end
+      if (error) begin
+        err_count <= saturate(err_count, 2'd1);
+      end
     end
   end
+
+  // keep the received and error counters while their strobes are low
+  assert property (@(posedge clk) disable iff (!dp_rst_n) !$past(received) |-> $stable(recv_count))
+    else $error("link received counter changed without a received event");
+
+  assert property (@(posedge clk) disable iff (!dp_rst_n) !$past(error) |-> $stable(err_count))
+    else $error("link error counter changed without an error");
 
 endmodule
