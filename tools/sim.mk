@@ -75,3 +75,49 @@ bench-long-mutant:
 	  echo "bench-long-mutant: failed (exit $$status, $$errors errors), log in $(MUTANT_DIR)/link_count.log"; \
 	  exit 1; \
 	fi
+
+# The engine case on a copy of the RTL whose peak finder loads the event fields
+# of its first two division stages in every cycle. That repeats release 1.1 at
+# every port, so it passes only when the bench itself passes and the run fails
+# through the hold assertion of those fields and through nothing else.
+ENABLE_DIR     = build/enable-mutant
+ENABLE_CASE    ?= engine
+ENABLE_FILE    ?= peak_finder.sv
+ENABLE_EDIT    ?= 0,/end else if (div_valid\[s-1\]) begin/s//end else if (1) begin/
+ENABLE_MESSAGE ?= peak finder event fields changed without an event
+ENABLE_TIMEOUT ?= 600
+
+.PHONY: enable-mutant
+
+enable-mutant:
+	@rm -rf $(ENABLE_DIR) && mkdir -p $(ENABLE_DIR)
+	@for model in $(LONG_MODELS); do \
+	  test -r $$model || { echo "enable-mutant: kit model $$model not found"; exit 1; }; \
+	done
+	cp -r rtl $(ENABLE_DIR)/rtl
+	sed -i '$(ENABLE_EDIT)' $(ENABLE_DIR)/rtl/$(ENABLE_FILE)
+	@if cmp -s rtl/$(ENABLE_FILE) $(ENABLE_DIR)/rtl/$(ENABLE_FILE); then \
+	  echo "enable-mutant: failed, the edit matched nothing in $(ENABLE_FILE)"; \
+	  exit 1; \
+	fi
+	@diff rtl/$(ENABLE_FILE) $(ENABLE_DIR)/rtl/$(ENABLE_FILE) || true
+	@$(LONG_DESIGN) files | sed 's|^rtl/|$(ENABLE_DIR)/rtl/|' > $(ENABLE_DIR)/sources.f
+	@set -e; period=$$($(LONG_DESIGN) period); \
+	echo "enable-mutant: $(ENABLE_CASE)"; \
+	status=0; \
+	timeout $(ENABLE_TIMEOUT) $(POPPY) sim $(LONG_MODELS) -f $(ENABLE_DIR)/sources.f \
+	  --top skiffwake_tb -DFUNCTIONAL -nospecify --timescale 1ns/1ps --seed 1 \
+	  --threads $(POPPY_JOBS) --cache $(ENABLE_DIR)/cache \
+	  +test=$(ENABLE_CASE) +period_ns=$$period > $(ENABLE_DIR)/$(ENABLE_CASE).log 2>&1 || status=$$?; \
+	log=$(ENABLE_DIR)/$(ENABLE_CASE).log; \
+	hits=$$(grep -c '$(ENABLE_MESSAGE)' $$log || true); \
+	others=$$(grep -i -E 'error|fail' $$log | grep -v -c '$(ENABLE_MESSAGE)' || true); \
+	last=$$(tail -n 1 $$log); \
+	grep -m 3 '$(ENABLE_MESSAGE)' $$log || true; \
+	echo "enable-mutant: bench verdict: $$last"; \
+	if [ $$status -eq 1 ] && [ "$$hits" -gt 0 ] && [ "$$others" = 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	  echo "enable-mutant: passed, the hold assertion fired ($$hits times)"; \
+	else \
+	  echo "enable-mutant: failed (exit $$status, $$hits assertion messages, $$others other errors), log in $$log"; \
+	  exit 1; \
+	fi
