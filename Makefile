@@ -36,6 +36,8 @@ ci:
 	$(MAKE) --no-print-directory bench-long
 	@echo "ci: long run on a mutated copy of the RTL"
 	$(MAKE) --no-print-directory bench-long-mutant
+	@echo "ci: bench on a copy of the RTL with a load enable forced to 1"
+	$(MAKE) --no-print-directory enable-mutant
 	@echo "ci: synthesis, floorplan and global placement"
 	$(MAKE) --no-print-directory place
 	@echo "ci: floorplan and scan targets"
