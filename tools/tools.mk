@@ -65,10 +65,8 @@ eqcheck_job = sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(EQCHECK_LIBS))|' -e 
 	cd $(1) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; echo "equivalence, $(notdir $(1)): exit $$status"; test $$status -eq 0
 
-$(BUILD_DIR)/equivalence.pass: $(BUILD_DIR)/synth.v $(BUILD_DIR)/placed.v $(RTL_FILES) \
-		$(PROJECT_DIR)/tools/eqcheck.yaml $(PROJECT_DIR)/tools/eqcheck_placed.yaml
-	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/synth/in $(EQCHECK_DIR)/placed/in
-
+$(BUILD_DIR)/equivalence_synth.pass: $(BUILD_DIR)/synth.v $(RTL_FILES) $(PROJECT_DIR)/tools/eqcheck.yaml
+	rm -rf $(EQCHECK_DIR)/synth && mkdir -p $(EQCHECK_DIR)/synth/in
 	@echo "equivalence: RTL against the synthesized netlist"
 	$(GATESYN) ref --top skiffwake $(addprefix --lib ,$(EQCHECK_LIBS)) \
 	  -o $(EQCHECK_DIR)/synth/in/ref.v --findings $(EQCHECK_DIR)/synth/in/findings.txt $(RTL_FILES) \
@@ -77,7 +75,11 @@ $(BUILD_DIR)/equivalence.pass: $(BUILD_DIR)/synth.v $(BUILD_DIR)/placed.v $(RTL_
 	cp -r $(realpath $(BUILD_DIR))/synth_stages $(EQCHECK_DIR)/synth/in/stages
 	$(UNPAD) $(EQCHECK_DIR)/synth/in/ref.v $(EQCHECK_DIR)/synth/in/synth.v $(EQCHECK_DIR)/synth/in/stages/*.v
 	$(call eqcheck_job,$(EQCHECK_DIR)/synth,eqcheck.yaml,$(EQCHECK_WALL))
+	touch $@
 
+$(BUILD_DIR)/equivalence.pass: $(BUILD_DIR)/equivalence_synth.pass $(BUILD_DIR)/placed.v \
+		$(PROJECT_DIR)/tools/eqcheck_placed.yaml
+	rm -rf $(EQCHECK_DIR)/placed && mkdir -p $(EQCHECK_DIR)/placed/in
 	@echo "equivalence: synthesized against the placed netlist"
 	cp $(EQCHECK_DIR)/synth/in/synth.v $(EQCHECK_DIR)/placed/in/synth.v
 	$(NO_FILL) $(BUILD_DIR)/placed.v > $(EQCHECK_DIR)/placed/in/placed.v
@@ -86,8 +88,9 @@ $(BUILD_DIR)/equivalence.pass: $(BUILD_DIR)/synth.v $(BUILD_DIR)/placed.v $(RTL_
 	$(call eqcheck_job,$(EQCHECK_DIR)/placed,eqcheck_placed.yaml,$(EQCHECK_PLACED_WALL))
 	touch $@
 
-.PHONY: eqcheck
+.PHONY: eqcheck eqcheck-synth
 eqcheck: $(BUILD_DIR)/equivalence.pass
+eqcheck-synth: $(BUILD_DIR)/equivalence_synth.pass
 
 # Size of the link fix of release 1.1: nbr_link synthesized alone at release
 # 1.0.1 and at the working tree, with the chip's synthesis script and clock.
