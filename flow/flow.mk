@@ -81,19 +81,22 @@ $(BUILD_DIR)/placed.gate: $(BUILD_DIR)/placed.def
 early: $(BUILD_DIR)/placed.def
 	signoff run $(PROJECT_DIR)/signoff/skiffwake.toml --early $<
 
-# floorplan and scan targets on the placed design, and the group balance of
-# the synthesized netlist
+# floorplan and scan targets on the placed design, the group gate behind each
+# scan flop, and the group balance of the synthesized netlist
 flowcheck: $(BUILD_DIR)/placed.def
 	$(PYTHON) $(PROJECT_DIR)/scripts/group_balance.py $(BUILD_DIR)/synth.v \
 	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef) \
 	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef; balance=$$?; \
+	$(PYTHON) $(PROJECT_DIR)/scripts/check_scan_groups.py $(BUILD_DIR)/placed.v \
+	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef) \
+	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef; groups=$$?; \
 	$(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $< \
 	  --netlist $(BUILD_DIR)/synth.v --config $(FLOW_DIR)/config.mk \
 	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
 	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --sram $(SRAM_NAME) \
 	  --sram-lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --sram-gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds \
 	  --rules $(KIT_RULES); floorplan=$$?; \
-	test $$balance -eq 0 && test $$floorplan -eq 0
+	test $$balance -eq 0 && test $$groups -eq 0 && test $$floorplan -eq 0
 
 # pictures of the placed layout and its congestion
 picture: $(BUILD_DIR)/placed.def

@@ -59,3 +59,69 @@ if {[llength $kept] != 2} {
   utl::error FLW 923 "Expected the two stagger flops outside the chains, found: $kept"
 }
 utl::report "Scan insertion: $swapped flops swapped, [llength $kept] kept: $kept"
+
+# Functional clock gates are every integrated gate but the four group gates.
+proc functional_gate {inst} {
+  expr {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]
+    && ![regexp {u_test_ctrl\.g_group\\?\[\d+\\?\]\.u_gate} [$inst getName]]}
+}
+
+# Join the test enable of every functional gate to scan_en, so that its flops
+# shift. The group gates keep their own, which the RTL ties low.
+set gates 0
+set old_nets {}
+foreach inst [$block getInsts] {
+  if {![functional_gate $inst]} {
+    continue
+  }
+  set test_pin [$inst findITerm SCE]
+  if {$test_pin eq "NULL"} {
+    utl::error FLW 924 "Clock gate [$inst getName] has no test enable."
+  }
+  set net [$test_pin getNet]
+  if {$net ne "NULL"} {
+    dict set old_nets [$net getName] $net
+    $test_pin disconnect
+  }
+  $test_pin connect $scan_enable
+  incr gates
+}
+
+# remove ties left without loads
+set ties 0
+dict for {name net} $old_nets {
+  if {$name eq [$scan_enable getName]} {
+    continue
+  }
+  set others 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr others
+    }
+  }
+  if {$others == 0 && [llength [$net getBTerms]] == 0} {
+    foreach tie $drivers {
+      odb::dbInst_destroy $tie
+      incr ties
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Fail on any functional gate whose test enable is still tied or open.
+set off_scan {}
+foreach inst [$block getInsts] {
+  if {[functional_gate $inst]} {
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL" || [$net getName] ne [$scan_enable getName]} {
+      lappend off_scan [$inst getName]
+    }
+  }
+}
+if {[llength $off_scan] > 0} {
+  utl::error FLW 925 "[llength $off_scan] clock gates have a test enable off scan_en, such as [lindex $off_scan 0]."
+}
+utl::report "Scan insertion: $gates functional clock gates take scan_en, $ties ties removed"

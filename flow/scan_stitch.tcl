@@ -29,8 +29,9 @@ proc core_net_of_port {port} {
   utl::error FLW 931 "No pad on port $port."
 }
 
-# Trace a clock pin back through buffers, inverters and the test clock muxes
-# to the group clock gate, whose generate index is the group.
+# Trace a clock pin back through buffers, inverters, the test clock muxes and
+# the functional clock gates to the group clock gate, whose generate index is
+# the group. A functional gate is passed from its GCLK output to its CLK pin.
 proc clock_group {iterm} {
   set inverted 0
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -40,11 +41,11 @@ proc clock_group {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} {
-      if {[regexp {g_group\\?\[(\d+)\\?\]} [$inst getName] -> group]} {
+    if {[regexp {^sg13g2_s?lgcp_} $master]} {
+      if {[regexp {u_test_ctrl\.g_group\\?\[(\d+)\\?\]\.u_gate} [$inst getName] -> group]} {
         return [list $group $inverted]
       }
-      return [list -1 $inverted]
+      set iterm [$inst findITerm CLK]
     } elseif {[string match sg13g2_mux2_* $master]} {
       set iterm [$inst findITerm A1]
     } elseif {[regexp {^sg13g2_(buf|inv)_} $master -> kind]} {

@@ -24,12 +24,12 @@ CHECK_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
 CHECK_SIM_ARGS = $(addprefix --model ,$(CHECK_MODELS)) --simulator '$(CHECK_SIM)'
 
-.PHONY: checks check-scan check-xprop check-mbist-gates check-edges check-ir-shift check-spares
+.PHONY: checks check-scan check-scan-groups check-xprop check-mbist-gates check-edges check-ir-shift check-spares
 
 # Run every check, and fail at the end if any failed.
 checks:
 	@failed=""; \
-	for check in check-spares check-scan check-xprop check-mbist-gates check-edges check-ir-shift; do \
+	for check in check-spares check-scan-groups check-scan check-xprop check-mbist-gates check-edges check-ir-shift; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
@@ -49,6 +49,11 @@ check-spares:
 	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
 	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --netlist $(CHECK_BUILD)/synth.v \
 	  $(if $(LINK_FIX),--link-fix $(LINK_FIX))
+
+# one group gate behind each scan flop, through the tree and functional gates
+check-scan-groups:
+	$(PYTHON3) $(CHECK_ROOT)/scripts/check_scan_groups.py $(CHECK_NETLIST) \
+	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef) --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef
 
 # scan shift through every chain
 check-scan:

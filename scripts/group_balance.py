@@ -10,7 +10,8 @@ from collections import defaultdict
 # and the spare flops, whose clocks are tied low.
 UNGROUPED = re.compile(r"u_test_ctrl\.stagger")
 SPARE = re.compile(r"spare_")
-GATE_GROUP = re.compile(r"g_group\[(\d+)\]")
+GATE_GROUP = re.compile(r"u_test_ctrl\.g_group\[(\d+)\]\.u_gate")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
 TOLERANCE = 0.05
 
 
@@ -91,8 +92,12 @@ def is_flop(master):
     return re.match(r"sg13g2_s?df", master) is not None
 
 
+def is_clock_gate(master):
+    return CLOCK_GATE.match(master) is not None
+
+
 def clock_group(netlist, inst, pin="CLK"):
-    """Follow a clock pin back through buffers, inverters and test clock muxes to a group gate."""
+    """Follow a clock pin back through buffers, inverters, test clock muxes and functional gates to a group gate."""
     net = netlist.pins[inst].get(pin)
     for _ in range(16):
         found = netlist.driver(net) if net else None
@@ -100,10 +105,12 @@ def clock_group(netlist, inst, pin="CLK"):
             return None
         source, _ = found
         master = netlist.master[source]
-        if "lgcp" in master:
+        if is_clock_gate(master):
             match = GATE_GROUP.search(source)
-            return int(match.group(1)) if match else None
-        if master.startswith("sg13g2_mux2"):
+            if match:
+                return int(match.group(1))
+            net = netlist.pins[source].get("CLK")
+        elif master.startswith("sg13g2_mux2"):
             net = netlist.pins[source].get("A1")
         elif re.match(r"sg13g2_(buf|inv)_", master):
             net = netlist.pins[source].get("A")
