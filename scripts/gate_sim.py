@@ -22,6 +22,10 @@ def progress(tag, text):
     print(f"{tag}: {text}", flush=True)
 
 
+# the four group clock gates; every other integrated gate is functional
+GROUP_GATE = re.compile(r"u_test_ctrl\.g_group\\?\[\d+\\?\]\.u_gate")
+
+
 class Netlist:
     """Flat gate-level netlist with the driver of every net."""
 
@@ -73,10 +77,13 @@ class Netlist:
                 break
         return net, inverted
 
-    def clock_inverted(self, inst):
-        """True when a flop's clock reaches it inverted from its group gate."""
+    def clock_path(self, inst):
+        """Walk a flop's clock back to its group gate, through buffers,
+        inverters, test clock muxes and functional clock gates. Returns the
+        inversion and the functional gates passed."""
         net = self.pins[inst]["CLK"]
         inverted = 0
+        gates = []
         for _ in range(64):
             net, flip = self.follow_buffers(net)
             inverted ^= flip
@@ -86,9 +93,20 @@ class Netlist:
             cell = self.cells[driver]
             if cell.startswith("sg13g2_mux2"):
                 net = self.pins[driver]["A1"]
+            elif cell.startswith("sg13g2_slgcp") and not GROUP_GATE.search(driver):
+                gates.append(driver)
+                net = self.pins[driver]["CLK"]
             else:
                 break
-        return bool(inverted)
+        return bool(inverted), gates
+
+    def clock_inverted(self, inst):
+        """True when a flop's clock reaches it inverted from its group gate."""
+        return self.clock_path(inst)[0]
+
+    def behind_gate(self, inst):
+        """True when a functional clock gate lies between a flop and its group gate."""
+        return bool(self.clock_path(inst)[1])
 
 
 def trace_chains(netlist, scan_ins, scan_outs):
