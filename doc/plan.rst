@@ -283,6 +283,274 @@ c takes its scan input from ``adc_data[10 (c/2) + c%2]`` and drives its scan
 output on ``nbr_w_tx[c]`` for c < 4 and ``nbr_e_tx[c-4]`` otherwise, selected by
 ``test_mode``. No chain ends on the first stage of a synchronizer.
 
+Clock gating
+------------
+
+From release 1.2, a bank of flops that keeps its value in a cycle takes its
+clock from an integrated clock gate (``sg13g2_slgcp_1``) whose enable is the
+bank's load condition. The RTL states each load condition as a register
+enable, and synthesis turns every enable of four or more bits into a gate.
+Every port and every register that a port can read behaves exactly as in
+release 1.1 in every cycle. The ports, pads, pins and outline are those of
+release 1.1.
+
+Synthesis of release 1.2 infers 1,750 functional gates for 7,926 register
+bits, each gate driving three to five flops of one bank, so no tree is
+built behind a gate. The registers that drive the readout and link output
+pads stay on the ungated tree, so that their clock arrives with the other
+port registers. The lane FIFO words and the ``SPI`` slave registers sit behind
+the test clock muxes of their domains, where synthesis puts no gate, and keep
+their feedback muxes.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 clocks all of its flops in every cycle, and a register that keeps
+its value does so through a feedback mux. Its sign-off power for the workload
+run at the typical corner is 88.8 mW, from the per-instance power table of the
+release 1.1 layout (commit ``247c846``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Instances
+     - mW
+     - Share
+   * - flip-flops
+     - 10,696
+     - 50.6
+     - 57%
+   * - clock tree buffers
+     - 2,093
+     - 19.8
+     - 22%
+   * - pad cells
+     - 88
+     - 10.8
+     - 12%
+   * - combinational cells
+     - 55,292
+     - 7.0
+     - 8%
+   * - hold buffers
+     - 1,377
+     - 0.3
+     - 0.3%
+   * - SRAMs
+     - 8
+     - 0.25
+     - 0.3%
+
+Almost all of the flop power is internal power at the clock pin, about
+4.3 uW per flop at 115 MHz whether its data changes or not. The cluster unit
+holds 4,406 flops (19.0 mW), the filter engines 2,620 (16.4 mW), the
+histogram units 1,464 (6.7 mW) and the ADC lanes 836 (4.0 mW). Against the
+clock, events are rare: each pixel has a sample in about 43% of core cycles
+and an event in about 2%, and a cluster column holds a new event in a few
+percent of cycles. The run record W1 gives the figures by unit and by
+register bank, and the change rate of each bank.
+
+Gated banks
+~~~~~~~~~~~
+
+Enables are set register by register from what reads each register, never
+for a unit as a whole. Valid bits, sample and row flags, winner flags and
+counters that readers follow in every cycle keep loading in every cycle. The
+payload beside them loads only when a reader can take it. Each enable is a
+registered valid bit or strobe, or one or two gates of registered signals,
+so that the clock-gating check at the gate's enable pin meets the clock with
+margin. The exceptions are the delay FIFO's word enable and the receive
+pool's entry enable, which release 1.1 already stated, and the link slot
+enable, which decodes the event valid behind the delay FIFO's full check.
+
+The rates below were counted in the bench's workload run (26,431 cycles
+after reset), whose cluster column event rate is 3.4%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 10 30
+
+   * - Unit
+     - Bank (bits per instance, instances)
+     - Enable
+     - Rate
+     - Reader
+   * - cluster window
+     - payload of stages 1 to 14: amplitude, row, count and view flags,
+       delivered flag, comparison bits, sums up to index 10 (13 to 34,
+       14 per column)
+     - the previous stage holds a valid event
+     - 3.4%
+     - the stage's own valid bit gates every use
+   * - cluster window
+     - sum, view and row of exit stages 11 to 19 (13 or 14, 9 per column)
+     - the previous stage holds a counted winner
+     - 1.9%
+     - only counted winners leave the window
+   * - cluster window
+     - group leaders, row, column and delivered maxima: index and
+       amplitude (32 to 64, 14)
+     - a leader of the class can be valid
+     - 21 to 27%
+     - the leader's valid bit
+   * - cluster unit
+     - ``pos_q``, ``dpos_q``, ``same_q``, ``con_amp_q``, target updates
+       (8 to 16, 18)
+     - a decision or contribution that reads them
+     - 0.9 to 9%
+     - the decision and update valid bits
+   * - delay FIFO, receive pool
+     - one word or entry (19 to 21, 56), pool outputs (49, 2)
+     - the word is written; the pool holds an entry
+     - 0.3 to 54%
+     - read pointer and entry valid bits
+   * - baseline restorer
+     - baseline and seeded flag per pixel (17, 8); output level and
+       update fields (45, 4)
+     - the pixel's update is due; a sample
+     - 22%; 87%
+     - the pixel's next update; the next stage's valid flag
+   * - matched filter
+     - history per pixel (33, 8); tap products (76, 4)
+     - the pixel's level is valid; a level is valid
+     - 43%; 87%
+     - the pixel's next sample; the accumulator's valid flag
+   * - peak finder
+     - last two values and fill count per pixel (34, 8); detection fields
+       (62, 4)
+     - the pixel's filter output; a filter output
+     - 43%; 87%
+     - the peak test and division stage 1
+   * - peak finder
+     - event fields of division stages 1 to 3: amplitude, sign, quotient,
+       divisor, remainder (17 to 50, 12)
+     - the previous stage holds an event
+     - 3.5%
+     - only events leave the divider
+   * - pileup check
+     - gap count per pixel (9, 8); last fine time per pixel (5, 8)
+     - a sample of the pixel; an event of the pixel
+     - 43%; 1.8%
+     - the pixel's next event
+   * - ``hist_rmw``
+     - wait stage (11, 8), port A address (9, 8), read register (32, 8),
+       port B address (9, 8), drain data (32, 8)
+     - a counting read, a read slot or write, a read or MBIST, a clear or
+       drain request, a drain read
+     - 0.1 to 54%
+     - increment stage, SRAM port A and B strobes, readout
+   * - ``link_tx``, ``nbr_link``
+     - slot fields per row (18, 4); received and error counts (16, 4)
+     - an arrival into an empty slot; a counted event or error
+     - 1.5%; 2.6%
+     - the slot valid bit; ``SPI`` reads
+   * - ``count_router``
+     - row, amplitude and view per column (19, 4)
+     - the column has a winner
+     - 1.9%
+     - the corrected histogram, with ``cor_valid``
+
+Banks that already loaded only with their data keep their enables and now get
+gates too: the ``SPI`` registers (write strobe and address, read strobe), the
+delay FIFO words, the lane FIFO words and capture registers, the link frame
+fields and the readout buffers. The SRAM clock pins stay off every functional
+gate, because ``A_CLK`` and ``A_BIST_CLK`` share one net.
+
+Left ungated are banks under four bits, the stagger counter, the
+synchronizers and the ``spi_sclk`` domain, stage 0 of the cluster window
+(whose valid bit is the delay FIFO's release compare, too deep for an enable),
+the engines' input delay line, accumulator and filter output (which take held
+values between samples, so they keep their value already), the histogram's
+increment stage (which follows the gated wait stage), and counters whose step
+is 0 in idle cycles (``LINK_SENT``, ``LINK_DROP``, the overrun count), where
+a gate would change no value.
+
+The histogram unit's read register is also the MBIST read data, so it loads
+in every cycle while ``bist_en`` is high, with the datapath held in reset
+(CG-1).
+
+Registers that no output can observe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers below can hold another value than in release 1.1. Each holds
+the last value that it loaded, in cycles in which its valid bit or strobe is
+0, and every reader tests that bit first.
+
+- The cluster window's stage payloads, sums, rows and views of an empty stage
+  or of a stage without a counted winner, the leaders' and maxima's index and
+  amplitude (release 1.1 cleared them), and the cluster unit's ``win_row``,
+  ``win_sum`` and ``win_view`` while ``win_valid`` is 0.
+- The cluster unit's ``pos_q``, ``dpos_q``, ``same_q``, ``upd_pos``,
+  ``upd_amount`` and ``con_amp_q`` between their decisions, and the receive
+  pool's outputs while it is empty (release 1.1 cleared them).
+- The restorer's output level and update fields, the tap products, the
+  accumulator and filter output in cycles without a sample, the detection
+  fields without a sample, and the division stages' event fields, the
+  engine's event amplitude and its pileup flag without an event. The event
+  amplitude and pileup flag are defined only while the engine's event valid
+  flag is 1.
+- The histogram unit's wait and increment stages, ``a_row`` and ``a_addr``
+  between reads, its read register and drain data between reads (0 after a
+  datapath reset until the first read, where release 1.1 took up the stale
+  SRAM output), and ``b_addr`` while port B is idle.
+- The link transmitter's slot fields, which also load from an event dropped
+  on arrival, and through them ``second_amp`` and ``offset`` in frames
+  without a companion, which do not send them.
+- The count router's ``cor_row``, ``cor_amp`` and ``cor_view`` while
+  ``cor_valid`` is 0.
+
+Test
+~~~~
+
+Each functional gate takes ``scan_en`` on its test enable, so every flop
+shifts in ``shift`` and ``capture`` exercises the functional enables. A
+functional gate sits below exactly one group clock gate and serves flops of
+that group only, so group membership, the eight chains and the group balance
+stay as in release 1.1. Gates are not scan flops and are in no chain. The
+scripts that find a flop's group from its clock (scan stitching, the group
+balance and the floorplan checks) trace from its clock pin through any
+functional gate and stop only at a group gate (CG-2). ``make flowcheck``
+checks that every scan flop reaches exactly one group gate.
+
+Every new enable has an assertion in the RTL, written from the signals that
+define validity and not from the enable, that the bank keeps its value in a
+cycle in which it must not load (CG-4). An enable stuck at 1 repeats release
+1.1 at every port, so only such an assertion can see it. ``make
+enable-mutant`` runs the ``engine`` case on a copy of the RTL whose peak
+finder loads its division stages in every cycle, and passes only when the run
+fails through that assertion. Note that the sign-off mutant draw reads the
+RTL without its assertions, so a stuck enable that its proof of harmlessness
+does not settle stays a survivor there.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built through the gates. Each gate is placed near the centroid
+of its sinks, and a gate whose sinks lie far apart is cloned, one copy for
+each cluster of them. Insertion delay and skew are measured from the
+``clk_core`` pad to every flop and SRAM clock pin, behind a gate or not,
+against 3.5 ns and 0.6 ns. Clock-gating setup and hold are timed at every
+gate's enable and test-enable pins in every mode at both corners, with the
+uncertainty and OCV of the flops. In ``shift`` the group edges stay 10 ns
+apart at the flops.
+
+Power budget
+~~~~~~~~~~~~
+
+The target is at most 62 mW for the workload at the typical corner with the
+pads, 30% below release 1.1. Pads (10.8 mW), SRAMs and combinational cells
+(7.3 mW) stay. A closed gate costs about 1.7 uW and an open one 3.4 uW at
+115 MHz, against 4.3 uW for each flop behind it and about 1.3 uW of leaf
+clock buffer for each flop, so a bank of four flops that loads in half the
+cycles saves about three times its gate. Run record W1 estimates 43 to
+46 mW for gating every bank of four bits or more that loads in at most half
+the cycles. This design gates fewer bits at higher rates: the engines'
+per-sample banks load in 87% of cycles, and the lane FIFO words stay
+ungated. The figure that counts is the sign-off power of the workload run on
+the final layout, as the goal ``power_mw`` in the sign-off configuration.
+
 Floorplan
 ---------
 
