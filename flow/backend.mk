@@ -121,22 +121,23 @@ $(BUILD_DIR)/final_spares.png: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(P
 	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
 	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --output $@
 
-# Release 1.0.1 is rebuilt from its commit, untouched, as the start layout of
+# Release 1.1 is rebuilt from its commit, untouched, as the start layout of
 # the frozen check. Its own flow writes into its own build folder, and the
 # result is judged only through the ports, pins, pin order and outline.
-START_COMMIT = 18be33f4368ddb878bc81c01ab81d99624f19b40
-START_DIR    = $(PROJECT_DIR)/build/start
-START_ODB    = $(START_DIR)/release-1.0.1/build/skiffwake/final.odb
+START_COMMIT  = 6954c21bead08b801032602a1f92cd7a7c26551b
+START_RELEASE = release-1.1
+START_DIR     = $(PROJECT_DIR)/build/start
+START_ODB     = $(START_DIR)/$(START_RELEASE)/build/skiffwake/final.odb
 
 .PHONY: start
 start: $(START_ODB)
 
 $(START_ODB):
-	@echo "start: building release 1.0.1 from commit $(START_COMMIT)"
-	rm -rf $(START_DIR)/release-1.0.1
-	mkdir -p $(START_DIR)/release-1.0.1
-	git -C $(PROJECT_DIR) archive $(START_COMMIT) | tar -x -C $(START_DIR)/release-1.0.1
-	cd $(START_DIR)/release-1.0.1 && $(MAKE) --no-print-directory "$$(pwd -P)/build/skiffwake/final.odb" \
+	@echo "start: building $(START_RELEASE) from commit $(START_COMMIT)"
+	rm -rf $(START_DIR)/$(START_RELEASE)
+	mkdir -p $(START_DIR)/$(START_RELEASE)
+	git -C $(PROJECT_DIR) archive $(START_COMMIT) | tar -x -C $(START_DIR)/$(START_RELEASE)
+	cd $(START_DIR)/$(START_RELEASE) && $(MAKE) --no-print-directory "$$(pwd -P)/build/skiffwake/final.odb" \
 	  > $(START_DIR)/build.log 2>&1 || { tail -20 $(START_DIR)/build.log; exit 1; }
 	md5sum $@
 

@@ -133,6 +133,11 @@ files = ["tb/skiffwake_tb_pkg.sv", "tb/adc_driver.sv", "tb/link_port.sv", "tb/re
          "tb/spi_master.sv", "tb/skiffwake_tb.sv"]
 plusargs = ["+test=testmode"]
 
+# Workload power at the typical corner, pads included, 30% below release 1.1
+[[goal]]
+figure = "power_mw"
+max = 62
+
 # Power from the workload run, fed at the four core supply pads of each rail,
 # on the end of each feed strap over its pad
 [power]
@@ -147,10 +152,10 @@ sources.VSS = [["TopMetal1", 1562.0, 314.5], ["TopMetal2", 314.5, 2011.0],
 [decks]
 extra_rules = false
 
-# Release 1.1 keeps the pads, pins and outline of release 1.0.1, so that the
+# Release 1.2 keeps the pads, pins and outline of release 1.1, so that the
 # package, the bond plan and the module's assembly stay as they are. The start
-# layout is release 1.0.1 rebuilt from its commit by make start.
+# layout is release 1.1 rebuilt from its commit by make start.
 [frozen]
-start = "build/start/release-1.0.1/build/skiffwake/final.odb"
+start = "build/start/release-1.1/build/skiffwake/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "new base layers for the link fix and the spare cells, with the package and bond plan of release 1.0.1"
+reason = "new base layers for the functional clock gates, with the package and bond plan of release 1.1"
