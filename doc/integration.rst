@@ -1147,10 +1147,10 @@ draw through the pad ring's own rails, which it does not model.
      - SIGNOFF PASS
      - S3
    * - DRC with the kit's extra rules
-     - not run on the layout of release 1.1; 863 rules and density, 0 markers on release 1.0's layout
+     - 863 rules and density, 0 markers (949 Pad.fR markers inside the kit's pad cells noted and not counted)
      - 
      - clean
-     - D2, ``make drc-extra``
+     - D3, ``make drc-extra``
    * - Hand-off views
      - 13 of 13 read-backs passed
      - 
@@ -1195,9 +1195,10 @@ their comparison, and 15 for the timing with fill. It used 4.4 cores on
 average and peaked at 20.0 GiB in use on the machine, 10.7 GiB in its largest
 process.
 ``make drc-extra`` runs DRC with the kit's extra rules, which the release bars
-leave out at this size. In run D2 it took 1 h 57 min, most of it in one rule
-group that runs flat on one core (109 minutes), and peaked at 15.3 GB in use
-on the machine, 5.6 GB in its largest process. Run each of them alone. Two
+leave out at this size. On release 1.1's layout (run D3) it took 2 h 8 min,
+most of it in one rule group that runs flat on one core (120 minutes), and
+its largest process held 5.7 GiB. In run D2, alone on the machine, it peaked
+at 15.3 GB in use. Run each of them alone. Two
 full sign-off runs beside the extra-rules DRC and a CI run did not fit in 48
 GB, and the machine ended them before their verdicts (runs R1 and C1).
 

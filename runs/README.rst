@@ -262,3 +262,15 @@ load.
      - n/a
      - n/a
      - ``w1_power_release_1_1.rst``
+   * - D3
+     - ``6954c21``
+     - DRC with the extra rules on the release 1.1 layout (R4's GDS), no other
+       sign-off, DRC, CI or layout run beside it: drc passed, 863 rules and
+       density, 0 markers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``d3_extra_rules_release_1_1.rst``

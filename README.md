@@ -31,9 +31,17 @@ receiver and an alignment request (`doc/interface.rst`, Link alignment), and
 it adds spare cells to the base layers (L-10, `doc/integration.rst`, Spare
 cells). It keeps the pads, pins, pin order and outline of release 1.0.1,
 which sign-off's frozen check proves against release 1.0.1 rebuilt from its
-commit (`make start`). Commits after `6954c21` change documents and run
-records only. Releases 1.0 and 1.0.1 are recorded in `runs/r2_release.rst`
-and `runs/r3_release.rst`. What stays open is listed below.
+commit (`make start`). Run D3 ran DRC with the kit's extra rules on the same
+layout and found no marker. Releases 1.0 and 1.0.1 are recorded in
+`runs/r2_release.rst` and `runs/r3_release.rst`. What stays open is listed
+below.
+
+**Release 1.2 in progress.** Commits after `247c846` work toward release 1.2,
+which gates the clocks of register banks that do not load, for a workload
+power of at most 62 mW (`doc/plan.rst`, Clock gating). The RTL, synthesis,
+scan and clock-tree changes are on main, and the layout of release 1.1
+stays the released design until release 1.2 is stated here. Run W1 measures
+release 1.1's power by class, unit and register bank.
 
 The figures below come from run R4 at commit `6954c21`, which equal those of
 the record run S3 of the same layout (`runs/s3_release_1_1_record.rst`), and
@@ -70,7 +78,7 @@ release 1.1, `69838ab` and `d9fae8e`).
 | Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains of 1242 to 1354 flops, groups -3.2, +3.6, +4.0, -4.5%, the 282 spare flops left out of both | `make flowcheck`, R4 `make checks` |
 | Coverage, mutants | 90% lines and branches; at a release 85% of mutants and 70% of control mutants, by the main bench alone | 99.1% / 97.3%; 27 of 30 (90.0%) and 19 of 20 (95%); mutant 26 caught by `make bench-long-mutant`, 6, 7 and 104 argued unobservable (M1, M2) | R4 |
 | DRC, LVS | clean | main rules clean (591 rules and density), LVS 24 of 24 | R4 |
-| DRC, the kit's extra rules | clean | not run on the layout of release 1.1 (see the open list); 0 markers on release 1.0's layout | D2, `make drc-extra` |
+| DRC, the kit's extra rules | clean | 0 markers on release 1.1's layout (863 rules and density), as on release 1.0's (D2) | D3, `make drc-extra` |
 | Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | S3, `make check-antenna-strict` |
 
 ## What is closed and what is open
@@ -89,18 +97,14 @@ release 1.0.1, timing in every mode at three corners, timing with the metal
 fill (`make fill-timing`), clock insertion and skew, the hold-buffer share, IR
 drop of both workloads, the gate-level scan shift, four-state and MBIST
 simulations, equivalence of the placed netlist, the sign-off RTL comparison,
-DRC on the main rules, LVS, the strict antenna deck, and the hand-off views
+DRC on the main rules and on the kit's extra rules (D3), LVS, the strict
+antenna deck, and the hand-off views
 and their agreement with flat timing (`make views-compare`). Review finding
 B-1 is fixed: the `align` case fails on the RTL of release 1.0.1 and passes on
 release 1.1 (run M2).
 
 Open:
 
-- `make drc-extra`, DRC with the kit's extra rules, was not run on the layout
-  of release 1.1. It takes about two hours alone on the machine, and this
-  release's record and release runs took the time. It passed on release 1.0's
-  layout (run D2). Release 1.1 changes the placement and routing, so the
-  extra rules are not shown clean on it.
 - The spare cells take 2.57% of the logic cell area, above the 1.5 to 2% that
   the plan estimated, because a grid of about 150 um over this core holds 109
   groups of the planned contents and the link groups hold twice the link fix
@@ -171,9 +175,10 @@ min (11 to the GDS, 12 for release 1.0.1, 6 for the own checks and the long
 bench, 50 for sign-off, 6 for the views and their comparison, 15 for the
 timing with fill), used 4.4 cores on average, and peaked at 20.0 GiB in use
 on the machine, 10.7 GiB in its largest process.
-`make drc-extra`, DRC with the kit's extra rules, took 1 h 57 min in run D2, most of
-it in one rule group that runs flat on one core (109 minutes), and peaked at
-15.3 GB in use on the machine, 5.6 GB in its largest process. Do not start a
+`make drc-extra`, DRC with the kit's extra rules, took 2 h 8 min on release
+1.1's layout in run D3 (1 h 57 min on release 1.0's in D2), most of it in one
+rule group that runs flat on one core (120 minutes), and peaked at 5.7 GiB in
+its largest process; alone, in D2, the machine had 15.3 GB in use. Do not start a
 second sign-off, DRC, CI or layout run beside either: two full sign-off runs
 beside the extra-rules DRC and a CI run did not fit in 48 GB (runs R1 and C1,
 review item L-7).
