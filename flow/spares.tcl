@@ -332,8 +332,11 @@ dict for {unit anchor} $anchors {
     lassign [group_middle spare_$unit] group_x group_y
     set best [list spare_$unit [expr {hypot($group_x - $x, $group_y - $y)}]]
   } elseif {[lindex $best 1] > $reach} {
-    if {![reserve spare_$unit unit $grid_cells [expr {$x * $dbu}] [expr {$y * $dbu}] [expr {$reach * $dbu}]]} {
-      utl::error FLW 964 "No room for a group within $reach um of unit $unit."
+    # A unit among the SRAMs can find its rows full that near, so the search
+    # widens to the 100 um that the spare check allows.
+    if {![reserve spare_$unit unit $grid_cells [expr {$x * $dbu}] [expr {$y * $dbu}] [expr {$reach * $dbu}]]
+        && ![reserve spare_$unit unit $grid_cells [expr {$x * $dbu}] [expr {$y * $dbu}] [expr {100.0 * $dbu}]]} {
+      utl::error FLW 964 "No room for a group within 100 um of unit $unit."
     }
     lassign [group_middle spare_$unit] group_x group_y
     set best [list spare_$unit [expr {hypot($group_x - $x, $group_y - $y)}]]
