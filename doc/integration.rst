@@ -625,6 +625,15 @@ Metal1. Only the masks of the metal and via layers are then made again.
 #. Write the GDS with the flow's last steps, so that the seal ring and the
    metal fill are made as before, and time the chip again.
 
+From release 1.2 the gates of the banks stay as they are in a fix in metal,
+because no spare group holds a clock gate. Keep every gate's place, clock,
+enable and test enable. A spare flop that joins a bank takes the clock net
+of that bank's gate only if it must load exactly when the bank loads. Any
+other spare flop takes the clock net of the ungated flops around it, as in
+release 1.1, and holds its value through a spare ``MUX2`` where it must. Never connect a spare output to a gate's enable,
+because the enable pin is timed against the clock and a longer path there can
+cut a clock pulse.
+
 Sign-off's ``frozen`` check proves that the change is in metal alone when you
 point it at the released layout. Add to ``signoff/skiffwake.toml``:
 
@@ -690,6 +699,23 @@ its neighbors and the shared ``view_sync`` on its local ``clk_core``.
 In the scan modes ``clk_core`` carries the test clock, and the lane and SPI
 domains take their group clocks through muxes, so ``adc_clk`` and
 ``spi_sclk`` then act as plain inputs (see Test).
+
+Functional clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2, most register banks take their clock from an integrated
+clock gate (``sg13g2_slgcp_1``) below their group gate, which passes the
+clock only in cycles in which the bank loads (specification, section Clock
+gating). Each gate drives three to five flops of one bank and stands near
+them, and a gate whose flops lie far apart has a copy for half of them
+(instances ending in ``_clone``). The gates' enables are timed like data at
+both corners in every mode, and the insertion delay and skew above count the
+flops behind them. Nothing changes at the pins: every output and every
+readable register behaves as in release 1.1.
+
+The registers that drive ``ro_data``, ``ro_frame`` and the link transmit
+pads, the SRAM clock pins, the stagger counter and the synchronizers stay on
+the ungated tree.
 
 Reset and start-up
 ------------------
@@ -956,6 +982,17 @@ The scan shift check runs the test as follows:
 
 Keep ``rst_n`` high through load, capture and unload, because in test mode it
 drives the asynchronous resets directly.
+
+The functional clock gates take ``scan_en`` on their test enable, so every
+flop shifts while ``scan_en`` is high. In the capture cycle ``scan_en`` is low,
+and a flop behind a functional gate takes its data only if the gate's enable,
+computed from the loaded state, is high. Otherwise it keeps the bit that was
+shifted in. Your test patterns must model the gates as they stand in the
+netlist (``sg13g2_slgcp_1``, a latch on the enable and an AND with the clock).
+No gate is on a chain, and each gate serves flops of one group only, so the
+groups and chains are as in release 1.1. ``make check-scan-groups`` checks
+that every scan flop reaches exactly one group gate and that every functional
+gate takes ``scan_en``.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -68,13 +68,16 @@ class ClockTrace:
 
 
 def through_buffers(netlist, net):
-    """Net at the start of the buffer chain that drives a net."""
-    for _ in range(64):
+    """Net at the start of the buffer and inverter chain that drives a net,
+    or None where the chain inverts."""
+    inverted = False
+    for _ in range(256):
         found = netlist.driver(net) if net else None
-        if not found or not re.match(r"sg13g2_buf_", netlist.master[found[0]]):
-            return net
+        if not found or not re.match(r"sg13g2_(buf|inv)_", netlist.master[found[0]]):
+            return None if inverted else net
+        inverted ^= netlist.master[found[0]].startswith("sg13g2_inv_")
         net = netlist.pins[found[0]].get("A")
-    return net
+    return None
 
 
 def check(netlist, report=print):
