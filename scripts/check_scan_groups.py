@@ -25,8 +25,8 @@ def is_group_gate(inst, master):
 def pad_net(netlist, port):
     """Core-side net of the input pad on a port, or None."""
     for inst, pin in netlist.nets.get(port, []):
-        if pin == "pad":
-            return netlist.pins[inst].get("p2c")
+        if pin == "pad" and netlist.pins[inst].get("p2c"):
+            return netlist.pins[inst]["p2c"]
     return None
 
 
@@ -80,6 +80,16 @@ def through_buffers(netlist, net):
     return None
 
 
+def first_cell(netlist, net):
+    """Net behind the buffers and inverters of the clock tree that drive a net."""
+    for _ in range(256):
+        found = netlist.driver(net) if net else None
+        if not found or not re.match(r"sg13g2_(buf|inv)_", netlist.master[found[0]]):
+            return net
+        net = netlist.pins[found[0]].get("A")
+    return net
+
+
 def check(netlist, report=print):
     passed = True
     trace = ClockTrace(netlist)
@@ -120,7 +130,7 @@ def check(netlist, report=print):
         net = netlist.pins[inst].get("CLK")
         gates, stops = trace.sources(net)
         counts[len(gates)] += 1
-        found = netlist.driver(net) if net else None
+        found = netlist.driver(first_cell(netlist, net)) if net else None
         gated += found is not None and found[0] in functional
         if len(gates) != 1 or stops:
             wrong.append((inst, gates, stops))
