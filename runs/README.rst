@@ -274,3 +274,15 @@ load.
      - 0
      - n/a
      - ``d3_extra_rules_release_1_1.rst``
+   * - S4
+     - ``81807cc``
+     - release 1.2 layout (functional clock gates), ``make signoff
+       SIGNOFF_ARGS=--record``: SIGNOFF PASS with frozen against release
+       1.1, power 59.7 mW, views, views-compare and fill timing passed
+     - +0.605
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 1,285,805
+     - ``s4_release_1_2_record.rst``

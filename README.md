@@ -38,10 +38,18 @@ below.
 
 **Release 1.2 in progress.** Commits after `247c846` work toward release 1.2,
 which gates the clocks of register banks that do not load, for a workload
-power of at most 62 mW (`doc/plan.rst`, Clock gating). The RTL, synthesis,
-scan and clock-tree changes are on main, and the layout of release 1.1
-stays the released design until release 1.2 is stated here. Run W1 measures
-release 1.1's power by class, unit and register bank.
+power of at most 62 mW (`doc/plan.rst`, Clock gating). Run W1 measured
+release 1.1's power by class, unit and register bank. The RTL states load
+enables register by register, each with a hold assertion, synthesis infers
+1,750 functional clock gates for 7,926 register bits, scan and the group
+checks trace through them, and the layout keeps the pads, pins, pin order
+and outline of release 1.1, proved by the frozen check against release 1.1
+rebuilt from `6954c21`. The record run S4 at commit `81807cc` ended in
+**SIGNOFF PASS** (30 checks) with the workload at **59.7 mW** against 88.8 mW
+in release 1.1 (`runs/s4_release_1_2_record.rst`). Release 1.2 is not stated
+yet: its release run from a clean checkout and DRC with the kit's extra
+rules on its layout have not run. Until then the layout of release 1.1
+stays the released design, and the table below is release 1.1's.
 
 The figures below come from run R4 at commit `6954c21`, which equal those of
 the record run S3 of the same layout (`runs/s3_release_1_1_record.rst`), and
@@ -81,6 +89,31 @@ release 1.1, `69838ab` and `d9fae8e`).
 | DRC, the kit's extra rules | clean | 0 markers on release 1.1's layout (863 rules and density), as on release 1.0's (D2) | D3, `make drc-extra` |
 | Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | S3, `make check-antenna-strict` |
 
+Release 1.2 in its record run S4 at commit `81807cc`, against the table above
+(all from S4 and the checks around it):
+
+| Target | Specification | S4 | Run |
+|---|---|---|---|
+| Power, pileup workload | at most 62 mW at the typical corner, pads included | 59.7 mW (48.9 mW in core cells and SRAMs, 10.8 mW in pads); flip-flops 23.4 mW (50.6 in release 1.1), clock tree 14.8 (19.8), clock gates 4.8 (0.05) | S4 |
+| Power by unit, flip-flops | reported against release 1.1 | cluster unit 4.0 mW (19.0), filter engines 11.8 (16.4), histogram units 1.7 (6.7), ADC lanes 3.6 (4.0), links 0.8 (2.0) | S4, `scripts/power_breakdown.py` |
+| Shift power | reported | 51.0 mW in core cells and SRAMs, now above the workload's | S4, `make ir-results` |
+| Static IR drop | 2% at 1.25 times the larger workload | shift 1.11% VDD, 1.22% VSS; pileup 0.59% / 0.68% at its own power, 0.74% / 0.86% at 1.25 times | S4, `make ir-results` |
+| Setup / hold | met at both corners in every mode | func +0.605 ns (slow) / +0.102 ns (fast); shift +4.881 / +0.123 ns | S4 |
+| Clock-gate enables | setup and hold at every gate, every mode, both corners | 1,818 gates: least setup +1.992 ns (func, slow), least hold +0.197 ns (fast) | S4 timing reports |
+| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad, gated flops included | 2.183 / 0.164 ns slow, 0.939 / 0.090 ns fast; with fill 2.344 / 0.177 and 0.990 / 0.092 ns | S4, `make fill-timing` |
+| Group edges in shift | 10 ns apart | 12.786 ns slow, 13.505 ns fast; with fill 12.724 and 13.482 ns | S4, `make fill-timing` |
+| Timing with the metal fill | every slack holds | least setup +0.462 ns (func, slow), least hold +0.100 ns (fast) | S4, `make fill-timing` |
+| Logic cells | reported against 54,954 | 51,697, buffers and ties aside | S4 |
+| Hold buffers | under 8% of cell area | 1.52% | S4, `make checks` |
+| Mutants, main bench alone | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; survivors 5, 6 and 26, control 92, each answered in S4 | S4 |
+| Coverage | 90% lines and branches | 99.2% / 97.4% | S4 |
+| Main bench | within 40 s | 32.0 s | S4 |
+| Scan | 8 chains, each group 25% +-5%, every scan flop behind one group gate | 8 chains of 1242 to 1354 flops, groups -3.2, +3.6, +4.0, -4.5%; 10,412 of 10,412 scan flops reach one group gate, 7,926 through a functional gate | S4, `make checks` |
+| Views, views-compare | pass | 13 of 13; at most 0.001 ns optimistic, 0.205 ns pessimistic | S4 |
+| Frozen against release 1.1 | ports, pins, pin order, outline kept | 0 changes each | S4 |
+| DRC main rules, LVS, strict antenna deck | clean | 591 rules and density clean, LVS clean; strict antenna deck 0 markers | S4 |
+| DRC, the kit's extra rules | clean | not run on this layout | none |
+
 ## What is closed and what is open
 
 Closed: the specification (`doc/plan.rst`), the interface
@@ -105,6 +138,29 @@ release 1.1 (run M2).
 
 Open:
 
+- Release 1.2 is not stated. Its record run S4 passed, but the release run
+  from a clean checkout (`make signoff SIGNOFF_ARGS=--release`, about 1 h 45
+  min alone) and `make drc-extra` on its layout (about 2 h 10 min alone) have
+  not run. They did not fit in this working session beside the record run.
+- Release 1.2's functional gates each carry two clock inverters behind them,
+  which the tree builder adds (1,750 `sg13g2_inv_1` and their leaf drivers),
+  so the clock tree grew from 2,093 to 4,595 cells. One trial that built the
+  trees only down to the gates had 2.4 ns of skew at the tree stage and was
+  dropped (S4).
+- The lane FIFO words and the SPI slave registers sit behind the test clock
+  muxes of their domains, where synthesis puts no gate, and stay ungated;
+  the ADC lanes' flops take 3.6 mW of the 59.7.
+- Sign-off times the functional gates' enable pins in every mode, but holds
+  their test-enable pins constant by case analysis, as it holds the scan
+  flops' scan-enable pins. Only the flow, which leaves `scan_en` free, times
+  paths into them.
+- The sign-off mutant draw reads the RTL without its assertions, so the hold
+  assertions that catch an enable stuck at 1 count only in the simulator
+  (`make enable-mutant`). Control mutant 92 of S4 survives the sign-off draw
+  for that reason; its assertion fires in the simulator.
+- The excepted endpoints rose from 2,186 to 2,222 in S4. A netlist trace finds
+  the bound on `rst_n` reaching the enables of 10 functional gates of the two link transmitters in
+  test mode only; the rest of the difference is not traced.
 - The spare cells take 2.57% of the logic cell area, above the 1.5 to 2% that
   the plan estimated, because a grid of about 150 um over this core holds 109
   groups of the planned contents and the link groups hold twice the link fix
@@ -167,7 +223,7 @@ synthesis, layout, simulation and equivalence programs named in
 Python 3. `build/` should be a link to a folder outside the checkout.
 
 A full run needs the machine to itself. `make signoff` rebuilds the chip,
-builds release 1.0.1 from its commit as the start of the frozen check, runs
+builds release 1.1 from its commit as the start of the frozen check, runs
 the own checks and the whole sign-off with eight jobs, then writes the views,
 compares the timing models with flat timing and times the chip with its metal
 fill. In run R4, from a clean checkout on 15 cores and 47 GB, it took 1 h 42
@@ -185,7 +241,7 @@ review item L-7).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, bench cases, bench, the long runs and the long mutant run, flow through placement, floorplan checks, early sign-off, equivalence. `.ci/run` calls it. |
+| `make ci` | The test command: model tests, bench cases, bench, the long runs, the long mutant run and the forced-enable run, flow through placement, floorplan and scan group checks, early sign-off, equivalence. `.ci/run` calls it. |
 | `make bench` | The bench runs through `signoff run --only lock,design,bench` |
 | `make model-test` | Tests of the reference model |
 | `make cases` | Regenerates `tests/cases/` from the model |
@@ -194,9 +250,11 @@ review item L-7).
 | `make early` | `signoff run --early` on the placed DEF |
 | `make equivalence` | RTL against the synthesized netlist, and that against the placed one |
 | `make cts`, `make route`, `make eco`, `make final` | The back-end stages to the GDS, and the pictures of the layout and of the spare groups |
-| `make start` | Builds release 1.0.1 from its commit into `build/start/`, the start layout of the frozen check (about 12 minutes; `make signoff` runs it) |
+| `make start` | Builds release 1.1 from commit `6954c21` into `build/start/`, the start layout of the frozen check (about 10 minutes; `make signoff` runs it) |
 | `make link-fix-size` | Synthesizes `nbr_link` at release 1.0.1 and now, and prints the cells of the link fix by kind |
-| `make checks` | Spare cells, scan shift, four-state, MBIST gate-level simulations, group edges, clock insertion and skew, shift IR drop |
+| `make checks` | Spare cells, the scan group trace, scan shift, four-state, MBIST gate-level simulations, group edges, clock insertion and skew, shift IR drop |
+| `make check-scan-groups` | Every scan flop's clock traced through the tree and the functional clock gates to exactly one group gate, and every functional gate's test enable on `scan_en` |
+| `make enable-mutant` | The `engine` run on a copy of the RTL whose peak finder loads its division stages in every cycle; passes only when the hold assertion of those stages fails the run |
 | `make check-spares` | The spare cells on the final (else the placed) DEF: kept in place, inputs tied, outputs open, off the chains, a group beside each unit named in the integration notes |
 | `make bench-long` | The counter saturation, sent-count and link alignment (`align`) runs in the simulator |
 | `make bench-long-mutant` | The sent-count run on a copy of the RTL whose east sent counter saturates at 0xFFF7; passes only when the bench catches it |
