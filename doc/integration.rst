@@ -311,7 +311,7 @@ box. Both points are listed under What is open.
 Spare cells
 -----------
 
-The core carries 117 groups of spare cells, so that a functional fix after
+The core carries 119 groups of spare cells, so that a functional fix after
 tapeout can be made by changing metal and vias alone. A spare is an ordinary
 cell of the kit's library, fixed in a placement row, with every input tied low
 and every output left open, and its instance name begins with ``spare_``. The
@@ -331,7 +331,7 @@ Contents
      - Cells in each group
      - Block (um)
    * - Grid and unit groups
-     - 115
+     - 117
      - 2 ``sg13g2_dfrbpq_1``, 2 ``sg13g2_inv_1``, one each of
        ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``,
        ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``,
@@ -368,48 +368,48 @@ against a fix of 13 flops and 61 gates (``LINK_FIX`` gives another).
      - Area (um2)
      - Share of spares
    * - ``sg13g2_dfrbpq_1``
-     - 282
-     - 13,814.8
+     - 286
+     - 14,010.8
      - 50.0%
    * - ``sg13g2_inv_1``
-     - 270
-     - 1,469.7
+     - 274
+     - 1,491.4
      - 5.3%
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 155 each
-     - 1,124.9 each
+     - 157 each
+     - 1,139.4 each
      - 4.1% each
    * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
        ``sg13g2_o21ai_1``
-     - 139 each
-     - 1,261.0 each
+     - 141 each
+     - 1,279.2 each
      - 4.6% each
    * - ``sg13g2_xor2_1``
-     - 131
-     - 1,901.5
+     - 133
+     - 1,930.5
      - 6.9%
    * - ``sg13g2_mux2_1``
-     - 123
-     - 2,231.7
+     - 125
+     - 2,268.0
      - 8.1%
    * - ``sg13g2_buf_1``
-     - 123
-     - 892.7
+     - 125
+     - 907.2
      - 3.2%
    * - All spare cells
-     - 1,795
-     - 27,604.3
+     - 1,821
+     - 28,003.4
      - 100%
    * - ``sg13g2_tielo`` of the spares
-     - 544
-     - 3,948.1
+     - 552
+     - 4,006.2
      -
 
 The logic cells of the chip (the cells of the synthesized netlist as they
 stand in the routed layout, with their scan flops, and without buffers and
-ties) take 1,075,310 um2. The spare cells are 2.57% of that, and 2.93% with
-their tie cells. This is above the 1.5 to 2% that the plan estimated. The 115
-grid and unit groups alone come to 2.1%, because a grid of about 150 um over
+ties) take 1,085,650 um2 in release 1.2 (run S4). The spare cells are 2.58%
+of that, and 2.95% with their tie cells. This is above the 1.5 to 2% that the
+plan estimated. The 117 grid and unit groups alone come to 2.15%, because a grid of about 150 um over
 this standard-cell area holds 109 groups, and the two link groups add 0.4%.
 A grid of at least 180 um (11 by 11 steps) would have cut the share to about
 2.0%, at 185 um between groups, and the plan's pitch was kept.
@@ -434,13 +434,14 @@ lie is not known before placement, so the stage takes the middle of each
 unit's cells from the first global placement, which the scan stitching needs
 anyway. The cells are then placed again around the fixed spares. Each link
 gets its link group as near the middle of its cells as the rows allow, within
-a whole grid step, in place of the grid group nearest to it. The east link
-lies where the rows end at the SRAM block, so its group stands 85 um from
-the link's middle. Every other unit whose nearest group is more than half a step
+a whole grid step, in place of the grid group nearest to it. In the present build the east link's nearest group is the grid group
+``spare_c04r03``, 78 um from its middle, and its link group ``spare_east``
+stands about 85 um from it. Every other unit whose nearest group is more than half a step
 (78.5 um) from its middle gets a group of its own there, named after the
-unit. In the present build these are the readout, the histogram units 0,
-2, 4 and 6, whose cells lie along the SRAMs' pin edges, and column 0 of the
-cluster unit.
+unit. In the present build (release 1.2, run S4) these are the readout and
+the histogram units 0 to 6, whose cells lie along the SRAMs' pin edges. The
+readout lies among the SRAMs, where no rows are free within half a step, so
+its group is searched out to 100 um and stands 94 um from the unit's middle.
 
 .. list-table::
    :header-rows: 1
@@ -452,68 +453,68 @@ cluster unit.
      - From its nearest cell (um)
    * - ``u_link_west``
      - ``spare_west``
-     - 26.0
-     - 44.5
+     - 87.4
+     - 28.4
    * - ``u_link_east``
-     - ``spare_east``
-     - 85.1
-     - 45.4
+     - ``spare_c04r03``
+     - 78.1
+     - 64.5
    * - ``u_readout``
      - ``spare_readout``
-     - 21.8
-     - 30.0
+     - 94.4
+     - 31.0
    * - ``u_spi_regs``
      - ``spare_c06r03``
-     - 52.9
-     - 45.3
+     - 55.6
+     - 27.2
    * - ``g_memory[0].u_hist``
      - ``spare_hist0``
-     - 25.4
-     - 10.2
+     - 14.3
+     - 11.2
    * - ``g_memory[1].u_hist``
-     - ``spare_c06r08``
-     - 46.8
-     - 9.5
+     - ``spare_hist1``
+     - 43.1
+     - 8.8
    * - ``g_memory[2].u_hist``
      - ``spare_hist2``
-     - 31.3
+     - 8.5
      - 8.8
    * - ``g_memory[3].u_hist``
-     - ``spare_c10r08``
-     - 34.0
-     - 11.7
+     - ``spare_hist3``
+     - 43.8
+     - 8.8
    * - ``g_memory[4].u_hist``
      - ``spare_hist4``
-     - 9.8
-     - 14.3
+     - 4.3
+     - 11.5
    * - ``g_memory[5].u_hist``
-     - ``spare_c06r12``
-     - 26.2
-     - 16.2
+     - ``spare_hist5``
+     - 46.0
+     - 8.8
    * - ``g_memory[6].u_hist``
      - ``spare_hist6``
-     - 5.7
-     - 8.8
+     - 18.5
+     - 9.5
    * - ``g_memory[7].u_hist``
      - ``spare_c10r12``
-     - 19.3
+     - 18.5
      - 9.5
    * - ``u_cluster.g_col[0]``
-     - ``spare_c01r03``
-     - 41.4
-     - 13.2
+     - ``spare_c02r09``
+     - 18.1
+     - 17.1
    * - ``u_cluster.g_col[1]``
-     - ``spare_c02r05``
-     - 29.8
-     - 20.0
+     - ``spare_c03r07``
+     - 49.9
+     - 14.0
    * - ``u_cluster.g_col[2]``
-     - ``spare_c02r07``
-     - 58.7
+     - ``spare_c02r06``
+     - 69.3
      - 15.4
    * - ``u_cluster.g_col[3]``
-     - ``spare_c02r09``
-     - 72.0
-     - 18.6
+     - ``spare_c01r03``
+     - 40.1
+     - 11.5
 
 Distances are from the middle of the group's block in the routed build, and a
 unit's middle is the mean of its placed cells' centres (the SRAMs left out).
