@@ -295,8 +295,9 @@ release 1.1 in every cycle. The ports, pads, pins and outline are those of
 release 1.1.
 
 Synthesis of release 1.2 infers 1,750 functional gates for 7,926 register
-bits, each gate driving three to five flops of one bank, so no tree is
-built behind a gate. The registers that drive the readout and link output
+bits, each gate driving three to five flops of one bank. The gates stand
+among their flops, and the tree builder still adds a stage of two clock
+inverters behind each of them. The registers that drive the readout and link output
 pads stay on the ungated tree, so that their clock arrives with the other
 port registers. The lane FIFO words and the ``SPI`` slave registers sit behind
 the test clock muxes of their domains, where synthesis puts no gate, and keep
