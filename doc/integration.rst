@@ -246,14 +246,14 @@ wires. TopMetal1 and TopMetal2 are filled by the kit's fill script.
   loads clock and data nets unevenly. Crosstalk through the fill is not
   analysed, as sign-off does not analyse it for the wires either.
 * With the fill, the capacitance of all nets rises by 14% and that of the
-  clock nets by 23%. In the record run S3 of release 1.1 the least setup
-  slack falls from +0.911 to +0.601 ns (``func``, slow) and from +4.026 to
-  +3.407 ns (shift and capture), and the least hold slack from +0.115 to
-  +0.113 ns (fast, fill on clock nets only). ``clk_core`` insertion rises by
-  0.16 ns at slow, to 2.36 ns, and skew by at most 0.011 ns, to 0.19 ns. The
-  closest shift group edges stay 12.84 ns apart. Every timing target
-  therefore holds with the fill, and no net needs to be kept further from it
-  (runs F1 and S3; the release run repeats the check).
+  clock nets by 22%. In release 1.2 (runs S4 and R5) the least setup slack
+  falls from +0.605 to +0.462 ns (``func``, slow) and from +4.881 to +4.549 ns
+  (shift and capture), and the least hold slack from +0.102 to +0.100 ns
+  (fast, fill on clock nets only). ``clk_core`` insertion rises by 0.16 ns at
+  slow, to 2.34 ns, and skew by 0.013 ns, to 0.18 ns. The closest shift group
+  edges stay 12.72 ns apart. Every timing target therefore holds with the
+  fill, and no net needs to be kept further from it. Release 1.1 showed the
+  same (runs F1 and S3: +0.911 to +0.601 ns, 23% on the clock nets).
 
 Keep-out
 --------
@@ -687,13 +687,15 @@ Clocks
 The clock tree runs from the ``clk_core`` pad to the four group gates, each near
 the centroid of its group, and on to the flops and SRAM clock pins. The
 specification (section "Floorplan", Clock tree) limits the insertion delay to
-3.5 ns and the skew to 0.6 ns, both measured from the pad. From the
-extracted parasitics of run S3, the insertion delay is 2.200 ns with 0.178 ns
-of skew at the slow corner and 0.911 ns with 0.075 ns at the fast corner, and
-with the metal fill 2.361 ns with 0.189 ns and 0.963 ns with 0.070 ns
-(``make fill-timing``). ``make checks``, which runs before the chip is
-extracted, estimates the wires from placement and reads more (2.766 ns with
-0.369 ns at slow, 1.583 ns with 0.379 ns at fast). All 32 chips of a module must take
+3.5 ns and the skew to 0.6 ns, both measured from the pad, and count the
+flops behind the functional gates. From the extracted parasitics of release
+1.2 (runs S4 and R5), the insertion delay is 2.183 ns with 0.164 ns of skew
+at the slow corner and 0.939 ns with 0.090 ns at the fast corner, and with
+the metal fill 2.344 ns with 0.177 ns and 0.990 ns with 0.092 ns (``make
+fill-timing``); release 1.1 read 2.200 ns with 0.178 ns at slow (S3).
+``make checks``, which runs before the chip is extracted, estimates the wires
+from placement and reads more (2.737 ns with 0.324 ns at slow, 1.551 ns with
+0.347 ns at fast). All 32 chips of a module must take
 ``clk_core`` from one source, because each chip samples the link nibbles of
 its neighbors and the shared ``view_sync`` on its local ``clk_core``.
 
@@ -902,11 +904,11 @@ test cycle. The counter is reset by ``rst_n``, so the first rising edge after
 the release pulses group 0, the next group 1, and so on. Each group thus
 shifts at 12.5 MHz, and the short high phase keeps the edges of one group at
 least 10 ns from those of any other, which leaves 4 ns for pad duty-cycle
-distortion and group skew. From the extracted parasitics of run S3 the
-closest edges of two groups at their flops are 12.865 ns apart at the slow
-corner and 13.530 ns at the fast corner, and 12.841 ns and 13.519 ns with the
-metal fill. The placement estimate of ``make checks`` reads 12.642 ns and
-13.195 ns. With ``scan_en`` low all four groups pulse on the
+distortion and group skew. From the extracted parasitics of release 1.2
+(runs S4 and R5) the closest edges of two groups at their flops are 12.786 ns
+apart at the slow corner and 13.505 ns at the fast corner, and 12.724 ns and
+13.482 ns with the metal fill. The placement estimate of ``make checks``
+reads 12.624 ns and 13.275 ns. With ``scan_en`` low all four groups pulse on the
 same edge. The counter keeps counting through capture, so the order of the
 groups continues after it.
 
@@ -1100,15 +1102,17 @@ once and the threads of each.
 Results
 -------
 
-The figures come from the release run R4 of release 1.1 at commit
-``6954c21``, which equal those of the record run S3 of the same layout, and
-from ``make ir-results`` on the S3 build (see the run records). IR drops are
+The figures come from the release run R5 of release 1.2 at commit
+``8d6d0f8``, whose layout and figures equal those of the record run S4, and
+from ``make ir-results`` on the R5 build (see the run records). IR drops are
 static, at the typical corner, in percent of the 1.2 V supply, fed at the
 four core supply pads of each rail. The maps show each rail at 1.25 times the
-workload's power. Sign-off gives the pileup workload 88.8 mW at the typical
-corner, of which 10.8 mW is in the pad cells. The IR analysis loads only the
-core grid, with the 78.1 mW of its standard cells and SRAMs; the pad cells
-draw through the pad ring's own rails, which it does not model.
+workload's power. Sign-off gives the pileup workload 59.7 mW at the typical
+corner (88.8 mW in release 1.1), of which 10.8 mW is in the pad cells. The IR
+analysis loads only the core grid, with the 48.9 mW of its standard cells and
+SRAMs; the pad cells draw through the pad ring's own rails, which it does not
+model. With the functional gates, scan shift (51.0 mW in the core) now draws
+more than the workload, so the shift rows are the 2% case.
 
 .. list-table::
    :header-rows: 1
@@ -1119,91 +1123,96 @@ draw through the pad ring's own rails, which it does not model.
      - Worst location (um)
      - Limit
      - Run
-   * - IR drop, pileup workload (78.1 mW), own power, VDD
-     - 0.839%
-     - cell at (1993, 971)
+   * - IR drop, pileup workload (48.9 mW), own power, VDD
+     - 0.590%
+     - cell at (1902, 911)
      - 1.6%
-     - S3
+     - R5
    * - IR drop, pileup workload, own power, VSS
-     - 0.980%
-     - cell at (1978, 976)
+     - 0.684%
+     - cell at (1893, 915)
      - 1.6%
-     - S3
+     - R5
    * - IR drop, pileup workload, 1.25 times, VDD
-     - 1.049%
-     - clock buffer at (2002, 972)
+     - 0.737%
+     - cell at (1899, 911)
      - 2%
-     - S3, ``make ir-results``
+     - R5, ``make ir-results``
    * - IR drop, pileup workload, 1.25 times, VSS
-     - 1.225%
+     - 0.855%
      - as at its own power
      - 2%
-     - S3, ``make ir-results``
-   * - IR drop, scan shift (53.7 mW), own power, VDD
-     - 1.014%
-     - (2136, 623), south-east of the core
+     - R5, ``make ir-results``
+   * - IR drop, scan shift (51.0 mW), own power, VDD
+     - 0.890%
+     - buffer at (1010, 511), near the core's south edge
      - none
-     - S3, ``make checks``
+     - R5, ``make checks``
    * - IR drop, scan shift, own power, VSS
-     - 1.006%
-     - (2136, 620)
+     - 0.973%
+     - hold buffer at (998, 514)
      - none
-     - S3, ``make checks``
+     - R5, ``make checks``
    * - IR drop, scan shift, 1.25 times, VDD
-     - 1.267%
-     - (2136, 623)
+     - 1.113%
+     - as at its own power
      - 2%
-     - S3, ``make checks``
+     - R5, ``make checks``
    * - IR drop, scan shift, 1.25 times, VSS
-     - 1.258%
-     - (2136, 620)
+     - 1.216%
+     - as at its own power
      - 2%
-     - S3, ``make checks``
+     - R5, ``make checks``
    * - Scan shift simulation, all eight chains
-     - pass, chains of 1260, 1261, 1349, 1349, 1354, 1354, 1242 and 1243 flops, the 282 spare flops on none
+     - pass, chains of 1260, 1261, 1349, 1349, 1354, 1354, 1242 and 1243 flops, the 286 spare flops on none, capture through the functional gates
      - 
      - each chain returns its load after its length, capture changes flops
-     - S3, ``make checks``
+     - R5, ``make checks``
+   * - Scan groups through the functional gates
+     - pass, 10,412 of 10,412 scan flops reach exactly one group gate, 7,926 of them through a functional gate; 1,818 of 1,818 functional gates take ``scan_en``
+     - 
+     - one group gate each
+     - R5, ``make checks``
    * - MBIST simulation, final routed netlist
      - pass, ``MBIST_FAIL`` 0x00 clean and 0x24 with 0x24 injected, 54 us a run
      - 
      - as written
-     - S3, ``make checks``
+     - R5, ``make checks``
    * - Four-state reset check, final netlist
      - pass, no output unknown in 2,984 cycles after the release
      - 
      - none unknown
-     - S3, ``make checks``
+     - R5, ``make checks``
    * - Spare cells
-     - pass, 117 groups and 2,339 cells (ties included) as placed, inputs tied, outputs open, none on a chain, a group within 100 um of each named unit
+     - pass, 119 groups and 2,373 cells (ties included) as placed, inputs tied, outputs open, none on a chain, a group within 100 um of each named unit
      - 
      - as written
-     - S3, ``make check-spares``
+     - R5, ``make check-spares``
    * - Sign-off
-     - SIGNOFF PASS, 30 checks passed with frozen among them (rebuilt, levels and faults not applicable)
+     - SIGNOFF PASS, 31 checks passed with frozen against release 1.1 and record among them (rebuilt, levels and faults not applicable)
      - 
      - SIGNOFF PASS
-     - S3
+     - R5
    * - DRC with the kit's extra rules
-     - 863 rules and density, 0 markers (949 Pad.fR markers inside the kit's pad cells noted and not counted)
+     - not run yet on this layout; release 1.1: 863 rules and density, 0 markers (D3)
      - 
      - clean
-     - D3, ``make drc-extra``
+     - D4, ``make drc-extra``
    * - Hand-off views
      - 13 of 13 read-backs passed
      - 
      - all pass
-     - S3, ``make views``
+     - R5, ``make views``
    * - Timing models against flat timing, every port at three corners
-     - at most 0.001 ns optimistic, 0.204 ns pessimistic
+     - at most 0.001 ns optimistic, 0.205 ns pessimistic
      - 
      - 0.010 optimistic, 0.250 pessimistic
-     - S3, ``make views-compare``
+     - R5, ``make views-compare``
    * - Timing with the metal fill, least slack of every mode
-     - setup +0.601 ns (slow), hold +0.113 ns (fast)
+     - setup +0.462 ns (slow), hold +0.100 ns (fast)
      - 
      - 0
-     - S3, ``make fill-timing``
+     - R5, ``make fill-timing``
 
 .. image:: images/ir_pileup_vdd.png
    :width: 45%
@@ -1223,15 +1232,15 @@ Running the sign-off
 --------------------
 
 ``make signoff`` rebuilds the chip from the committed files, builds release
-1.0.1 from its commit as the start of the frozen check, runs the own checks
+1.1 from its commit as the start of the frozen check, runs the own checks
 and the long bench, signs off with eight jobs, and after SIGNOFF PASS writes
 the views, compares the timing models with flat timing and times the chip
-with its metal fill. In run R4, from a clean checkout on a machine of 15
-cores and 47 GB, it took 1 h 42 min: 11 to the GDS, 12 for release 1.0.1, 6
-for the own checks and the long bench, 50 for sign-off, 6 for the views and
-their comparison, and 15 for the timing with fill. It used 4.4 cores on
-average and peaked at 20.0 GiB in use on the machine, 10.7 GiB in its largest
-process.
+with its metal fill. In run R5, from a clean checkout on a machine of 15
+cores and 47 GB, it took 1 h 37 min: 11 to the GDS, 10 for release 1.1, 7
+for the own checks and the long bench, 51 for sign-off, 5 for the views and
+their comparison, and 14 for the timing with fill. It used 5.0 cores on
+average and peaked at 21.5 GiB in use on the machine, 11.1 GiB in its largest
+process (R4, for release 1.1: 1 h 42 min, 20.0 and 10.7 GiB).
 ``make drc-extra`` runs DRC with the kit's extra rules, which the release bars
 leave out at this size. On release 1.1's layout (run D3) it took 2 h 8 min,
 most of it in one rule group that runs flat on one core (120 minutes), and

@@ -286,3 +286,16 @@ load.
      - 0
      - 1,285,805
      - ``s4_release_1_2_record.rst``
+   * - R5
+     - ``8d6d0f8``
+     - release 1.2, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       checkout, run alone: SIGNOFF PASS with frozen against release 1.1 and
+       record, power 59.7 mW, views compared, fill timing passed; figures
+       equal to S4
+     - +0.605
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 1,285,805
+     - ``r5_release.rst``

@@ -10,109 +10,88 @@ two-port SRAMs that a nibble readout port drains. An SPI port sets the
 coefficients and thresholds and starts memory BIST. Scan runs in four
 staggered clock groups.
 
-<img src="doc/images/final_layout.png" width="330" alt="routed layout">
+<img src="doc/images/release_1_2_layout.png" width="330" alt="routed layout">
 
-*The routed chip of release 1.1: 88 pads, the SRAM block in the north-east,
-the keep-out in the north-west corner. `doc/images/spare_groups.png` marks its
-117 spare-cell groups.*
+*The routed chip of release 1.2: 88 pads, the SRAM block in the north-east,
+the keep-out in the north-west corner, and the pads, pins and outline of
+release 1.1. `doc/images/spare_groups.png` marks its 119 spare-cell groups.*
 
-**Status: release 1.1.** Release 1.1 is the design of commit `6954c21`. Run
-R4 built it from a clean checkout with `make signoff SIGNOFF_ARGS=--release`,
+**Status: release 1.2.** Release 1.2 is the design of commit `8d6d0f8`. Run
+R5 built it from a clean checkout with `make signoff SIGNOFF_ARGS=--release`,
 alone on the machine, and ended in **SIGNOFF PASS** (31 checks passed, the
-frozen check and the record among them; rebuilt, levels and faults not
-applicable). Every own check and long run passed, all 13 hand-off views were
-read back, the timing models agreed with flat timing at all three corners,
-and every timing target held with the metal fill. The record is
-`runs/r4_release.rst`. `signoff/pending` is empty.
+frozen check against release 1.1 and the record among them; rebuilt, levels
+and faults not applicable). Every own check and long run passed, all 13
+hand-off views were read back, the timing models agreed with flat timing at
+all three corners, and every timing target held with the metal fill. The
+record is `runs/r5_release.rst`. DRC with the kit's extra rules (`make
+drc-extra`) has not yet run on this layout. `signoff/pending` is empty.
 
-Release 1.1 fixes review finding B-1, in which a chip that leaves a datapath
-reset misses a busy neighbor's frames, with an aligned state in each link
-receiver and an alignment request (`doc/interface.rst`, Link alignment), and
-it adds spare cells to the base layers (L-10, `doc/integration.rst`, Spare
-cells). It keeps the pads, pins, pin order and outline of release 1.0.1,
-which sign-off's frozen check proves against release 1.0.1 rebuilt from its
-commit (`make start`). Run D3 ran DRC with the kit's extra rules on the same
-layout and found no marker. Releases 1.0 and 1.0.1 are recorded in
-`runs/r2_release.rst` and `runs/r3_release.rst`. What stays open is listed
-below.
+Release 1.2 gates the clocks of register banks that do not load
+(`doc/plan.rst`, Clock gating): synthesis infers 1,750 integrated clock gates
+for 7,926 of the 10,414 flip-flops, and the clock-tree stage moves each gate
+to its flops and copies 68 whose flops spread, so 1,818 stand in the layout.
+The workload takes **59.7 mW** at the typical corner, pads included, against
+88.8 mW in release 1.1 and the goal of at most 62 mW. Every port and readable
+register behaves as in release 1.1 cycle for cycle: the locked bench passes
+unchanged on the RTL and on both netlists. The layout keeps the pads, pins,
+pin order and outline of release 1.1, which sign-off's frozen check proves
+against release 1.1 rebuilt from its commit `6954c21` (`make start`). Run W1
+measured release 1.1's power by class, unit and register bank, and the record
+run S4 first signed the layout off (`runs/w1_power_release_1_1.rst`,
+`runs/s4_release_1_2_record.rst`).
 
-**Release 1.2 in progress.** Commits after `247c846` work toward release 1.2,
-which gates the clocks of register banks that do not load, for a workload
-power of at most 62 mW (`doc/plan.rst`, Clock gating). Run W1 measured
-release 1.1's power by class, unit and register bank. The RTL states load
-enables register by register, each with a hold assertion, synthesis infers
-1,750 functional clock gates for 7,926 register bits, scan and the group
-checks trace through them, and the layout keeps the pads, pins, pin order
-and outline of release 1.1, proved by the frozen check against release 1.1
-rebuilt from `6954c21`. The record run S4 at commit `81807cc` ended in
-**SIGNOFF PASS** (30 checks) with the workload at **59.7 mW** against 88.8 mW
-in release 1.1 (`runs/s4_release_1_2_record.rst`). Release 1.2 is not stated
-yet: its release run from a clean checkout and DRC with the kit's extra
-rules on its layout have not run. Until then the layout of release 1.1
-stays the released design, and the table below is release 1.1's.
+Release 1.1 (commit `6954c21`, run R4, `runs/r4_release.rst`) fixed review
+finding B-1 with an aligned state in each link receiver and an alignment
+request (`doc/interface.rst`, Link alignment), and added spare cells to the
+base layers (`doc/integration.rst`, Spare cells). Run D3 ran DRC with the
+kit's extra rules on its layout and found no marker. Releases 1.0 and 1.0.1
+are recorded in `runs/r2_release.rst` and `runs/r3_release.rst`. What stays
+open is listed below.
 
-The figures below come from run R4 at commit `6954c21`, which equal those of
-the record run S3 of the same layout (`runs/s3_release_1_1_record.rst`), and
-from the checks that `make signoff` ran around it, unless a row says
-otherwise. RTL freeze was declared at commit `fab8a6c`; the RTL changed after
-it three times, each for a reason from a review or a report (the delay FIFO's
-index, `585dae4`, the packed delay lines, `2e36059`, and the link alignment of
-release 1.1, `69838ab` and `d9fae8e`).
+The release 1.2 column below comes from run R5 at commit `8d6d0f8`, whose
+figures equal those of the record run S4, and from the checks that
+`make signoff` ran around it, unless a row names another run. The release 1.1
+column is run R4's at commit `6954c21` (with S3's where R4 names it). RTL
+freeze was declared at commit `fab8a6c`; the RTL changed after it for a
+reason from a review or a report each time (the delay FIFO's index,
+`585dae4`, the packed delay lines, `2e36059`, the link alignment of release
+1.1, `69838ab` and `d9fae8e`, and the load enables of release 1.2, `145361b`,
+`c38309b` and `d47c6a0`).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func register paths +0.911 ns slow, +3.342 ns fast; outputs +1.782 ns slow, +1.482 ns fast | R4 |
-| Hold | met at both corners | func +0.335 ns slow, +0.115 ns fast | R4 |
-| Shift and capture | setup and hold met | setup +4.984 ns on register paths and +4.026 ns on outputs (slow), hold +0.128 ns (fast) | R4 |
-| Timing with the metal fill | every slack above and the clock limits hold with the fill | least setup +0.601 ns (func, slow), +3.407 ns (shift, slow); least hold +0.113 ns (fast) and +0.327 ns (slow), with grounded fill on all nets, clock nets or data nets | R4, `make fill-timing` |
-| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.204 ns pessimistic, at all three corners | R4, `make views-compare` |
-| Group edges in shift | 10 ns apart at the flops | 12.865 ns closest (slow), 13.530 ns (fast); with the metal fill 12.841 and 13.519 ns | R4, `make fill-timing` |
-| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad | 2.200 / 0.178 ns slow, 0.911 / 0.075 ns fast; with the metal fill 2.361 / 0.189 and 0.963 / 0.070 ns | R4, `make fill-timing` |
-| Hold buffers | under 8% of cell area | 1.35% | R4, `make checks` |
-| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.84% VDD, 0.98% VSS | R4 |
-| Static IR drop, pileup workload at 1.25 times | 2% | 1.05% VDD, 1.23% VSS | S3, `make ir-results` |
-| Static IR drop, shift | 2% at 1.25 times its power | 1.27% VDD, 1.26% VSS | R4, `make checks` |
-| Power, pileup workload | reported | 88.8 mW at the typical corner, pad cells included: 78.1 mW in core cells and SRAMs, which the IR figures use, and 10.8 mW in the pad cells | R4 |
-| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | R4 bench `workload` |
-| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232, as in release 1.0.1 | R4 bench `workload` |
-| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | worst 76 and 84 cycles in the model; the bench compares the transmitted beats with the model outside the alignment windows and reads `STATUS` at the 156-cycle bound | M2, `make bench-long` (`align`) |
-| Cells | about 33,000 | 54,954 logic cells, buffers and ties aside (57,383 in all), and 1,795 spare cells | R4 |
-| Spare cells | groups on a grid of about 150 um and beside each named unit; 1.5 to 2% of the logic cell area | 117 groups (109 on a 13 x 13 grid of 157 um, 2 beside the links with 26 flops and 124 gates each, 6 beside units), 2.57% of the logic cell area | `make check-spares` |
-| `MF_TAPS` | 4 to 8, nearest the estimate | 4 | synthesis |
-| Pads | 88, sides as planned | south 29, west 26, east 14, north 19 | `make flowcheck` |
-| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), kept from release 1.0.1 | R4 `frozen` and goals |
-| Die | pad-limited, 2970 um | 2970 x 2970 um | R4 goals |
-| SRAM pairs | apart by what NW.b1 and M2.b need | 1.80 um | `make flowcheck` |
-| Scan | 8 chains, 2 per group, each group 25% +-5% of flops | 8 chains of 1242 to 1354 flops, groups -3.2, +3.6, +4.0, -4.5%, the 282 spare flops left out of both | `make flowcheck`, R4 `make checks` |
-| Coverage, mutants | 90% lines and branches; at a release 85% of mutants and 70% of control mutants, by the main bench alone | 99.1% / 97.3%; 27 of 30 (90.0%) and 19 of 20 (95%); mutant 26 caught by `make bench-long-mutant`, 6, 7 and 104 argued unobservable (M1, M2) | R4 |
-| DRC, LVS | clean | main rules clean (591 rules and density), LVS 24 of 24 | R4 |
-| DRC, the kit's extra rules | clean | 0 markers on release 1.1's layout (863 rules and density), as on release 1.0's (D2) | D3, `make drc-extra` |
-| Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | S3, `make check-antenna-strict` |
-
-Release 1.2 in its record run S4 at commit `81807cc`, against the table above
-(all from S4 and the checks around it):
-
-| Target | Specification | S4 | Run |
-|---|---|---|---|
-| Power, pileup workload | at most 62 mW at the typical corner, pads included | 59.7 mW (48.9 mW in core cells and SRAMs, 10.8 mW in pads); flip-flops 23.4 mW (50.6 in release 1.1), clock tree 14.8 (19.8), clock gates 4.8 (0.05) | S4 |
-| Power by unit, flip-flops | reported against release 1.1 | cluster unit 4.0 mW (19.0), filter engines 11.8 (16.4), histogram units 1.7 (6.7), ADC lanes 3.6 (4.0), links 0.8 (2.0) | S4, `scripts/power_breakdown.py` |
-| Shift power | reported | 51.0 mW in core cells and SRAMs, now above the workload's | S4, `make ir-results` |
-| Static IR drop | 2% at 1.25 times the larger workload | shift 1.11% VDD, 1.22% VSS; pileup 0.59% / 0.68% at its own power, 0.74% / 0.86% at 1.25 times | S4, `make ir-results` |
-| Setup / hold | met at both corners in every mode | func +0.605 ns (slow) / +0.102 ns (fast); shift +4.881 / +0.123 ns | S4 |
-| Clock-gate enables | setup and hold at every gate, every mode, both corners | 1,818 gates: least setup +1.992 ns (func, slow), least hold +0.197 ns (fast) | S4 timing reports |
-| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad, gated flops included | 2.183 / 0.164 ns slow, 0.939 / 0.090 ns fast; with fill 2.344 / 0.177 and 0.990 / 0.092 ns | S4, `make fill-timing` |
-| Group edges in shift | 10 ns apart | 12.786 ns slow, 13.505 ns fast; with fill 12.724 and 13.482 ns | S4, `make fill-timing` |
-| Timing with the metal fill | every slack holds | least setup +0.462 ns (func, slow), least hold +0.100 ns (fast) | S4, `make fill-timing` |
-| Logic cells | reported against 54,954 | 51,697, buffers and ties aside | S4 |
-| Hold buffers | under 8% of cell area | 1.52% | S4, `make checks` |
-| Mutants, main bench alone | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20; survivors 5, 6 and 26, control 92, each answered in S4 | S4 |
-| Coverage | 90% lines and branches | 99.2% / 97.4% | S4 |
-| Main bench | within 40 s | 32.0 s | S4 |
-| Scan | 8 chains, each group 25% +-5%, every scan flop behind one group gate | 8 chains of 1242 to 1354 flops, groups -3.2, +3.6, +4.0, -4.5%; 10,412 of 10,412 scan flops reach one group gate, 7,926 through a functional gate | S4, `make checks` |
-| Views, views-compare | pass | 13 of 13; at most 0.001 ns optimistic, 0.205 ns pessimistic | S4 |
-| Frozen against release 1.1 | ports, pins, pin order, outline kept | 0 changes each | S4 |
-| DRC main rules, LVS, strict antenna deck | clean | 591 rules and density clean, LVS clean; strict antenna deck 0 markers | S4 |
-| DRC, the kit's extra rules | clean | not run on this layout | none |
+| Target | Specification | Release 1.2 (R5) | Release 1.1 (R4) | Run |
+|---|---|---|---|---|
+| Power, pileup workload | reported; at most 62 mW from release 1.2, typical corner, pads included | **59.7 mW**: 48.9 mW in core cells and SRAMs, 10.8 mW in the pad cells | 88.8 mW: 78.1 and 10.8 mW | R5 |
+| Core power by class | reported against release 1.1 | flip-flops 23.4 mW, clock tree 14.8, clock gates and clock muxes 4.8, combinational cells 5.5, hold buffers 0.3, SRAMs 0.2 | 50.6, 19.8, 0.05, 7.0, 0.3, 0.25 | S4, W1 (`scripts/power_breakdown.py`) |
+| Flip-flop power by unit | reported against release 1.1 | cluster unit 4.0 mW, filter engines 11.8, histogram units 1.7, ADC lanes 3.6, links 0.8, SPI registers 0.9, readout 0.35, the rest 0.3 | 19.0, 16.4, 6.7, 4.0, 2.0, 1.0, 0.8, 0.75 | S4, W1 |
+| Shift power | reported | 51.0 mW in core cells and SRAMs | 53.7 mW | S4, `make ir-results`; R4 `make checks` |
+| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func register paths +0.605 ns slow, +3.269 ns fast; outputs +1.633 ns slow, +1.447 ns fast | +0.911, +3.342; +1.782, +1.482 ns | R5 |
+| Hold | met at both corners | func +0.287 ns slow, +0.102 ns fast | +0.335, +0.115 ns | R5 |
+| Shift and capture | setup and hold met | setup +4.881 ns on register paths and +5.493 ns on outputs (slow), hold +0.123 ns (fast) | +4.984, +4.026; +0.128 ns | R5 |
+| Clock-gate enables | setup and hold at every gate, every mode, both corners | 1,818 gates: least setup +1.992 ns (func, slow), least hold +0.197 ns (fast) | no functional gate | R5 |
+| Timing with the metal fill | every slack above and the clock limits hold with the fill | least setup +0.462 ns (func, slow), +4.549 ns (shift, slow); least hold +0.100 ns (fast) and +0.282 ns (slow), with grounded fill on all nets, clock nets or data nets | +0.601, +3.407; +0.113, +0.327 ns | R5, `make fill-timing` |
+| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.205 ns pessimistic, at all three corners | 0.001, 0.204 ns | R5, `make views-compare` |
+| Group edges in shift | 10 ns apart at the flops | 12.786 ns closest (slow), 13.505 ns (fast); with the metal fill 12.724 and 13.482 ns | 12.865, 13.530; 12.841, 13.519 ns | R5, `make fill-timing` |
+| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad, flops behind the functional gates included | 2.183 / 0.164 ns slow, 0.939 / 0.090 ns fast; with the metal fill 2.344 / 0.177 and 0.990 / 0.092 ns | 2.200 / 0.178, 0.911 / 0.075; 2.361 / 0.189, 0.963 / 0.070 ns | R5, `make fill-timing` |
+| Hold buffers | under 8% of cell area | 1.52% | 1.35% | R5, `make checks` |
+| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.59% VDD, 0.68% VSS | 0.84%, 0.98% | R5 |
+| Static IR drop, pileup workload at 1.25 times | 2% | 0.74% VDD, 0.86% VSS | 1.05%, 1.23% | R5, `make ir-results` |
+| Static IR drop, shift | 2% at 1.25 times its power, now the larger of the two | 1.11% VDD, 1.22% VSS | 1.27%, 1.26% | R5, `make checks` |
+| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | the same | R5 bench `workload` |
+| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | west 668 sent / 219 dropped, east 670 / 232 | R5 bench `workload` |
+| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | worst 76 and 84 cycles in the model; the bench compares the transmitted beats with the model outside the alignment windows and reads `STATUS` at the 156-cycle bound | the same | M2; R5 `make bench-long` (`align`) |
+| Cells | about 33,000; reported against release 1.1 | 51,697 logic cells, buffers and ties aside (53,069 in all), and 1,821 spare cells | 54,954 (57,383 in all), 1,795 spare cells | R5 |
+| Spare cells | groups on a grid of about 150 um and beside each named unit; 1.5 to 2% of the logic cell area | 119 groups (109 on the 13 x 13 grid, 2 beside the links with 26 flops and 124 gates each, 8 beside units), 2.58% of the logic cell area | 117 groups, 2.57% | R5, `make check-spares` |
+| `MF_TAPS` | 4 to 8, nearest the estimate | 4 | 4 | synthesis |
+| Pads | 88, sides as planned | south 29, west 26, east 14, north 19 | the same | `make flowcheck` |
+| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), kept from release 1.1 | kept from release 1.0.1 | R5 `frozen` and goals |
+| Die | pad-limited, 2970 um | 2970 x 2970 um | the same | R5 goals |
+| SRAM pairs | apart by what NW.b1 and M2.b need | 1.80 um | the same | `make flowcheck` |
+| Scan | 8 chains, 2 per group, each group 25% +-5% of flops; every scan flop behind exactly one group gate | 8 chains of 1242 to 1354 flops, groups -3.2, +3.6, +4.0, -4.5%, the spare flops on none; 10,412 of 10,412 scan flops reach one group gate, 7,926 of them through a functional gate | the same chains and groups, no functional gate | `make flowcheck`, R5 `make checks` |
+| Coverage, mutants | 90% lines and branches; 85% of mutants and 70% of control mutants at a release (26 of 30 and 14 of 20 for release 1.2), by the main bench alone | 99.2% / 97.4%; 27 of 30 (90.0%) and 19 of 20 (95%); survivors answered in S4 | 99.1% / 97.3%; 27 of 30 and 19 of 20 | R5 |
+| Main bench | within 40 s | 36.2 s | 39.9 s | R5 |
+| DRC, LVS | clean | main rules clean (591 rules and density), LVS clean | the same | R5 |
+| DRC, the kit's extra rules | clean | not run yet on this layout | 0 markers (863 rules and density) | D3, `make drc-extra` |
+| Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | 0 markers | S4 / S3, `make check-antenna-strict` |
 
 ## What is closed and what is open
 
@@ -130,18 +109,24 @@ release 1.0.1, timing in every mode at three corners, timing with the metal
 fill (`make fill-timing`), clock insertion and skew, the hold-buffer share, IR
 drop of both workloads, the gate-level scan shift, four-state and MBIST
 simulations, equivalence of the placed netlist, the sign-off RTL comparison,
-DRC on the main rules and on the kit's extra rules (D3), LVS, the strict
-antenna deck, and the hand-off views
+DRC on the main rules and on the kit's extra rules (D3 for release 1.1,
+not yet for release 1.2), LVS, the strict antenna deck, and the hand-off views
 and their agreement with flat timing (`make views-compare`). Review finding
 B-1 is fixed: the `align` case fails on the RTL of release 1.0.1 and passes on
-release 1.1 (run M2).
+release 1.1 (run M2). For release 1.2: the power measurement of release 1.1
+by class, unit and register bank (W1), the clock gating section of the
+specification, review rows CG-1 to CG-4, the load enables of the RTL with a
+hold assertion each and a run that shows one failing on a forced enable
+(`make enable-mutant`), the inferred gates with their test enable on
+`scan_en` and equivalence proved with them, the scan group trace through the
+gates (`make check-scan-groups`, seen failing on cut, renamed and tied
+netlists), the tree through the gates with each gate at its flops, the
+frozen check against release 1.1, and the power goal of 62 mW in sign-off.
 
 Open:
 
-- Release 1.2 is not stated. Its record run S4 passed, but the release run
-  from a clean checkout (`make signoff SIGNOFF_ARGS=--release`, about 1 h 45
-  min alone) and `make drc-extra` on its layout (about 2 h 10 min alone) have
-  not run. They did not fit in this working session beside the record run.
+- DRC with the kit's extra rules (`make drc-extra`, about 2 h 10 min alone)
+  has not yet run on release 1.2's layout.
 - Release 1.2's functional gates each carry two clock inverters behind them,
   which the tree builder adds (1,750 `sg13g2_inv_1` and their leaf drivers),
   so the clock tree grew from 2,093 to 4,595 cells. One trial that built the
@@ -161,7 +146,7 @@ Open:
 - The excepted endpoints rose from 2,186 to 2,222 in S4. A netlist trace finds
   the bound on `rst_n` reaching the enables of 10 functional gates of the two link transmitters in
   test mode only; the rest of the difference is not traced.
-- The spare cells take 2.57% of the logic cell area, above the 1.5 to 2% that
+- The spare cells take 2.58% of the logic cell area (2.57% in release 1.1), above the 1.5 to 2% that
   the plan estimated, because a grid of about 150 um over this core holds 109
   groups of the planned contents and the link groups hold twice the link fix
   (`doc/integration.rst`, Spare cells).
@@ -172,20 +157,21 @@ Open:
   transmitted beats are not compared while a chip's own link is aligning
   after its datapath reset, and for 16 cycles around a realignment
   (`runs/m2_link_alignment.rst`).
-- The nine main bench runs take 39.9 s of the 40 s that sign-off allows (R4).
-  In S3, with a second sign-off beside it, they took 40.9 s, and in the CI run
-  of commit `a04829e` 40 s, with the mutant and coverage builds beside them.
-  Sign-off passed the bench there with the note that over 40 s makes the
-  gate-level and mutant checks slow.
-- Three drawn mutants survive every bench, because no input that the
-  specification allows tells them from the design: a window leader that needs
-  two events of one pixel one cycle apart (6), a FIFO word reset that no read
-  can see (7), and an SPI error flag that needs two frames closer than the
-  200 ns that the interface requires (control mutant 104 in this draw, 102 in
-  run M1). Each has a written argument in `runs/m1_surviving_mutants.rst`,
-  not a proof. Mutant 26, the east sent counter's saturation value, is caught
-  only by the long run `make bench-long-mutant` (1.2 million cycles), which CI
-  and `make signoff` run but the sign-off mutant count does not.
+- The nine main bench runs take 36.2 s of the 40 s that sign-off allows
+  in release 1.2 (R5), and took 39.9 s in release 1.1 (R4) and 40.9 s in S3,
+  with a second sign-off beside it. Sign-off passed the bench there with the
+  note that over 40 s makes the gate-level and mutant checks slow.
+- Two mutants of release 1.2's draw survive every bench, because no input
+  that the specification allows tells them from the design: entry 3 of the
+  east receive pool never freed (5), which the arrival spacing and entry
+  lifetime never reach, and lane 3's FIFO words left unreset (6), which no
+  read sees before a write. Each has a written argument
+  (`runs/s4_release_1_2_record.rst`, and `runs/m1_surviving_mutants.rst` for
+  the FIFO), not a proof. Mutant 26, the east sent counter's saturation
+  value, is caught only by the long run `make bench-long-mutant` (1.2 million
+  cycles), which CI and `make signoff` run but the sign-off mutant count does
+  not. Release 1.1's draw left mutants 6 and 7 and control mutant 104, each
+  argued in `runs/m1_surviving_mutants.rst`.
 - The sign-off RTL comparison rests 340 of 33,562 compare points in the
   matched filters and the pileup test's product on random runs, not a proof.
   The flow's equivalence job proves them.
@@ -204,8 +190,8 @@ Open:
 - The timing models state `rst_n` against its latest end, a bypass mux input
   that no clock captures, so each `rst_n` arc alone is up to 1.6 ns
   pessimistic against its own clock. The models are compared with flat timing
-  at zero input slew only, and the readout outputs read up to 0.20 ns
-  pessimistic (R4).
+  at zero input slew only, and the readout outputs read up to 0.205 ns
+  pessimistic (R5).
 - The clock insertion, skew and group-edge figures of `make checks`, which
   runs before the chip is extracted, come from placement estimates; the
   extracted figures are those of `make fill-timing` in the table.
@@ -226,11 +212,11 @@ A full run needs the machine to itself. `make signoff` rebuilds the chip,
 builds release 1.1 from its commit as the start of the frozen check, runs
 the own checks and the whole sign-off with eight jobs, then writes the views,
 compares the timing models with flat timing and times the chip with its metal
-fill. In run R4, from a clean checkout on 15 cores and 47 GB, it took 1 h 42
-min (11 to the GDS, 12 for release 1.0.1, 6 for the own checks and the long
-bench, 50 for sign-off, 6 for the views and their comparison, 15 for the
-timing with fill), used 4.4 cores on average, and peaked at 20.0 GiB in use
-on the machine, 10.7 GiB in its largest process.
+fill. In run R5, from a clean checkout on 15 cores and 47 GB, it took 1 h 37
+min (11 to the GDS, 10 for release 1.1, 7 for the own checks and the long
+bench, 51 for sign-off, 5 for the views and their comparison, 14 for the
+timing with fill), used 5.0 cores on average, and peaked at 21.5 GiB in use
+on the machine, 11.1 GiB in its largest process.
 `make drc-extra`, DRC with the kit's extra rules, took 2 h 8 min on release
 1.1's layout in run D3 (1 h 57 min on release 1.0's in D2), most of it in one
 rule group that runs flat on one core (120 minutes), and peaked at 5.7 GiB in
