@@ -172,13 +172,15 @@ Open:
   cycles), which CI and `make signoff` run but the sign-off mutant count does
   not. Release 1.1's draw left mutants 6 and 7 and control mutant 104, each
   argued in `runs/m1_surviving_mutants.rst`.
-- The sign-off RTL comparison rests 340 of 33,562 compare points in the
-  matched filters and the pileup test's product on random runs, not a proof.
+- The sign-off RTL comparison rests 264 of 33,595 compare points in the
+  matched filters and the pileup test's product on random runs, not a proof
+  (R5; 340 of 33,562 in release 1.1).
   The flow's equivalence job proves them.
 - The cell count is well above the first estimate, mainly because of the
   cluster unit (B-2).
-- Of the 2,976 antenna diodes at the SRAM edges, 340 were legalized more than
-  30 um from their pins, up to 80.5 um.
+- Of the 2,976 antenna diodes at the SRAM edges, 559 were legalized more than
+  30 um from their pins in release 1.2, up to 82.1 um (340, up to 80.5 um, in
+  release 1.1). The strict antenna deck finds no marker on either layout.
 - The bound on the fill's effect takes the fill as grounded and analyses no
   crosstalk through it, as sign-off analyses none between wires
   (`doc/integration.rst`, Metal fill).
