@@ -1194,7 +1194,7 @@ more than the workload, so the shift rows are the 2% case.
      - SIGNOFF PASS
      - R5
    * - DRC with the kit's extra rules
-     - not run yet on this layout; release 1.1: 863 rules and density, 0 markers (D3)
+     - 863 rules and density, 0 markers (949 Pad.fR markers inside the kit's pad cells noted and not counted), as on release 1.1's layout (D3)
      - 
      - clean
      - D4, ``make drc-extra``
@@ -1242,10 +1242,10 @@ their comparison, and 14 for the timing with fill. It used 5.0 cores on
 average and peaked at 21.5 GiB in use on the machine, 11.1 GiB in its largest
 process (R4, for release 1.1: 1 h 42 min, 20.0 and 10.7 GiB).
 ``make drc-extra`` runs DRC with the kit's extra rules, which the release bars
-leave out at this size. On release 1.1's layout (run D3) it took 2 h 8 min,
-most of it in one rule group that runs flat on one core (120 minutes), and
-its largest process held 5.7 GiB. In run D2, alone on the machine, it peaked
-at 15.3 GB in use. Run each of them alone. Two
+leave out at this size. On release 1.2's layout (run D4), alone on the
+machine, it took 2 h 14 min, most of it in one rule group that runs flat on
+one core (127 minutes); its largest process held 5.7 GiB and the machine
+peaked at 15.0 GiB in use (D3, on release 1.1's layout: 2 h 8 min). Run each of them alone. Two
 full sign-off runs beside the extra-rules DRC and a CI run did not fit in 48
 GB, and the machine ended them before their verdicts (runs R1 and C1).
 

@@ -299,3 +299,14 @@ load.
      - 0
      - 1,285,805
      - ``r5_release.rst``
+   * - D4
+     - ``8d6d0f8``
+     - DRC with the extra rules on the release 1.2 layout (R5's GDS), alone
+       on the machine: drc passed, 863 rules and density, 0 markers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``d4_extra_rules_release_1_2.rst``

@@ -23,8 +23,10 @@ frozen check against release 1.1 and the record among them; rebuilt, levels
 and faults not applicable). Every own check and long run passed, all 13
 hand-off views were read back, the timing models agreed with flat timing at
 all three corners, and every timing target held with the metal fill. The
-record is `runs/r5_release.rst`. DRC with the kit's extra rules (`make
-drc-extra`) has not yet run on this layout. `signoff/pending` is empty.
+record is `runs/r5_release.rst`. Run D4 then ran DRC with the kit's extra
+rules (`make drc-extra`) on the same layout, alone, and found no marker in
+863 rules and density (`runs/d4_extra_rules_release_1_2.rst`).
+`signoff/pending` is empty.
 
 Release 1.2 gates the clocks of register banks that do not load
 (`doc/plan.rst`, Clock gating): synthesis infers 1,750 integrated clock gates
@@ -90,7 +92,7 @@ reason from a review or a report each time (the delay FIFO's index,
 | Coverage, mutants | 90% lines and branches; 85% of mutants and 70% of control mutants at a release (26 of 30 and 14 of 20 for release 1.2), by the main bench alone | 99.2% / 97.4%; 27 of 30 (90.0%) and 19 of 20 (95%); survivors answered in S4 | 99.1% / 97.3%; 27 of 30 and 19 of 20 | R5 |
 | Main bench | within 40 s | 36.2 s | 39.9 s | R5 |
 | DRC, LVS | clean | main rules clean (591 rules and density), LVS clean | the same | R5 |
-| DRC, the kit's extra rules | clean | not run yet on this layout | 0 markers (863 rules and density) | D3, `make drc-extra` |
+| DRC, the kit's extra rules | clean | 0 markers (863 rules and density) | 0 markers (863 rules and density) | D4 / D3, `make drc-extra` |
 | Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | 0 markers | S4 / S3, `make check-antenna-strict` |
 
 ## What is closed and what is open
@@ -110,7 +112,7 @@ fill (`make fill-timing`), clock insertion and skew, the hold-buffer share, IR
 drop of both workloads, the gate-level scan shift, four-state and MBIST
 simulations, equivalence of the placed netlist, the sign-off RTL comparison,
 DRC on the main rules and on the kit's extra rules (D3 for release 1.1,
-not yet for release 1.2), LVS, the strict antenna deck, and the hand-off views
+D4 for release 1.2), LVS, the strict antenna deck, and the hand-off views
 and their agreement with flat timing (`make views-compare`). Review finding
 B-1 is fixed: the `align` case fails on the RTL of release 1.0.1 and passes on
 release 1.1 (run M2). For release 1.2: the power measurement of release 1.1
@@ -125,8 +127,6 @@ frozen check against release 1.1, and the power goal of 62 mW in sign-off.
 
 Open:
 
-- DRC with the kit's extra rules (`make drc-extra`, about 2 h 10 min alone)
-  has not yet run on release 1.2's layout.
 - Release 1.2's functional gates each carry two clock inverters behind them,
   which the tree builder adds (1,750 `sg13g2_inv_1` and their leaf drivers),
   so the clock tree grew from 2,093 to 4,595 cells. One trial that built the
@@ -219,10 +219,10 @@ min (11 to the GDS, 10 for release 1.1, 7 for the own checks and the long
 bench, 51 for sign-off, 5 for the views and their comparison, 14 for the
 timing with fill), used 5.0 cores on average, and peaked at 21.5 GiB in use
 on the machine, 11.1 GiB in its largest process.
-`make drc-extra`, DRC with the kit's extra rules, took 2 h 8 min on release
-1.1's layout in run D3 (1 h 57 min on release 1.0's in D2), most of it in one
-rule group that runs flat on one core (120 minutes), and peaked at 5.7 GiB in
-its largest process; alone, in D2, the machine had 15.3 GB in use. Do not start a
+`make drc-extra`, DRC with the kit's extra rules, took 2 h 14 min on release
+1.2's layout in run D4 (2 h 8 min on release 1.1's in D3), most of it in one
+rule group that runs flat on one core (127 minutes), and peaked at 5.7 GiB in
+its largest process and 15.0 GiB in use on the machine, alone. Do not start a
 second sign-off, DRC, CI or layout run beside either: two full sign-off runs
 beside the extra-rules DRC and a CI run did not fit in 48 GB (runs R1 and C1,
 review item L-7).
