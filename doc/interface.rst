@@ -84,7 +84,7 @@ it would have reached by counting realigns it and sets ``STATUS.realign``.
 
 The view period must be a multiple of 64 cycles, at least 1,100 cycles for the
 readout to keep up. Until the first ``view_sync`` after ``rst_n`` the links send
-zeros and ignore their inputs, and nothing is counted.
+zeros and ignore their inputs, and nothing is counted, ``LINK_DROP`` included.
 
 ADC lanes and phase alignment
 -----------------------------
@@ -102,8 +102,9 @@ does not mark which rise carries pixel 2k. After every reset of the ADC domain
 #. Set ``CTRL.lane_phase[k]`` to 1 if ``LANE_CAP0_k`` reads 0x155, else 0.
 #. Return the ADC to normal data.
 
-The phase bit can be changed at any time. It takes effect on the next sample
-that leaves the lane's FIFO.
+Each lane leaves a reset through its own synchronizer, so the first captures of
+two lanes can be one ``adc_clk`` rise apart. The phase bit can be changed at any
+time. It takes effect on the next sample that leaves the lane's FIFO.
 
 Neighbor link
 -------------
@@ -151,8 +152,9 @@ Transmit rules
    cycle S+1. An event whose row slot is taken is dropped. A frame can start in a
    beat-phase-0 cycle F while no frame is in progress. In that cycle every waiting
    event with F > S+20 is dropped, and then the larger of the remaining events
-   starts a frame (on a tie, row 0). At the edge that begins cycle F+16 the comp
-   bit is set when the other row's slot holds an event E2 that was waiting by
+   starts a frame (on a tie, row 0). An event stamped F-1 is dropped when its
+   row's slot empties only in cycle F. At the edge that begins cycle F+16 the
+   comp bit is set when the other row's slot holds an event E2 that was waiting by
    cycle F+15, with F <= S2+4 and a stamp within 7 of the first. A base frame
    takes 20 cycles and a frame with a companion 36.
 
@@ -282,6 +284,10 @@ most significant nibble first:
 Each data word is {count of pixel 2k+1, count of pixel 2k}. Between frames
 ``ro_frame`` and ``ro_data`` are 0.
 
+A frame starts 3 to 6 cycles after the drain rule allows it (see Where requests
+meet), and not while the memories are being cleared. A view that ends during
+the clear joins the backlog and is drained as a frame of zeros.
+
 A datapath reset clears the backlog and ends a frame in progress at the first
 falling edge of ``ro_clk`` after the core edge at which the reset begins, which
 is one or two core cycles later. ``ro_frame`` and ``ro_data`` are 0 from that
@@ -319,11 +325,11 @@ edges.
      - Write data, MSB first. For a read, the chip launches data bit 15 at rise
        16 and bit 0 at rise 31, and ``spi_miso`` is 0 at all other times.
 
-A write takes effect after rise 32. A frame with fewer than 32 rises has no
-effect. Keep ``spi_cs_n`` high for at least 200 ns between frames. If a read does
-not complete in the ignored bits (an SPI clock far above 10 MHz), it returns
-0xDEAD and sets ``STATUS.spi_err``. While ``rst_n`` is low, writes are ignored and
-reads return 0.
+A write takes effect at the third or fourth ``clk_core`` edge after rise 32. A
+frame with fewer than 32 rises has no effect. Keep ``spi_cs_n`` high for at least
+200 ns between frames. If a read does not complete in the ignored bits (an SPI
+clock far above 10 MHz), it returns 0xDEAD and sets ``STATUS.spi_err``. While
+``rst_n`` is low, writes are ignored and reads return 0.
 
 Registers
 ---------
@@ -361,7 +367,8 @@ Addresses are 7 bits, registers 16 bits. Unused addresses and bits read 0.
      - STATUS_CLR
      - WO
      -
-     - Write 1 to clear realign [1], mbist_rejected [6] or spi_err [7].
+     - Write 1 to clear realign [1], mbist_rejected [6] or spi_err [7]. Reads
+       0.
    * - 0x04
      - MBIST_FAIL
      - RO
@@ -386,12 +393,14 @@ Addresses are 7 bits, registers 16 bits. Unused addresses and bits read 0.
      - TRIG
      - RW
      - 64
-     - [11:0] peak threshold
+     - [11:0] peak threshold, unsigned (0 to 4095), compared with the signed
+       filter output b
    * - 0x11
      - BL_CFG
      - RW
      - 0x2004
-     - [2:0] BL_SHIFT, [15:8] BL_GATE
+     - [2:0] BL_SHIFT, [15:8] BL_GATE, unsigned (0 to 255), compared with the
+       signed baseline-corrected sample y
    * - 0x12
      - MF_SHIFT
      - RW
@@ -415,7 +424,13 @@ Addresses are 7 bits, registers 16 bits. Unused addresses and bits read 0.
    * - 0x18 + i
      - MF_COEF_i
      - RW
-     - 16, 48, 48, 16
+     - by ``MF_TAPS``:
+
+       * 4: 16, 48, 48, 16
+       * 5: 8, 32, 48, 32, 8
+       * 6: 8, 24, 40, 40, 24, 8
+       * 7: 8, 16, 32, 40, 32, 16, 8
+       * 8: 8, 16, 24, 32, 32, 24, 16, 8
      - [7:0] signed, i < MF_TAPS (4 in this chip)
    * - 0x21 to 0x27
      - BIN_TH_1 to BIN_TH_7
@@ -456,13 +471,19 @@ Addresses are 7 bits, registers 16 bits. Unused addresses and bits read 0.
      - VIEW
      - RO
      -
-     - [5:0] current view, [14:8] backlog
+     - [5:0] current view, [14:8] backlog, which counts the view being
+       drained until its last word has been read
+
+Write the processing registers (0x10 to 0x27) under ``CTRL.dp_reset``. Results of
+samples and events in flight at a write in traffic are not specified.
 
 Counters are 16 bits and saturate. The datapath reset clears them, except
 ``FIFO_DROP``, which belongs to the lanes and is cleared by ``rst_n`` and
 ``CTRL.adc_reset``. A companion counts as a sent and received event of its own.
-An alignment request is never counted as sent, received or in error.
-``LANE_CAP`` registers read 0 until their lane's capture is valid.
+``LINK_SENT`` counts an event one cycle after its frame starts, and a companion
+one cycle after its comp bit is set. An alignment request is never counted as
+sent, received or in error. ``LANE_CAP`` registers read 0 until their lane's
+capture is valid.
 
 Resets
 ------
@@ -476,24 +497,33 @@ Resets
    * - ``rst_n``
      - Everything. ``ro_clk`` is low from ``rst_n`` low until the core reset
        is released, two ``clk_core`` edges after ``rst_n`` rises, and then
-       toggles. The links send zeros until the first ``view_sync``, the
-       memories are cleared (512 cycles), and counting starts once both have
-       happened. The receivers count zero nibbles from the first
-       ``view_sync`` on and align as the neighbor link section describes.
+       toggles (first rise at the third ``clk_core`` edge after ``rst_n``
+       rises). The links send zeros until the first ``view_sync``, the
+       memories are cleared (512 cycles, not in test mode), and counting
+       starts once both have happened (see ``STATUS.clear_busy`` below). The
+       receivers count zero nibbles from the first ``view_sync`` on and align
+       as the neighbor link section describes.
    * - ``CTRL.dp_reset``
      - Engines, cluster unit, link queues and receivers, histogram units,
-       readout and counters. The time base, the registers, MBIST and
-       ``ro_clk`` keep running, a link frame in flight finishes, and a
-       readout frame ends at the next falling edge of ``ro_clk`` (see
-       Readout port). The memories are cleared
-       after release, then counting resumes. The receivers are unaligned until
-       they find four zero nibbles after release, and the neighbor's results
-       around the reset are not specified (see Link alignment).
+       readout and counters. The reset reaches every unit at the same
+       ``clk_core`` edge, one edge after the write takes effect, and leaves
+       them at one edge too. The first sample after it is the first that is
+       presented to an engine after that edge. The time base, the registers,
+       MBIST and ``ro_clk`` keep running, a link frame in flight finishes, and
+       a readout frame ends at the next falling edge of ``ro_clk`` (see
+       Readout port). The memories are cleared after release, then counting
+       resumes (see ``STATUS.clear_busy`` below). The receivers are unaligned
+       until they find four zero nibbles after release, and the neighbor's
+       results around the reset are not specified (see Link alignment).
    * - ``CTRL.adc_reset``
      - The four lanes and their FIFOs. Samples stop, engine state is kept, and
        the lane phase must be found again.
    * - ``spi_cs_n`` high
      - The SPI transaction logic. A frame cut short has no effect.
+
+For ``rst_n`` and the datapath reset alike, ``STATUS.clear_busy`` is 0 under the
+reset and 1 in the first 513 cycles after it, and counting resumes when it
+falls.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -519,8 +549,9 @@ Ring overrun
    the backlog in ``VIEW`` can exceed 64.
 MBIST against traffic
    MBIST starts only while ``CTRL.dp_reset`` is 1. Otherwise the start is
-   ignored and ``STATUS.mbist_rejected`` is set. The memories are cleared after
-   the datapath reset is released.
+   ignored and ``STATUS.mbist_rejected`` is set. A write that sets dp_reset and
+   mbist_start together starts it. The memories are cleared after the datapath
+   reset is released.
 SPI write while the core is in reset
    Ignored under ``rst_n``. Under ``CTRL.dp_reset`` the registers keep working,
    which is how you release it.

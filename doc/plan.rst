@@ -714,7 +714,9 @@ The reference model in ``model/`` computes every expected result bit-exactly fro
 this specification, and ``tests/gen_cases.py`` writes the test cases of the
 bench runs into ``tests/cases/``. The bench ``tb/skiffwake_tb.sv`` plays them,
 and ``tests/README.rst`` describes the script commands. While ``test_mode`` is
-1 the transmit pads carry the scan outputs and no event is counted.
+1 the transmit pads carry the scan outputs and no event is counted, and the
+memories are neither cleared, written nor read, so readout frames in test mode
+carry no result.
 
 .. list-table::
    :header-rows: 1

@@ -69,12 +69,13 @@ What the command ran
      - 16 min
      - passed: 7 nets differ, all listed; every base layer equal; spare
        check with the taken spare, scan shift through all eight chains,
-       four-state and MBIST on the revised netlist, clock edges, shift 0.590 / 0.684%
+       four-state and MBIST on the revised netlist, clock edges and shift IR
        drop; the three long runs on the patched RTL, and the mutant run
        failed as it must
    * - Sign-off, ``-j 8 --release``
      - 60 min
-     - SIGNOFF PASS, as above
+     - SIGNOFF PASS, as above; IR drop of the pileup workload at its own
+       power 0.590 / 0.684% (VDD / VSS)
    * - Reset-pin timing (``make revision-reset-timing``)
      - 4 min
      - passed: recovery at least +1.543 ns, removal at least +2.227 ns
@@ -119,7 +120,7 @@ Against release 1.2
    * - Workload power
      - 59.713 mW
      - 59.715 mW
-   * - 0.590 / 0.684% drop, VDD / VSS
+   * - IR drop, pileup workload at its own power, VDD / VSS
      - 0.590 / 0.684%
      - 0.590 / 0.684%
    * - Mutants, control mutants
@@ -141,3 +142,9 @@ What was not run
 The extra-rules DRC is not part of ``make signoff`` at this size; D5 ran it
 on the same layout. ``make ir-results`` and ``make check-antenna-strict``
 ran in S5 on the same layout, not in this run.
+
+The shift IR drop that ``make checks`` printed in this run was not kept, so
+no record gives a shift figure for the revised layout. The 0.590 / 0.684%
+above are the pileup workload's drop at its own power, sign-off's ``ir``
+items as in S5. The README gives release 1.2's shift figure from R5 (1.113%
+VDD and 1.216% VSS at 1.25 times 51.046 mW).

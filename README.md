@@ -110,7 +110,7 @@ copy (`eco/01_readout_reset_rtl.patch`).
 | Hold buffers | under 8% of cell area | 1.52% | 1.52% | R6, `make checks` |
 | Static IR drop, pileup workload | 1.6% per rail at its own power | 0.59% VDD, 0.68% VSS | 0.59% VDD, 0.68% VSS | R6 |
 | Static IR drop, pileup workload at 1.25 times | 2% | 0.74% VDD, 0.86% VSS | 0.74% VDD, 0.86% VSS | S5, `make ir-results` |
-| Static IR drop, shift | 2% at 1.25 times its power, now the larger of the two | 1.11% VDD, 1.22% VSS | 1.11% VDD, 1.22% VSS | R6, `make checks` |
+| Static IR drop, shift | 2% at 1.25 times its power, now the larger of the two | 1.11% VDD, 1.22% VSS, release 1.2's figure from R5 | 1.11% VDD, 1.22% VSS | R5, `make checks` |
 | Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | 400 MS/s, no sample dropped | R6 bench `workload` |
 | Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | west 668 sent / 219 dropped, east 670 / 232 | R6 bench `workload` |
 | Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | the same runs pass on the patched RTL | worst 76 and 84 cycles in the model; the bench compares the transmitted beats with the model outside the alignment windows and reads `STATUS` at the 156-cycle bound | R6 `make revision-bench-long` (`align`) |
@@ -171,14 +171,9 @@ mode with its reason and endpoints.
 
 Open:
 
-- The `readout_reset` case takes two timings from release 1.2, since the
-  interface gives neither to the cycle: the core cycle in which a
-  `CTRL.dp_reset` write takes hold (366 cycles after the write command
-  starts, at the bench's SPI clock) and the start delay of a frame. Release
-  1.2's run confirms the first at its first reset only. The reset just
-  after a frame's last nibble is tried at a falling `ro_clk` edge only, and
-  that frame carries zero counts. `make revision-cases` is a plain
-  comparison of folders and was not seen failing.
+- The `readout_reset` case tries the reset just after a frame's last nibble
+  at a falling `ro_clk` edge only, and that frame carries zero counts. `make
+  revision-cases` is a plain comparison of folders and was not seen failing.
 - The main bench of release 1.2.1 took 39.8 s of the 40 s that sign-off
   allows in R6 (36.0 s in S5), with the tenth run `readout_reset`.
 - Record run S5 failed `power`, `ir` and `goals` on the workload's name; they
