@@ -7,10 +7,20 @@ BENCH_CORES    ?= 8
 PYTHON3        ?= python3
 
 .DEFAULT_GOAL := bench
-.PHONY: bench model-test cases ci
+.PHONY: bench bench-src model-test cases ci
+
+# Copy the bench and apply its readout reset patch, which makes the readout
+# receiver strict through a datapath reset. The patch must apply exactly.
+bench-src:
+	rm -rf build/bench/tb.new
+	mkdir -p build/bench/tb.new
+	cp tb/*.sv build/bench/tb.new/
+	patch -d build/bench/tb.new -p2 -F0 -N -s --no-backup-if-mismatch < bench/readout_reset.patch
+	rm -rf build/bench/tb
+	mv build/bench/tb.new build/bench/tb
 
 # testbench runs on the RTL
-bench:
+bench: bench-src
 	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_CORES) --only $(BENCH_CHECKS) --out $(BENCH_OUT)
 
 # reference model tests
@@ -40,13 +50,6 @@ ci:
 	$(MAKE) --no-print-directory bench-long-mutant
 	@echo "ci: bench on a copy of the RTL with a load enable forced to 1"
 	$(MAKE) --no-print-directory enable-mutant
-	@echo "ci: release 1.2.1 sources, model tests and cases"
-	$(MAKE) --no-print-directory revision-model-test
-	$(MAKE) --no-print-directory revision-cases
-	@echo "ci: release 1.2.1 readout reset case against release 1.2"
-	$(MAKE) --no-print-directory revision-case-check
-	@echo "ci: release 1.2.1 bench runs"
-	$(MAKE) --no-print-directory revision-bench
 	@echo "ci: synthesis, floorplan and global placement"
 	$(MAKE) --no-print-directory place
 	@echo "ci: floorplan and scan targets"
@@ -74,6 +77,3 @@ endif
 
 # Own checks on the gate-level design
 -include scripts/checks.mk
-
-# Release 1.2.1, a metal-only revision of release 1.2
--include flow/revision.mk

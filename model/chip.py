@@ -494,7 +494,7 @@ class Chip:
             inside = c < n
             if inside and tb.dp_reset[c]:
                 if frame is not None:
-                    self.truncated_frames.append(frame)
+                    self._reset_frame(frame, c)
                 backlog = 0
                 seq = 0
                 frame = None
@@ -526,6 +526,35 @@ class Chip:
                     backlog -= 1
             if inside:
                 self.backlog[c] = backlog
+
+    def ro_fall_after(self, c):
+        """First core edge after cycle c at which ro_clk falls.
+
+        ro_clk rises first at the third edge after rst_n rises, so it falls at
+        an even number of edges after that rise.
+        """
+        release = max(stop for start, stop in self.chip_resets if stop <= c)
+        edge = max(c + 1, release + CORE_RESET_TAIL + 2)
+        return edge + (edge - release) % 2
+
+    def _reset_frame(self, frame, edge):
+        """End a frame in progress at a reset that begins at the given core edge.
+
+        A chip reset stops ro_clk at once and the frame is lost. Under a
+        datapath reset every nibble launched up to the edge is sent whole, and
+        the frame is complete when that was its last one.
+        """
+        if self.timebase.chip_reset[edge]:
+            self.truncated_frames.append(frame)
+            return
+        first = self.ro_fall_after(frame.start)
+        sent = 0 if edge < first else min(FRAME_NIBBLES, (edge - first) // 2 + 1)
+        if sent == 0:
+            self.frames.remove(frame)
+        elif sent < FRAME_NIBBLES:
+            frame.nibbles = sent
+            frame.reset_edge = edge
+            frame.zero_edge = first + 2 * sent
 
     def frames_done_by(self, c):
         return sum(1 for frame in self.frames if frame.end <= c)

@@ -24,6 +24,13 @@ class Frame:
     start: int
     end: int
     words: list = field(default_factory=list)
+    nibbles: int = FRAME_NIBBLES
+    reset_edge: int = None
+    zero_edge: int = None
+
+    @property
+    def cut(self):
+        return self.nibbles < FRAME_NIBBLES
 
     @property
     def header(self):

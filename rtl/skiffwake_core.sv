@@ -512,6 +512,7 @@ module skiffwake_core #(
   readout u_readout (
     .clk              (gclk[ReadoutGroup]),
     .rst_n            (dp_rst_n),
+    .core_rst_n       (core_rst_n),
     .view             (view),
     .sync_pulse       (sync_pulse),
     .aligned          (aligned),

@@ -3,7 +3,7 @@
 
 import argparse
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 import numpy as np
@@ -29,6 +29,7 @@ SETTLE = 600
 DONT_CARE = 0x10
 SIDE_CODE = {WEST: 0, EAST: 1}
 PINS_UNCHECKED = 1 << 1
+CUT_TAG = 0xCC
 
 
 @dataclass
@@ -52,6 +53,7 @@ class Case:
     unchecked: list = field(default_factory=list)
     skip_near: list = field(default_factory=list)
     verify: object = None
+    pinned: dict = field(default_factory=dict)
 
 
 # ----------------------------------------------------------------------
@@ -128,6 +130,7 @@ def outputs(case, dut, streams):
         result["tx"] = {WEST: [], EAST: []}
         result["streams"] = {WEST: [], EAST: []}
     result["frames"] = [frame.all_words() for frame in dut.frames]
+    result["cuts"] = [(frame.nibbles, frame.reset_edge, frame.zero_edge) for frame in dut.frames]
     result["frame_ends"] = [frame.end for frame in dut.frames]
     result["truncated"] = list(dut.truncated_frames)
     result["wraps"] = list(dut.ring_wraps)
@@ -137,8 +140,13 @@ def outputs(case, dut, streams):
 # ----------------------------------------------------------------------
 # sweep, compare and write
 def build_expected(case, log):
+    variants = list(SWEEP)
+    if case.pinned:
+        variants = [replace(variant, **case.pinned) for variant in SWEEP]
+    stream_variant = variants[SWEEP.index(case.stream_variant)]
+
     # The streams of the reference run are the files, which every variant plays.
-    reference = simulate(case, case.stream_variant)
+    reference = simulate(case, stream_variant)
     dut, west, east, streams = reference
     if case.audit:
         for pair in ((west, dut), (dut, east)):
@@ -155,14 +163,14 @@ def build_expected(case, log):
         for note in case.verify(dut, west, east):
             log(f"  {note}")
     runs = []
-    for variant in SWEEP:
-        if variant is case.stream_variant:
+    for variant in variants:
+        if variant is stream_variant:
             dut = reference[0]
         else:
             dut = simulate(case, variant, streams)[0]
         out = outputs(case, dut, streams)
         if out["truncated"]:
-            raise ModelError(f"{case.name}/{variant.name}: readout frame cut by a reset")
+            raise ModelError(f"{case.name}/{variant.name}: readout frame cut by a chip reset")
         if out["wraps"]:
             raise ModelError(f"{case.name}/{variant.name}: view sync with a full ring")
         runs.append((variant, dut, out))
@@ -218,19 +226,36 @@ def build_expected(case, log):
     frames = []
     for index in range(count):
         words = nominal["frames"][index]
+        cut = nominal["cuts"][index]
         start = nominal_dut.frames[index].start
         differs = index in case.skippable or any(low <= start <= high
                                                  for low, high in case.skip_near)
         for variant, dut, other in runs:
             if len(other["frames"]) <= index or other["frame_ends"][index] >= dut.cycles:
                 raise ModelError(f"{case.name}: frame {index} does not finish in {variant.name}")
+            if other["cuts"][index] != cut:
+                raise ModelError(f"{case.name}: frame {index} is cut after "
+                                 f"{other['cuts'][index][0]} nibbles in {variant.name}, "
+                                 f"after {cut[0]} nominal")
             if other["frames"][index] != words:
                 if not differs:
                     raise ModelError(f"{case.name}: frame {index} differs in {variant.name}")
+        if differs and nominal_dut.frames[index].cut:
+            raise ModelError(f"{case.name}: frame {index} is cut and cannot be skipped")
         if differs:
             words = [SKIPPED] + [0] * 64
+        elif nominal_dut.frames[index].cut:
+            nibbles, reset_edge, zero_edge = cut
+            log(f"  frame {index} cut after {nibbles} nibbles by the reset at cycle {reset_edge}, "
+                f"zero from cycle {zero_edge}")
+            words = cut_marker(*cut) + words
         frames.append(words)
     return nominal_dut, nominal, tx, frames
+
+
+def cut_marker(nibbles, reset_edge, zero_edge):
+    """Slot ahead of a cut frame: nibbles sent, cycle of the reset, cycle of the first zero."""
+    return [(CUT_TAG << 24) | nibbles, reset_edge, zero_edge] + [0] * 62
 
 
 def trim_tail(words):
@@ -1834,6 +1859,105 @@ def case_link_count():
 
 
 # ----------------------------------------------------------------------
+# readout frames cut by a datapath reset
+# The cut depends to the cycle on when a write takes effect and when a frame's
+# first nibble leaves, which the interface leaves open. Take both from release
+# 1.2, whose datapath reset drops ro_frame at the very edge at which it begins,
+# because the metal-only revision keeps its SPI path and frame start.
+CHIP_WRITE_LATENCY = 366
+CHIP_START_DELAY = 2
+READOUT_PINNED = {"spi_write_latency": CHIP_WRITE_LATENCY,
+                  "readout_start_delay": CHIP_START_DELAY}
+
+
+def next_frame_launch(script, pattern_end, after):
+    """Launch edge of the first nibble of the next frame after a cycle, from a trial script."""
+    variant = replace(NOMINAL, **READOUT_PINNED)
+    copy = Script()
+    copy.commands = list(script.commands)
+    copy.cursor = script.cursor
+    copy.wait(1200)
+    copy.end()
+    adc = AdcStream(adc_edge_at_cycle(copy.cursor) + 8, 60)
+    adc.pattern(0, adc_edge_at_cycle(pattern_end))
+    chip = Chip("probe", TAPS, variant).prepare(copy, adc, 3000)
+    start = min(frame.start for frame in chip.frames if frame.start > after)
+    return chip.ro_fall_after(start)
+
+
+def first_unsent_nibbles(dut, west, east):
+    """Refuse a cut whose first unsent nibble is 0, so that ro_data shows a late launch."""
+    notes = []
+    for index, frame in enumerate(dut.frames):
+        if not frame.cut:
+            continue
+        word = frame.all_words()[frame.nibbles // 8]
+        nibble = (word >> (28 - 4 * (frame.nibbles % 8))) & 15
+        if nibble == 0:
+            raise ModelError(f"readout_reset: nibble {frame.nibbles} of frame {index}, "
+                             f"the first after its cut, is 0")
+        notes.append(f"frame {index}: nibble {frame.nibbles}, the first after the cut, "
+                     f"is {nibble:x}")
+    return notes
+
+
+def reset_in_frame(script, pattern_end, sync, nibble, rising, notes):
+    """Write the datapath reset to begin at the launch of a nibble, or one cycle later."""
+    launch = next_frame_launch(script, pattern_end, sync)
+    reset_edge = launch + 2 * nibble + rising
+    write_at = reset_edge - CHIP_WRITE_LATENCY
+    if write_at < script.cursor:
+        raise ModelError(f"readout_reset: the reset at cycle {reset_edge} needs a write "
+                         f"before cycle {script.cursor}")
+    phase = "rising" if rising else "falling"
+    script.wait_until(write_at)
+    script.spi_write(R.CTRL, R.CTRL_DP_RESET, note=f"reset at nibble {nibble}, {phase} ro_clk")
+    notes.append(f"reset at cycle {reset_edge}, {phase} ro_clk, nibble {nibble} of the frame "
+                 f"launched from cycle {launch}")
+
+
+def case_readout_reset():
+    script = Script()
+    pattern_end = startup(script)
+    script.wait(SETTLE)
+    first_sync = script.cursor
+    script.view_sync()
+    line = Timeline(script, first_sync)
+    notes = []
+
+    # frame of view 0 cut at a falling ro_clk edge
+    sync = line.sync(first_sync + 1152)
+    counted = [(first_sync + 40, sync - 150)]
+    reset_in_frame(script, pattern_end, sync, 8 * 16 + 2, False, notes)
+    script.lane_align(0)
+    release = script.cursor - S.SPI_SLOT + CHIP_WRITE_LATENCY
+
+    # The next frame is cut at a rising edge. Its release clears the lane
+    # phases, so the ADC input stays flat from there on.
+    sync = line.sync(release + 1000)
+    counted.append((release + 600, sync - 150))
+    reset_in_frame(script, pattern_end, sync, 8 * 24 + 2, True, notes)
+    script.spi_write(R.CTRL, 0)
+    release = script.cursor - S.SPI_SLOT + CHIP_WRITE_LATENCY
+
+    # reset at the launch of the last nibble, which leaves the frame whole
+    sync = line.sync(release + 600)
+    reset_in_frame(script, pattern_end, sync, 519, False, notes)
+    script.wait_frames(0)
+    script.end()
+
+    rng = np.random.default_rng(909)
+    shape = pulse_shape()
+    adc = new_adc(script, 3000)
+    adc.pattern(0, adc_edge_at_cycle(pattern_end))
+    for low, high in counted:
+        pulses_between(adc, rng, range(8), low, high, 4.0, shape)
+    return Case("readout_reset", "readout frames cut by a datapath reset at both ro_clk phases",
+                script, adc=adc, extra_cycles=3000, pinned=READOUT_PINNED, notes=notes,
+                verify=first_unsent_nibbles)
+
+
+# ----------------------------------------------------------------------
 RUNS = {
     "workload": case_workload,
     "spi": case_spi,
@@ -1846,6 +1970,7 @@ RUNS = {
     "links": case_links,
     "align": case_align,
     "testmode": case_testmode,
+    "readout_reset": case_readout_reset,
     "saturation": case_saturation,
     "link_count": case_link_count,
 }

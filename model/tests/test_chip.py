@@ -298,3 +298,44 @@ def test_fast_read_returns_dead_and_sets_spi_err():
         result = results[id(command)]
         assert not result.uncertain & R.ST_SPI_ERR
         assert result.value & R.ST_SPI_ERR == error
+
+
+def cut_script(write_at=None):
+    """One frame on the port, and a datapath reset written at a given cycle."""
+    script = Script()
+    script.chip_reset(16)
+    script.lane_align(0)
+    pattern_end = script.cursor + 60
+    script.wait(1000)
+    first_sync = script.cursor
+    script.view_sync()
+    script.wait_until(first_sync + 1152)
+    script.view_sync()
+    if write_at is not None:
+        script.wait_until(write_at)
+        script.spi_write(R.CTRL, R.CTRL_DP_RESET)
+    script.wait(2000)
+    script.end()
+    adc = AdcStream(adc_edge_at_cycle(script.cursor + 3000), 60)
+    adc.pattern(0, adc_edge_at_cycle(pattern_end))
+    return script, adc
+
+
+@pytest.mark.parametrize("offset, nibbles", [(400, 201), (401, 201), (1037, 519), (1038, 520),
+                                             (1039, 520)])
+def test_datapath_reset_ends_a_frame_at_the_next_ro_clk_fall(offset, nibbles):
+    chip = Chip().prepare(*cut_script(), 3000)
+    launch = chip.ro_fall_after(chip.frames[0].start)
+    assert (launch - 16) % 2 == 0
+    reset_edge = launch + offset
+    chip = Chip().prepare(*cut_script(reset_edge - chip.variant.spi_write_latency), 3000)
+    assert chip.dp_starts[-1] == reset_edge
+    assert not chip.truncated_frames
+    (frame,) = chip.frames
+    assert frame.nibbles == nibbles
+    if nibbles < 520:
+        assert frame.cut and frame.reset_edge == reset_edge
+        assert frame.zero_edge == launch + 2 * nibbles
+        assert reset_edge < frame.zero_edge <= reset_edge + 2
+    else:
+        assert not frame.cut
