@@ -39,13 +39,15 @@ Data flow
    * - ``cluster_unit``
      - 1
      - Holds every non-pileup event from age 41 to 55 core cycles, decides its
-       target at age 48 and counts winners at age 56. Sliced by pixel column.
+       target at age 48 and counts the events at which charge stops at age 56.
+       Sliced by pixel column.
    * - ``nbr_link``
      - 2
      - Quarter-rate system-synchronous transmit and receive of edge-pixel events.
    * - ``count_router``
      - 1
-     - Carries winners from the cluster strip to the corrected-count memories.
+     - Carries corrected counts from the cluster strip to the corrected-count
+       memories.
    * - ``hist_rmw`` and ``sram_2p``
      - 8
      - 16-bit counter read-modify-write on port A, clear and drain on port B.
@@ -139,7 +141,8 @@ An event that finds it full is lost to correction and counted in
 column 3 to the east link, in the cycle after their stamp. Events leave the FIFO
 at age 41 (age is the cycle counter minus the stamp, modulo 64) and stay in the
 window until age 55. Received events wait in a 4-entry buffer per side until age
-41 and then enter the same window.
+41 and then enter the same window. An event that arrives in the cycle in which the
+oldest reaches age 41 is accepted.
 
 Two events are neighbors when they are on different pixels whose columns differ
 by at most one, and their stamps differ by at most ``WINDOW`` (0 to 7). Received
@@ -159,19 +162,43 @@ The target of each event is decided at age 48:
   that is a local event it is the target, and otherwise the received event is
   ignored on this chip.
 
-A local event whose target is itself is a winner. When it leaves the window after
-age 55 its sum, its own amplitude plus that of every event whose target it is,
-saturated to 4095, is counted in corrected memory k at its own view and row by
-bin(sum). Every other event adds its amplitude only to its target, so no charge
-is counted twice. The delivered neighbors of an edge event are the other row of
-its own edge column and the received events of that side, which both chips hold,
-so both chips reach the same boundary decisions.
+A local event whose target is itself is a winner. Every other amplitude goes to
+its target, and moves on only along its own stamp: while its target is a local
+non-winner of the same stamp whose own target is local, it goes on to that
+target's target. It stops at the first event that is not such an event, which
+is a winner, a local event of another stamp, or a delivered event whose target
+is a received event. A received event's amplitude stops at its local target,
+and a local event whose target is a received event adds nothing on this chip.
+
+Each local event at which amplitudes stop is counted when it leaves the window
+after age 55: a winner with its own amplitude and those that stop at it, a
+non-winner with those that stop at it alone. The sum, saturated to 4095, is
+counted in corrected memory k at the event's own view and row by bin(sum). Every
+amplitude is therefore counted exactly once, on one chip. The delivered
+neighbors of an edge event are the other row of its own edge column and the
+received events of that side, which both chips hold, so both chips reach the
+same boundary decisions.
+
+Where amplitudes stop
+   A chain of one stamp runs one way across the columns, at most three steps,
+   and all of its events are decided in the same cycle, so it ends in its
+   winner: row 0 with 100, 200 and 300 in columns 0 to 2 at one stamp counts
+   600 in column 2. A chain through several stamps can grow without bound in
+   time while every event is held a fixed 48 cycles, so its amplitudes are
+   counted at the first event of another stamp that they reach, and one
+   cluster can give more than one corrected count: row 0 with 300, 600 and 900
+   in columns 0 to 2 at stamps 10, 11 and 12 (``WINDOW`` 7) counts 1500 in
+   column 2 and 300 in column 1. At a border the other chip never learns what
+   reached a delivered event whose target is a received event, so it is
+   counted at that event: with 200 in column 0 and 100 in column 1 of row 0,
+   and a received column-3 event of 300 at the same stamp, the west chip counts
+   500 and this chip counts 100 in column 0.
 
 Why 41, 48 and 56 cycles
    A received event reaches the window at most 40 cycles after its stamp, so at
    age 48 every event within a window of 7 has arrived. The target of an event
-   stamped up to 7 cycles after a winner is decided up to 55 cycles after the
-   winner's stamp, so the winner is counted at 56. A window of 8 would need a
+   stamped up to 7 cycles after a counted event is decided up to 55 cycles after
+   that event's stamp, so the event is counted at 56. A window of 8 would need a
    longer hold, which is why 7 is the limit.
 
 Neighbor links
@@ -387,9 +414,9 @@ after reset), whose cluster column event rate is 3.4%.
      - the stage's own valid bit gates every use
    * - cluster window
      - sum, view and row of exit stages 11 to 19 (13 or 14, 9 per column)
-     - the previous stage holds a counted winner
-     - 1.9%
-     - only counted winners leave the window
+     - the previous stage holds a counted event
+     - 3.4%
+     - only counted events leave the window
    * - cluster window
      - group leaders, row, column and delivered maxima: index and
        amplitude (32 to 64, 14)
@@ -449,7 +476,7 @@ after reset), whose cluster column event rate is 3.4%.
      - the slot valid bit; ``SPI`` reads
    * - ``count_router``
      - row, amplitude and view per column (19, 4)
-     - the column has a winner
+     - the column has a corrected count
      - 1.9%
      - the corrected histogram, with ``cor_valid``
 
@@ -480,7 +507,7 @@ the last value that it loaded, in cycles in which its valid bit or strobe is
 0, and every reader tests that bit first.
 
 - The cluster window's stage payloads, sums, rows and views of an empty stage
-  or of a stage without a counted winner, the leaders' and maxima's index and
+  or of a stage without a counted event, the leaders' and maxima's index and
   amplitude (release 1.1 cleared them), and the cluster unit's ``win_row``,
   ``win_sum`` and ``win_view`` while ``win_valid`` is 0.
 - The cluster unit's ``pos_q``, ``dpos_q``, ``same_q``, ``upd_pos``,
