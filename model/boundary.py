@@ -18,12 +18,13 @@ class Audit:
     phantom: list = field(default_factory=list)
     disagree: list = field(default_factory=list)
     double: list = field(default_factory=list)
+    nowhere: list = field(default_factory=list)
     arrived_unaligned: list = field(default_factory=list)
     related_unaligned: list = field(default_factory=list)
 
     @property
     def ok(self):
-        return not (self.lost or self.phantom or self.disagree or self.double
+        return not (self.lost or self.phantom or self.disagree or self.double or self.nowhere
                     or self.arrived_unaligned or self.related_unaligned)
 
 
@@ -128,6 +129,18 @@ def audit_pair(west, east):
     for key, winners in owners.items():
         if len(winners) > 1 and checked(key[-1]):
             audit.double.append((key, winners))
+
+    # and every local amplitude counted somewhere, unless a chip outside the
+    # pair decides it
+    for chip, far_side in ((west, WEST), (east, EAST)):
+        for key, event in chip.window_events.items():
+            if not event.local or not checked(key[3]):
+                continue
+            target = chip.decision.target.get(key)
+            if target is not None and target[0] == far_side:
+                continue
+            if global_key(chip, key) not in owners:
+                audit.nowhere.append((key, target))
     return audit
 
 

@@ -39,6 +39,10 @@ class Decision:
     def winners(self):
         return [key for key, target in self.target.items() if target == key and key in self.sums]
 
+    def collectors(self):
+        """Non-winners at which amplitudes stop, counted with their sums."""
+        return [key for key in self.sums if self.target.get(key) != key]
+
 
 def neighbors(event, ordered, stamps, window):
     low = bisect_left(stamps, event.stamp - window)
@@ -82,14 +86,31 @@ def decide(events, window_of):
         local_max = max([event] + [e for e in near if e.local], key=rank)
         decision.target[event.key] = local_max.key
 
-    # sum every event into its winner
+    # carry each amplitude to the event that counts it
     amps = {e.key: e.amp for e in ordered}
     for key, target in decision.target.items():
         if target is None or target not in local_events:
             continue
-        if decision.target.get(target) != target:
-            continue
-        decision.members.setdefault(target, []).append(key)
-    for winner, members in decision.members.items():
-        decision.sums[winner] = min(SUM_LIMIT, sum(amps[k] for k in members))
+        counter = target
+        if key in local_events:
+            counter = carry(decision, local_events, counter, local_events[key].stamp)
+        decision.members.setdefault(counter, []).append(key)
+    for counter, members in decision.members.items():
+        decision.sums[counter] = min(SUM_LIMIT, sum(amps[k] for k in members))
     return decision
+
+
+def carry(decision, local_events, target, stamp):
+    """Event at which a local amplitude of the given stamp stops.
+
+    It goes on through non-winners of its own stamp whose target is local, and
+    stops at a winner, at an event of another stamp, and at a delivered event
+    whose target is a received event.
+    """
+    while True:
+        onward = decision.target[target]
+        if onward == target or local_events[target].stamp != stamp:
+            return target
+        if onward not in local_events:
+            return target
+        target = onward

@@ -156,7 +156,8 @@ def build_expected(case, log):
             log(f"  audit {pair[0].name}-{pair[1].name}: {audit.delivered} sent, "
                 f"{audit.received} received, {audit.unaligned} to an unaligned receiver, "
                 f"{audit.unchecked} near a reset, lost {len(audit.lost)}, "
-                f"disagree {len(audit.disagree)}, double {len(audit.double)}")
+                f"disagree {len(audit.disagree)}, double {len(audit.double)}, "
+                f"nowhere {len(audit.nowhere)}")
             if not audit.ok:
                 raise ModelError(f"{case.name}: boundary audit failed: {audit}")
     if case.verify is not None:

@@ -75,3 +75,16 @@ def test_lost_event_outside_a_reset_window_fails_and_inside_is_not_checked(pair)
         east.rx[WEST].events = events
         east.dp_starts.pop()
         east.dp_releases.pop()
+
+
+def test_amplitude_counted_nowhere_fails(pair):
+    west, east = pair
+    members, dropped = next((m, k) for c, m in east.decision.members.items()
+                            for k in m if k != c and k[0] == east.name)
+    members.remove(dropped)
+    try:
+        audit = audit_pair(west, east)
+    finally:
+        members.append(dropped)
+    assert not audit.ok
+    assert [key for key, _ in audit.nowhere] == [dropped]

@@ -22,10 +22,57 @@ def test_dr2_summing_counts_each_event_once():
     assert result == {(1, 0): 700, (3, 0): 450}
 
 
-def test_chain_loses_the_first_link():
+def test_chain_of_one_stamp_ends_in_its_winner():
     result, decision = sums([local(0, 1, 300), local(1, 1, 600), local(2, 1, 900)])
-    assert result == {(2, 1): 1500}
+    assert result == {(2, 1): 1800}
     assert decision.target[("dut", 0, 1, 100)] == ("dut", 1, 1, 100)
+    assert decision.members[("dut", 2, 1, 100)] == [("dut", 0, 1, 100), ("dut", 1, 1, 100),
+                                                      ("dut", 2, 1, 100)]
+
+
+def test_chain_runs_the_width_of_the_chip():
+    result, _ = sums([local(3, 0, 100), local(2, 0, 200), local(1, 0, 300), local(0, 0, 400)])
+    assert result == {(0, 0): 1000}
+
+
+def test_chain_that_leaves_its_stamp_stops_at_the_first_other_stamp():
+    # 100 targets 200 of its own stamp, which targets 300 one stamp later, a
+    # non-winner that gives its own amplitude to 400
+    events = [local(0, 0, 100, 100), local(1, 0, 200, 100), local(2, 1, 300, 101),
+              local(3, 1, 400, 101)]
+    result, decision = sums(events)
+    assert result == {(2, 1): 300, (3, 1): 700}
+    assert decision.collectors() == [("dut", 2, 1, 101)]
+
+
+def test_amplitude_of_another_stamp_stops_at_a_non_winner():
+    events = [local(0, 0, 100, 98), local(1, 0, 200, 100), local(2, 0, 300, 100)]
+    result, _ = sums(events)
+    assert result == {(1, 0): 100, (2, 0): 500}
+
+
+def test_collector_sum_saturates():
+    events = [local(0, 0, 2500, 98), local(0, 1, 2000, 99), local(1, 0, 3000, 100),
+              local(2, 0, 3500, 100)]
+    result, decision = sums(events, window=4)
+    assert decision.target[("dut", 1, 0, 100)] == ("dut", 2, 0, 100)
+    assert result[(1, 0)] == 4095
+    assert result[(2, 0)] == 4095
+
+
+def test_chain_that_leaves_the_chip_stops_at_the_delivered_event():
+    events = [local(0, 0, 200, delivered=True), local(1, 0, 100), remote(WEST, 0, 300)]
+    result, decision = sums(events)
+    assert decision.target[("dut", 0, 0, 100)] == (WEST, 0, 100)
+    assert result == {(0, 0): 100}
+
+
+def test_received_amplitude_stops_at_a_local_non_winner():
+    events = [local(3, 0, 500, 100, delivered=True), local(2, 0, 900, 100),
+              remote(EAST, 0, 300, 100)]
+    result, decision = sums(events)
+    assert decision.target[(EAST, 0, 100)] == ("dut", 3, 0, 100)
+    assert result == {(2, 0): 1400, (3, 0): 300}
 
 
 def test_tie_goes_to_smaller_gidx():
@@ -105,7 +152,7 @@ def test_received_event_with_a_received_maximum_is_ignored():
     assert decision.target[(WEST, 1, 102)] is None
 
 
-def test_pair_of_chips_never_counts_twice():
+def test_pair_of_chips_counts_each_amplitude_once():
     # the same boundary pair seen from the west chip (col 3) and the east chip (col 0)
     west = [WindowEvent(("w", 3, 0, 100), 3, 0, 100, 600, delivered=True),
             WindowEvent(("w", 2, 0, 100), 2, 0, 100, 300),
@@ -115,6 +162,6 @@ def test_pair_of_chips_never_counts_twice():
             WindowEvent((WEST, 0, 100), WEST, 0, 100, 600, local=False, delivered=True)]
     west_decision = decide(west, lambda s: 4)
     east_decision = decide(east, lambda s: 4)
-    assert west_decision.sums == {}
+    assert west_decision.sums == {("w", 3, 0, 100): 300}
     assert west_decision.target[("w", 2, 0, 100)] == ("w", 3, 0, 100)
     assert east_decision.sums == {("e", 0, 0, 101): 1450}
