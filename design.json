@@ -84,7 +84,9 @@
       "+test=spi",
       "+test=links",
       "+test=memory",
-      "+test=readout_reset"
+      "+test=readout_reset",
+      "+test=chain",
+      "+test=chain_border"
     ]
   },
   "spec": "doc/plan.rst",

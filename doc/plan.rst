@@ -759,7 +759,9 @@ carry no result.
      - Full edge load on both links, coincident pairs, shared charge across the
        border.
    * - ``cluster``
-     - Directed cluster cases, window 7 with remote events 40 cycles late. It
+     - Directed cluster cases, window 7 with remote events 40 cycles late,
+       and a pair four apart in columns 2 and 3 whose target hangs on one
+       amplitude bit. It
        ends with a scan shift of zeros longer than any chain, after which
        every transmit pad must read 0 in test mode while the datapath sends
        an east frame. This holds on the RTL, whose scan outputs are tied low,
@@ -812,12 +814,20 @@ carry no result.
        shift. It runs as an extra bench on the RTL only, because on the netlist
        the scan chains drive the pads.
    * - ``readout_reset``
-     - Release 1.2.1 only, in the patched bench of ``eco/``. ``CTRL.dp_reset``
-       is written while a frame is on the port, once where ``ro_clk`` falls at
+     - ``CTRL.dp_reset`` is written while a frame is on the port, once where ``ro_clk`` falls at
        the edge at which the reset begins, once where it rises, and once just
        after the launch of a frame's last nibble. The model gives the nibbles
        sent (131, 195 and the whole frame), and the receiver checks them, the
        ``ro_clk`` edge at which ``ro_frame`` falls, and a new frame with seq 0
-       after each reset. In the patched bench the receiver excuses a stopped
+       after each reset. The bench's readout receiver excuses a stopped
        ``ro_clk`` and an output change off a falling edge only under
        ``rst_n``.
+   * - ``chain``
+     - Ten clusters of 100, 200 and 300 in row 0 of columns 0 to 2 at one
+       stamp, at a flat level of 120 with a filter output of y. Column 2 must
+       count 600 each time, and columns 0 and 1 nothing.
+   * - ``chain_border``
+     - As ``chain`` at the west border, with a model neighbor: 200 in column
+       0 and 100 in column 1, and the neighbor's column-3 event of 300 at the
+       same stamp. This chip counts 100 in column 0 each time, and the joined
+       run's audit shows the neighbor counting 500.

@@ -688,6 +688,10 @@ def case_cluster():
     # tie on amplitude, smaller gidx wins
     same_time([(2, 400), (4, 400)], at(2))
 
+    # column 3 four below column 2 at one stamp, so an amplitude bit of the
+    # column maximum decides which of the two is the target
+    same_time([(4, 600), (6, 596)], at(2) + 200)
+
     # diagonal pair
     same_time([(2, 700), (5, 300)], at(3))
 
@@ -1959,6 +1963,69 @@ def case_readout_reset():
 
 
 # ----------------------------------------------------------------------
+# charge chains of one stamp, inside the chip and across the west border
+CHAIN_LEVEL = 120
+CHAIN_CLUSTERS = 10
+CHAIN_SPACING = 80
+CHAIN_VIEW = 1152
+CHAIN_THRESHOLDS = (100, 300, 450, 550, 700, 900, 1100)
+
+
+def chain_settings():
+    """Filter output equal to y, a baseline that holds, and thresholds around the sums."""
+    return ([(R.mf_coef(0), 1)] + [(R.mf_coef(index), 0) for index in range(1, TAPS)]
+            + [(R.MF_SHIFT, 0), (R.TRIG, 50), (R.BL_CFG, 0x0004), (R.PILEUP_SEP, 0),
+               (R.WINDOW, 4)]
+            + [(R.bin_th(index), value) for index, value in enumerate(CHAIN_THRESHOLDS, 1)])
+
+
+def chain_script():
+    script = Script()
+    pattern_end = startup(script, settings=chain_settings())
+    script.wait(SETTLE)
+    first_sync = script.cursor
+    script.view_sync()
+    script.stream_start()
+
+    # drain the view that holds the clusters
+    script.wait_until(first_sync + CHAIN_VIEW)
+    script.view_sync()
+    counter_checks(script, (R.LINK_SENT_W, R.LINK_RECV_W))
+    script.wait_frames(0)
+    script.end()
+    return script, pattern_end, first_sync
+
+
+def chain_adc(script, pattern_end, first_sync, heights):
+    """Flat input with the given spikes on one row-0 edge per cluster."""
+    adc = new_adc(script, 3000, baseline=CHAIN_LEVEL)
+    adc.pattern(0, adc_edge_at_cycle(pattern_end))
+    first = adc.next_edge(0, adc_edge_at_cycle(first_sync + 150))
+    for index in range(CHAIN_CLUSTERS):
+        for pixel, height in heights:
+            adc.add_spike(pixel, first + index * CHAIN_SPACING, height)
+    return adc
+
+
+def case_chain():
+    script, pattern_end, first_sync = chain_script()
+    adc = chain_adc(script, pattern_end, first_sync, ((0, 100), (2, 200), (4, 300)))
+    return Case("chain", "row 0 chain of 100, 200 and 300 at one stamp, links idle",
+                script, adc=adc, extra_cycles=3000)
+
+
+def case_chain_border():
+    # The west chip's pixel 6 peaks on the same edge as pixels 0 and 2 here,
+    # so all three events share one stamp.
+    script, pattern_end, first_sync = chain_script()
+    adc = chain_adc(script, pattern_end, first_sync, ((0, 200), (2, 100)))
+    west = chain_adc(script, pattern_end, first_sync, ((6, 300),))
+    return Case("chain_border", "row 0 chain of 100 and 200 at one stamp whose delivered "
+                "event goes to a received 300", script, adc=adc, neighbors={WEST: west},
+                audit=True, extra_cycles=3000)
+
+
+# ----------------------------------------------------------------------
 RUNS = {
     "workload": case_workload,
     "spi": case_spi,
@@ -1972,6 +2039,8 @@ RUNS = {
     "align": case_align,
     "testmode": case_testmode,
     "readout_reset": case_readout_reset,
+    "chain": case_chain,
+    "chain_border": case_chain_border,
     "saturation": case_saturation,
     "link_count": case_link_count,
 }
