@@ -39,7 +39,10 @@ module cluster_unit (
   // Pipeline, by the age of the decided event: at 48 the group leaders are
   // taken, at 49 the row and column maxima, at 50 the targets, at 51 the
   // update amounts, and at 52 the amounts are added into the target sums.
-  // Winners leave at age 60.
+  // Counted events leave at age 60.
+
+  // window index of the decided event when its leaders are taken
+  localparam int CENTER = 7;
 
   logic [3:0]  accept;
   logic [3:0]  fifo_valid;
@@ -73,6 +76,22 @@ module cluster_unit (
   logic [3:0]  to_left_row;
   logic [3:0]  to_right;
   logic [3:0]  to_right_row;
+
+  // Events of one stamp are decided in one cycle. A non-winner with a local
+  // target passes on what same-stamp neighbors give it, so a chain of one
+  // stamp runs across the columns in the amount stage and only its last
+  // event's target takes the total.
+  logic [3:0]  same_left;
+  logic [3:0]  same_right;
+  logic [3:0]  passes;
+  logic [3:0]  same_left_q;
+  logic [3:0]  same_right_q;
+  logic [3:0]  passes_q;
+  logic [3:0]  through_left;
+  logic [3:0]  through_right;
+  logic [13:0] chain_right [4];
+  logic [13:0] chain_left [4];
+  logic [13:0] send_amount [4];
 
   logic [1:0]  rx_max_valid [2];
   logic [23:0] rx_max_amp [2];
@@ -240,17 +259,50 @@ module cluster_unit (
       assign from_right[r] = HAS_RIGHT & to_left[RIGHT] & (to_left_row[RIGHT] == 1'(r));
     end
 
+    // note a target of the same stamp, which is the neighbor's decided event
+    assign same_left[c] = HAS_LEFT & to_left[c]
+                        & (max_pos[LEFT][4*col_row[LEFT] +: 4] == 4'(CENTER));
+    assign same_right[c] = HAS_RIGHT & to_right[c]
+                         & (max_pos[RIGHT][4*col_row[RIGHT] +: 4] == 4'(CENTER));
+    assign passes[c] = to_own[c] | to_left[c] | to_right[c];
+
     always_ff @(posedge clk_col[c] or negedge rst_n) begin
       if (!rst_n) begin
         from_left_q <= '0;
         from_own_q <= '0;
         from_right_q <= '0;
+        same_left_q[c] <= 1'b0;
+        same_right_q[c] <= 1'b0;
+        passes_q[c] <= 1'b0;
       end else begin
         from_left_q <= from_left;
         from_own_q <= from_own;
         from_right_q <= from_right;
+        same_left_q[c] <= same_left[c];
+        same_right_q[c] <= same_right[c];
+        passes_q[c] <= passes[c];
       end
     end
+
+    // take what same-stamp neighbors pass through this event
+    assign through_left[c] = HAS_LEFT & same_right_q[LEFT] & passes_q[c];
+    assign through_right[c] = HAS_RIGHT & same_left_q[RIGHT] & passes_q[c];
+
+    // Sum the chains from each side separately. A chain of one stamp runs one
+    // way, so an event that passes rightward never takes a leftward chain.
+    if (HAS_LEFT) begin : g_chain_right
+      assign chain_right[c] = {2'b0, con_amp[c]} + (through_left[c] ? chain_right[LEFT] : 14'd0);
+    end else begin : g_chain_right_start
+      assign chain_right[c] = {2'b0, con_amp[c]};
+    end
+
+    if (HAS_RIGHT) begin : g_chain_left
+      assign chain_left[c] = {2'b0, con_amp[c]} + (through_right[c] ? chain_left[RIGHT] : 14'd0);
+    end else begin : g_chain_left_start
+      assign chain_left[c] = {2'b0, con_amp[c]};
+    end
+
+    assign send_amount[c] = chain_right[c] + (through_right[c] ? chain_left[RIGHT] : 14'd0);
 
     // Keep the row maxima only in a cycle that can send a contribution here:
     // a decision in this column or a neighbor, or of the received pool at an edge.
@@ -272,7 +324,13 @@ module cluster_unit (
 
     logic [2:0]  next_valid;
     logic [11:0] next_pos;
-    logic [13:0] next_total [3];
+    logic [15:0] next_total [3];
+    logic [1:0]  land_left;
+    logic [1:0]  land_right;
+
+    // A contribution to a same-stamp event that passes it on does not land
+    assign land_left = from_left_q & {2{!through_left[c]}};
+    assign land_right = from_right_q & {2{!through_right[c]}};
 
     if (EDGE) begin : g_edge
 
@@ -316,15 +374,15 @@ module cluster_unit (
 
       always_comb begin
         for (int r = 0; r < 2; r++) begin
-          next_valid[r] = from_left_q[r] | from_own_q[r] | from_right_q[r] | merge[r];
-          next_total[r] = (from_left_q[r] ? {2'b0, con_amp[LEFT]} : 14'd0)
-                        + (from_own_q[r] ? {2'b0, con_amp[c]} : 14'd0)
-                        + (from_right_q[r] ? {2'b0, con_amp[RIGHT]} : 14'd0)
-                        + (merge[r] ? {2'b0, rx_con_amp[SIDE]} : 14'd0);
+          next_valid[r] = land_left[r] | from_own_q[r] | land_right[r] | merge[r];
+          next_total[r] = (land_left[r] ? {2'b0, send_amount[LEFT]} : 16'd0)
+                        + (from_own_q[r] ? {2'b0, send_amount[c]} : 16'd0)
+                        + (land_right[r] ? {2'b0, send_amount[RIGHT]} : 16'd0)
+                        + (merge[r] ? {4'b0, rx_con_amp[SIDE]} : 16'd0);
         end
         next_valid[2] = |apart;
         next_pos = {apart[0] ? dpos_q[3:0] : dpos_q[7:4], pos_q};
-        next_total[2] = {2'b0, rx_con_amp[SIDE]};
+        next_total[2] = {4'b0, rx_con_amp[SIDE]};
       end
 
     end else begin : g_inner_update
@@ -336,10 +394,10 @@ module cluster_unit (
 
       always_comb begin
         for (int r = 0; r < 2; r++) begin
-          next_valid[r] = from_left_q[r] | from_own_q[r] | from_right_q[r];
-          next_total[r] = (from_left_q[r] ? {2'b0, con_amp[LEFT]} : 14'd0)
-                        + (from_own_q[r] ? {2'b0, con_amp[c]} : 14'd0)
-                        + (from_right_q[r] ? {2'b0, con_amp[RIGHT]} : 14'd0);
+          next_valid[r] = land_left[r] | from_own_q[r] | land_right[r];
+          next_total[r] = (land_left[r] ? {2'b0, send_amount[LEFT]} : 16'd0)
+                        + (from_own_q[r] ? {2'b0, send_amount[c]} : 16'd0)
+                        + (land_right[r] ? {2'b0, send_amount[RIGHT]} : 16'd0);
         end
         next_valid[2] = 1'b0;
         next_pos = {4'd0, pos_q};
@@ -367,7 +425,7 @@ module cluster_unit (
         for (int u = 0; u < 3; u++) begin
           if (next_valid[u]) begin
             upd_pos[4*u +: 4] <= next_pos[4*u +: 4];
-            upd_amount[12*u +: 12] <= (next_total[u] > 14'd4095) ? 12'd4095 : next_total[u][11:0];
+            upd_amount[12*u +: 12] <= (next_total[u] > 16'd4095) ? 12'd4095 : next_total[u][11:0];
           end
         end
       end

@@ -43,7 +43,7 @@ module cluster_window #(
   // 14 form the window around index 7, which is decided. The group leaders are
   // registered at index 8, the row and column maxima at 9, the targets at 10
   // and the update amounts at 11, so a contribution found at index p lands at
-  // p + 4 and the winner leaves from index 19 (age 60).
+  // p + 4 and a counted event leaves from index 19 (age 60).
   localparam int SPAN = 15;
   localparam int CENTER = 7;
   localparam int GROUP = 8;
@@ -85,6 +85,7 @@ module cluster_window #(
   logic [11:0]        amp_q [SPAN];
   logic [11:0]        sum_q [LAG+1:LAST];
   logic [LAST:DECIDE+1] winner_q;
+  logic [LAST:DECIDE+1] kept_q;
   logic [GT_BITS-1:0] gt_q;
   logic [GT_BITS-1:0] gt_next;
   logic [SPAN-1:0]    deliv_q;
@@ -92,6 +93,7 @@ module cluster_window #(
   logic [11:0]        cur_sum [LAG:LAST-1];
   logic [11:0]        next_sum [LAG+1:LAST];
   logic [11:0]        new_sum [3];
+  logic [12:0]        own_total;
 
   // compare the new event with the seven events ahead of it
   always_comb begin
@@ -104,13 +106,15 @@ module cluster_window #(
     end
   end
 
-  // move the valid bits and counted winner flags every cycle
+  // move the valid bits, counted event flags and winner flags every cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= '0;
+      kept_q <= '0;
       winner_q <= '0;
     end else begin
       valid_q <= {valid_q[SPAN-2:0], in_valid};
+      kept_q <= {kept_q[LAST-1:DECIDE+1], valid_q[DECIDE] & count_q[DECIDE]};
       winner_q <= {winner_q[LAST-1:DECIDE+1], dec_winner & count_q[DECIDE]};
     end
   end
@@ -119,7 +123,7 @@ module cluster_window #(
   // behind in_valid is too deep for a gate enable. Every later stage loads
   // only when a valid event enters it, so an empty stage keeps a stale event
   // that nothing reads without its valid bit. Past the decision only the
-  // counted winners carry their sum, row and view on to the exit.
+  // counted events carry their sum, row and view on to the exit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < SPAN; k++) begin
@@ -180,13 +184,13 @@ module cluster_window #(
       end
 
       for (int k = DECIDE + 2; k <= LAST; k++) begin
-        if (winner_q[k-1]) begin
+        if (kept_q[k-1]) begin
           sum_q[k] <= next_sum[k];
           view_q[k] <= view_q[k-1];
         end
       end
       for (int k = SPAN; k <= LAST; k++) begin
-        if (winner_q[k-1]) begin
+        if (kept_q[k-1]) begin
           row_q[k] <= row_q[k-1];
         end
       end
@@ -456,10 +460,12 @@ module cluster_window #(
   assign dec_delivered = deliv_q[DECIDE];
   assign con_amp = amp_q[DECIDE+1];
 
-  // Add the registered amounts into the target sums. Indices 15 to 19 exist
-  // only to catch contributions to an event in its last window cycle.
+  // Add the registered amounts into the target sums. A sum holds only what
+  // other events give, and a winner adds its own amplitude in the cycle after
+  // its decision, so that a non-winner keeps what stopped at it. Indices 15 to
+  // 19 exist only to catch contributions to an event in its last window cycle.
   always_comb begin
-    cur_sum[LAG] = amp_q[LAG];
+    cur_sum[LAG] = '0;
     for (int k = LAG + 1; k < LAST; k++) begin
       cur_sum[k] = sum_q[k];
     end
@@ -487,12 +493,16 @@ module cluster_window #(
         end
       end
     end
+
+    own_total = {1'b0, next_sum[DECIDE+2]} + {1'b0, winner_q[DECIDE+1] ? amp_q[DECIDE+1] : 12'd0};
+    next_sum[DECIDE+2] = own_total[12] ? 12'd4095 : own_total[11:0];
   end
 
   // Only the low view bit travels with the event. It leaves 60 cycles after its
   // stamp and a view lasts 64 cycles unless a sync realigns the counter, so the
-  // event belongs to the current view or the one before.
-  assign out_valid = winner_q[LAST];
+  // event belongs to the current view or the one before. A non-winner leaves
+  // as a count when some amplitude stopped at it.
+  assign out_valid = kept_q[LAST] & (winner_q[LAST] | (sum_q[LAST] != '0));
   assign out_row = row_q[LAST];
   assign out_sum = sum_q[LAST];
   assign out_view = (view_q[LAST] == view[0]) ? view : view - 6'd1;
@@ -522,14 +532,18 @@ module cluster_window #(
         else $error("cluster window loaded the sum of empty stage %0d", k);
     end else begin : g_exit
       sum_hold: assert property (@(posedge clk) disable iff (!rst_n)
-        !winner_q[k] |-> $stable({sum_q[k], view_q[k]}))
-        else $error("cluster window loaded the sum of stage %0d without a winner", k);
+        !kept_q[k] |-> $stable({sum_q[k], view_q[k]}))
+        else $error("cluster window loaded the sum of stage %0d without a counted event", k);
     end
   end
 
   exit_row_hold: assert property (@(posedge clk) disable iff (!rst_n)
-    (~winner_q[LAST:SPAN] & (row_q[LAST:SPAN] ^ $past(row_q[LAST:SPAN]))) == '0)
-    else $error("cluster window moved a row flag to the exit without a winner");
+    (~kept_q[LAST:SPAN] & (row_q[LAST:SPAN] ^ $past(row_q[LAST:SPAN]))) == '0)
+    else $error("cluster window moved a row flag to the exit without a counted event");
+
+  winner_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    (winner_q & ~kept_q) == '0)
+    else $error("cluster window flagged a winner that is not counted");
 
   // check that leaders and maxima hold while their groups are empty
   for (genvar c = 0; c < CLASSES; c++) begin : g_leader_check
