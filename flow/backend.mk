@@ -11,7 +11,7 @@ KLAYOUT_KIT     = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/k
 PICTURE_ENV     = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
 	SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef PICTURE_DIR=$(BUILD_DIR)
 
-.PHONY: cts grt route eco gds final signoff-release-1.2 signoff-timing drc-extra
+.PHONY: cts grt route eco gds final signoff signoff-timing drc-extra
 
 cts: $(BUILD_DIR)/4_cts.odb
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -121,11 +121,12 @@ $(BUILD_DIR)/final_spares.png: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds $(P
 	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
 	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --output $@
 
-# Release 1.1 is rebuilt from its commit, untouched, as the start layout of
-# the frozen check. Its own flow writes into its own build folder, and the
-# result is judged only through the ports, pins, pin order and outline.
-START_COMMIT  = 6954c21bead08b801032602a1f92cd7a7c26551b
-START_RELEASE = release-1.1
+# Release 1.2 is rebuilt from its commit, untouched, as the start layout of
+# the frozen check. Release 1.2.1 changed only its metal, so its ports, pins,
+# pin order and outline are those of release 1.2. Its own flow writes into its
+# own build folder, and the result is judged only through those four.
+START_COMMIT  = 8d6d0f86fe0b10f57833bfd5b65a0211c65424eb
+START_RELEASE = release-1.2
 START_DIR     = $(PROJECT_DIR)/build/start
 START_ODB     = $(START_DIR)/$(START_RELEASE)/build/skiffwake/final.odb
 
@@ -141,13 +142,13 @@ $(START_ODB):
 	  > $(START_DIR)/build.log 2>&1 || { tail -20 $(START_DIR)/build.log; exit 1; }
 	md5sum $@
 
-# whole sign-off run of release 1.2, and the timing groups alone between layouts
+# whole sign-off run, and the timing groups alone between layouts
 # The own checks run first, since a failing sign-off stops make.
 # The views, their comparison with flat timing and the timing with the metal
 # fill follow only a run whose verdict is SIGNOFF PASS, since they read its
 # parasitics and report. SIGNOFF_ARGS can add --record or --release.
-signoff-release-1.2: final $(START_ODB)
-	$(MAKE) --no-print-directory -C $(PROJECT_DIR) checks bench-long bench-long-mutant
+signoff: final $(START_ODB)
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) bench-src checks bench-long bench-long-mutant
 	signoff run $(PROJECT_DIR)/signoff/skiffwake.toml -j 8 $(SIGNOFF_ARGS) --out $(PROJECT_DIR)/build/signoff-full \
 	  > $(PROJECT_DIR)/build/signoff-full.log 2>&1; status=$$?; \
 	  cat $(PROJECT_DIR)/build/signoff-full.log; test $$status -eq 0

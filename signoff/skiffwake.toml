@@ -30,10 +30,10 @@ sources.VSS = [["TopMetal1", 1562.0, 314.5], ["TopMetal2", 314.5, 2011.0],
 [decks]
 extra_rules = false
 
-# Release 1.2 keeps the pads, pins and outline of release 1.1, so that the
+# Release 1.3 keeps the pads, pins and outline of release 1.2, so that the
 # package, the bond plan and the module's assembly stay as they are. The start
-# layout is release 1.1 rebuilt from its commit by make start.
+# layout is release 1.2 rebuilt from its commit by make start.
 [frozen]
-start = "build/start/release-1.1/build/skiffwake/final.odb"
+start = "build/start/release-1.2/build/skiffwake/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "new base layers for the functional clock gates, with the package and bond plan of release 1.1"
+reason = "new base layers for the charge-sharing change, with the package and bond plan of release 1.2 and 1.2.1"
