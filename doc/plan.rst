@@ -760,8 +760,8 @@ carry no result.
        border.
    * - ``cluster``
      - Directed cluster cases, window 7 with remote events 40 cycles late,
-       and a pair four apart in columns 2 and 3 whose target hangs on one
-       amplitude bit. It
+       and in each row a pair in columns 2 and 3, four apart in amplitude
+       and four cycles apart, whose target hangs on one amplitude bit. It
        ends with a scan shift of zeros longer than any chain, after which
        every transmit pad must read 0 in test mode while the datapath sends
        an east frame. This holds on the RTL, whose scan outputs are tied low,

@@ -688,9 +688,16 @@ def case_cluster():
     # tie on amplitude, smaller gidx wins
     same_time([(2, 400), (4, 400)], at(2))
 
-    # column 3 four below column 2 at one stamp, so an amplitude bit of the
-    # column maximum decides which of the two is the target
-    same_time([(4, 600), (6, 596)], at(2) + 200)
+    # Column 3 four below column 2 and four cycles younger, in each row, so
+    # that an amplitude bit of column 3's young leader decides the target.
+    for row, offset in ((0, 200), (1, 300)):
+        base = scenes.edge(4 + row, at(2) + offset)
+        for shift in range(0, 40, 2):
+            first = base + shift
+            if event_cycle(first + 4 + 2) - event_cycle(first + 2) == 4:
+                break
+        scenes.spike(4 + row, first, 600)
+        scenes.spike(6 + row, first + 4, 596)
 
     # diagonal pair
     same_time([(2, 700), (5, 300)], at(3))
