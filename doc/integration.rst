@@ -613,6 +613,12 @@ release 1.2. Its edit moves the reset pins of the six readout port registers
 from the datapath reset to the core reset, and it changed Via1 to Via4 and
 Metal2 to Metal5 with their fill. Metal1, TopVia1, TopMetal1, TopVia2 and
 TopMetal2 stayed equal, so a revision of this size remakes eight masks.
+Release 1.3 changed the base layers again and is built from ``rtl/``, so the
+revision's targets (``flow/revision.mk``, with ``eco/`` and
+``signoff/skiffwake_eco.toml``) are no longer part of the Makefile. They stay
+in the tree and run at commit ``c8294c2``, where the steps below were taken.
+For a new fix in metal, include ``flow/revision.mk`` again and point its sum
+check at the new release's database.
 
 #. Leave ``rtl/``, the testbench, the constraints and the flow scripts as
    released, so that ``make final`` rebuilds the released database. Put the
@@ -643,9 +649,9 @@ TopMetal2 stayed equal, so a revision of this size remakes eight masks.
    the two flattened GDS files is equal (``scripts/gds_base_compare.py``,
    which names the layers that differ). ``make revision-compare-faults``
    shows both checks failing on a moved clock wire and a moved Activ shape.
-#. ``make signoff`` builds the release, applies the revision and signs it
-   off with ``signoff/skiffwake_eco.toml``. ``make signoff-release-1.2``
-   signs off the release itself.
+#. At ``c8294c2``, ``make signoff`` built the release, applied the revision
+   and signed it off with ``signoff/skiffwake_eco.toml``, and ``make
+   signoff-release-1.2`` signed off the release itself.
 
 The fix for release 1.2.1 used one spare buffer and seven nets. A larger fix
 can take a spare group's gates and flops in the same way, one edit script
