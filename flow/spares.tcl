@@ -73,6 +73,7 @@ proc microns {value} {
 # Run the first placement here, ahead of the stitching, which orders the
 # chains by it. Spares are not yet in it, so it serves only to find where
 # each unit lies. The placement proper starts again with the spares fixed.
+# The ports' nets take part, as they do in the placement proper.
 set unplaced 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
@@ -80,7 +81,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$unplaced > 0} {
-  global_placement -skip_io -density $::env(PLACE_DENSITY)
+  global_placement -density $::env(PLACE_DENSITY)
 }
 
 # find the middle of each unit's cells
