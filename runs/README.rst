@@ -364,3 +364,38 @@ load.
      - 0
      - 1,285,805
      - ``r6_release.rst``
+   * - L1
+     - ``ffb186f``
+     - release 1.3, first layout of the changed cluster unit, GDS; sign-off
+       slack passed, electrical failed on 17 slew pins of the ``test_mode``
+       buffer chain
+     - n/a
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - ``l1_release_1_3_layouts.rst``
+   * - L2
+     - ``b1502c9``
+     - GDS; slack, electrical and clocks passed; the record run's spare check
+       then failed, east link 109.5 um from its group
+     - +0.480
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - n/a
+     - ``l1_release_1_3_layouts.rst``
+   * - L3, S6
+     - ``a9aa8f8``
+     - release 1.3, ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS with
+       frozen against release 1.2, power 61.3 mW, mutants 26 of 30, views
+       compared, fill timing passed
+     - +0.629
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 1,311,588
+     - ``s6_release_1_3_record.rst``
