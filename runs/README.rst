@@ -372,7 +372,7 @@ load.
      - n/a
      - 0
      - n/a
-     - 0
+     - not read
      - 0
      - n/a
      - ``l1_release_1_3_layouts.rst``
@@ -383,7 +383,7 @@ load.
      - +0.480
      - 0
      - +0.099
-     - 0
+     - not read
      - 0
      - n/a
      - ``l1_release_1_3_layouts.rst``
