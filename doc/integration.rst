@@ -1133,31 +1133,17 @@ once and the threads of each.
 Results
 -------
 
-Release 1.2.1 changes seven nets of release 1.2 and no cell, and its
-figures are those below except where this paragraph says otherwise. They
-come from the release run R6 at commit ``46d6e45``
-(``runs/r6_release.rst``), equal to those of the record run S5, and the
-extra-rules DRC D5. The workload takes 59.715 mW (59.713 in release 1.2).
-The new reset wires lie beside some clock wires, so the extracted clock
-insertion at the slow corner is 2.195 ns with 0.175 ns of skew (2.353 and
-0.186 ns with the fill), the readout outputs keep +1.620 ns of setup at the
-slow corner, and shift and capture keep +0.373 ns of hold at the slow
-corner. IR drop, scan, MBIST, the four-state check, DRC, LVS and the
-antenna decks give the figures of release 1.2. The six moved reset pins
-have at least +1.543 ns of recovery and +2.227 ns of removal slack
-(``make revision-reset-timing``).
-
-The figures below come from the release run R5 of release 1.2 at commit
-``8d6d0f8``, whose layout and figures equal those of the record run S4, and
-from ``make ir-results`` on the R5 build (see the run records). IR drops are
-static, at the typical corner, in percent of the 1.2 V supply, fed at the
-four core supply pads of each rail. The maps show each rail at 1.25 times the
-workload's power. Sign-off gives the pileup workload 59.7 mW at the typical
-corner (88.8 mW in release 1.1), of which 10.8 mW is in the pad cells. The IR
-analysis loads only the core grid, with the 48.9 mW of its standard cells and
-SRAMs; the pad cells draw through the pad ring's own rails, which it does not
-model. With the functional gates, scan shift (51.0 mW in the core) now draws
-more than the workload, so the shift rows are the 2% case.
+The figures below come from the record run S6 of release 1.3 at commit
+``a9aa8f8`` (``runs/s6_release_1_3_record.rst``) and from ``make ir-results``
+on its layout. IR drops are static, at the typical corner, in percent of the
+1.2 V supply, fed at the four core supply pads of each rail. The maps show each
+rail at 1.25 times the workload's power. Sign-off gives the pileup workload
+61.3 mW at the typical corner (59.7 mW in release 1.2), of which 10.8 mW is in
+the pad cells. The IR analysis loads only the core grid, with the 50.5 mW of
+its standard cells and SRAMs; the pad cells draw through the pad ring's own
+rails, which it does not model. Scan shift (53.5 mW in the core) draws more
+than the workload, so the shift rows are the 2% case. Release 1.2.1 kept the
+figures of release 1.2, which run R6 and the records S4 and R5 give.
 
 .. list-table::
    :header-rows: 1
@@ -1168,96 +1154,101 @@ more than the workload, so the shift rows are the 2% case.
      - Worst location (um)
      - Limit
      - Run
-   * - IR drop, pileup workload (48.9 mW), own power, VDD
-     - 0.590%
-     - cell at (1902, 911)
+   * - IR drop, pileup workload (50.5 mW), own power, VDD
+     - 0.612%
+     - cell at (2005, 812)
      - 1.6%
-     - R5
+     - S6
    * - IR drop, pileup workload, own power, VSS
-     - 0.684%
-     - cell at (1893, 915)
+     - 0.702%
+     - cell at (1981, 809)
      - 1.6%
-     - R5
+     - S6
    * - IR drop, pileup workload, 1.25 times, VDD
-     - 0.737%
-     - cell at (1899, 911)
+     - 0.765%
+     - cell at (2008, 812)
      - 2%
-     - R5, ``make ir-results``
+     - S6, ``make ir-results``
    * - IR drop, pileup workload, 1.25 times, VSS
-     - 0.855%
+     - 0.877%
      - as at its own power
      - 2%
-     - R5, ``make ir-results``
-   * - IR drop, scan shift (51.0 mW), own power, VDD
-     - 0.890%
-     - buffer at (1010, 511), near the core's south edge
+     - S6, ``make ir-results``
+   * - IR drop, scan shift (53.5 mW), own power, VDD
+     - 0.794%
+     - hold buffer at (1188, 472), near the core's south edge
      - none
-     - R5, ``make checks``
+     - S6, ``make checks``
    * - IR drop, scan shift, own power, VSS
-     - 0.973%
-     - hold buffer at (998, 514)
+     - 0.843%
+     - hold buffer at (2133, 658)
      - none
-     - R5, ``make checks``
+     - S6, ``make checks``
    * - IR drop, scan shift, 1.25 times, VDD
-     - 1.113%
+     - 0.993%
      - as at its own power
      - 2%
-     - R5, ``make checks``
+     - S6, ``make checks``
    * - IR drop, scan shift, 1.25 times, VSS
-     - 1.216%
+     - 1.053%
      - as at its own power
      - 2%
-     - R5, ``make checks``
+     - S6, ``make checks``
    * - Scan shift simulation, all eight chains
-     - pass, chains of 1260, 1261, 1349, 1349, 1354, 1354, 1242 and 1243 flops, the 286 spare flops on none, capture through the functional gates
+     - pass, chains of 1266, 1267, 1355, 1356, 1360, 1361, 1248 and 1249 flops, the 286 spare flops on none, capture through the functional gates
      - 
      - each chain returns its load after its length, capture changes flops
-     - R5, ``make checks``
+     - S6, ``make checks``
    * - Scan groups through the functional gates
-     - pass, 10,412 of 10,412 scan flops reach exactly one group gate, 7,926 of them through a functional gate; 1,818 of 1,818 functional gates take ``scan_en``
+     - pass, 10,462 of 10,462 scan flops reach exactly one group gate, 7,948 of them through a functional gate; 1,841 of 1,841 functional gates take ``scan_en``
      - 
      - one group gate each
-     - R5, ``make checks``
+     - S6, ``make checks``
    * - MBIST simulation, final routed netlist
-     - pass, ``MBIST_FAIL`` 0x00 clean and 0x24 with 0x24 injected, 54 us a run
+     - pass, ``MBIST_FAIL`` 0x00 clean and 0x24 with 0x24 injected
      - 
      - as written
-     - R5, ``make checks``
+     - S6, ``make checks``
    * - Four-state reset check, final netlist
      - pass, no output unknown in 2,984 cycles after the release
      - 
      - none unknown
-     - R5, ``make checks``
+     - S6, ``make checks``
    * - Spare cells
-     - pass, 119 groups and 2,373 cells (ties included) as placed, inputs tied, outputs open, none on a chain, a group within 100 um of each named unit
+     - pass, 119 groups and 2,373 cells (ties included) as placed, inputs tied, outputs open, none on a chain, a group within 80.8 um of each named unit
      - 
-     - as written
-     - R5, ``make check-spares``
+     - within 100 um
+     - S6, ``make check-spares``
    * - Sign-off
-     - SIGNOFF PASS, 31 checks passed with frozen against release 1.1 and record among them (rebuilt, levels and faults not applicable)
+     - SIGNOFF PASS, 30 checks passed with frozen against release 1.2 among them (rebuilt, levels, faults and record not applicable, since S6 wrote the record)
      - 
      - SIGNOFF PASS
-     - R5
+     - S6
    * - DRC with the kit's extra rules
-     - 863 rules and density, 0 markers (949 Pad.fR markers inside the kit's pad cells noted and not counted), as on release 1.1's layout (D3)
+     - see run D6
      - 
      - clean
-     - D4, ``make drc-extra``
+     - D6, ``make drc-extra``
+   * - Strict antenna deck at the SRAM edges
+     - 31 rules, 0 markers
+     - 
+     - no ratio over 220
+     - S6 layout, ``make check-antenna-strict``
    * - Hand-off views
      - 13 of 13 read-backs passed
      - 
      - all pass
-     - R5, ``make views``
+     - S6, ``make views``
    * - Timing models against flat timing, every port at three corners
-     - at most 0.001 ns optimistic, 0.205 ns pessimistic
+     - at most 0.001 ns optimistic, 0.216 ns pessimistic
      - 
      - 0.010 optimistic, 0.250 pessimistic
-     - R5, ``make views-compare``
+     - S6, ``make views-compare``
    * - Timing with the metal fill, least slack of every mode
-     - setup +0.462 ns (slow), hold +0.100 ns (fast)
+     - setup +0.368 ns (func, slow), hold +0.113 ns (fast)
      - 
      - 0
-     - R5, ``make fill-timing``
+     - S6, ``make fill-timing``
 
 .. image:: images/ir_pileup_vdd.png
    :width: 45%
