@@ -1135,7 +1135,8 @@ Results
 
 The figures below come from the record run S6 of release 1.3 at commit
 ``a9aa8f8`` (``runs/s6_release_1_3_record.rst``) and from ``make ir-results``
-on its layout. IR drops are static, at the typical corner, in percent of the
+on its layout; the release run R7 at commit ``50c3916`` rebuilt the same
+layout and gave the same figures (``runs/r7_release.rst``). IR drops are static, at the typical corner, in percent of the
 1.2 V supply, fed at the four core supply pads of each rail. The maps show each
 rail at 1.25 times the workload's power. Sign-off gives the pileup workload
 61.3 mW at the typical corner (59.7 mW in release 1.2), of which 10.8 mW is in
@@ -1225,7 +1226,7 @@ figures of release 1.2, which run R6 and the records S4 and R5 give.
      - SIGNOFF PASS
      - S6
    * - DRC with the kit's extra rules
-     - see run D6
+     - 863 rules and density, 0 markers (949 Pad.fR markers inside the kit's pad cells noted and not counted)
      - 
      - clean
      - D6, ``make drc-extra``
@@ -1268,17 +1269,17 @@ Running the sign-off
 --------------------
 
 ``make signoff`` rebuilds the chip from the committed files, builds release
-1.1 from its commit as the start of the frozen check, runs the own checks
+1.2 from its commit as the start of the frozen check, runs the own checks
 and the long bench, signs off with eight jobs, and after SIGNOFF PASS writes
 the views, compares the timing models with flat timing and times the chip
-with its metal fill. In run R5, from a clean checkout on a machine of 15
-cores and 47 GB, it took 1 h 37 min: 11 to the GDS, 10 for release 1.1, 7
-for the own checks and the long bench, 51 for sign-off, 5 for the views and
-their comparison, and 14 for the timing with fill. It used 5.0 cores on
-average and peaked at 21.5 GiB in use on the machine, 11.1 GiB in its largest
-process (R4, for release 1.1: 1 h 42 min, 20.0 and 10.7 GiB).
+with its metal fill. In run R7, from a clean checkout on a machine of 15
+cores and 47 GB, it took 53 min, 25 of them in sign-off, with the
+extra-rules DRC beside it, and peaked at 21.6 GiB in use on the machine,
+10.9 GiB in its largest process (R5, for release 1.2: 1 h 37 min, 21.5 and
+11.1 GiB).
 ``make drc-extra`` runs DRC with the kit's extra rules, which the release bars
-leave out at this size. On release 1.2's layout (run D4), alone on the
+leave out at this size. On release 1.3's layout (run D6), beside other runs,
+it took 60 minutes. On release 1.2's layout (run D4), alone on the
 machine, it took 2 h 14 min, most of it in one rule group that runs flat on
 one core (127 minutes); its largest process held 5.7 GiB and the machine
 peaked at 15.0 GiB in use (D3, on release 1.1's layout: 2 h 8 min). Run each of them alone. Two
@@ -1297,5 +1298,5 @@ What is open
   added when it is placed. The keep-out receives no fill.
 * The IR drops are static, with ideal supplies at the pads and no package.
   Dynamic drop and current density are not judged.
-* The spare cells take 2.57% of the logic cell area, above the 1.5 to 2% that
+* The spare cells take 2.55% of the logic cell area, above the 1.5 to 2% that
   the plan estimated (see Spare cells).

@@ -399,3 +399,28 @@ load.
      - 0
      - 1,311,588
      - ``s6_release_1_3_record.rst``
+   * - D6
+     - ``a9aa8f8``
+     - DRC with the kit's extra rules on the release 1.3 layout (``make
+       drc-extra``), beside S6 and R7: 863 rules and density, 0 markers
+       (949 Pad.fR inside the pad cells noted), 59 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``d6_extra_rules_release_1_3.rst``
+   * - R7
+     - ``50c3916``
+     - release 1.3, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       checkout, beside D6: SIGNOFF PASS with frozen against release 1.2 and
+       record, power 61.3 mW, views compared, fill timing passed; figures
+       equal to S6 but the bench's 30.7 s
+     - +0.629
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 1,311,588
+     - ``r7_release.rst``

@@ -10,123 +10,101 @@ two-port SRAMs that a nibble readout port drains. An SPI port sets the
 coefficients and thresholds and starts memory BIST. Scan runs in four
 staggered clock groups.
 
-<img src="doc/images/release_1_2_1_layout.png" width="330" alt="routed layout">
-<img src="doc/images/release_1_2_1_wiring.png" width="420" alt="revised wiring near the readout">
+<img src="doc/images/release_1_3_layout.png" width="330" alt="routed layout">
 
-*Left, the routed chip of release 1.2.1: 88 pads, the SRAM block in the
-north-east, the keep-out in the north-west corner, and the base layers,
-pads, pins and outline of release 1.2. Right, the wiring that release 1.2.1
-changed near the readout, over the cells and the other wires: in red the four
-datapath reset leaves that lost the readout pins, in green the core reset
-leaf, the spare buffer's tie and its new net to the six readout port
-registers. `doc/images/spare_groups.png` marks the 119 spare-cell groups.*
+*The routed chip of release 1.3: 88 pads, the SRAM block in the north-east,
+the keep-out in the north-west corner, and the pads, pins and outline of
+release 1.2. `doc/images/spare_groups.png` marks the 119 spare-cell groups.*
 
-**Status: release 1.2.1.** Release 1.2.1 is the design of commit `46d6e45`
-with the patches in `eco/`. Run R6 built it from a clean checkout with `make
-signoff SIGNOFF_ARGS=--release`, alone on the machine: it rebuilt release 1.2
-to the sum of its release run, applied the revision and ended in **SIGNOFF
-PASS** (31 checks passed, the frozen check against release 1.2 with base
-layers and the record among them; rebuilt, levels and faults not
-applicable). Every own check and long run passed, all 13 hand-off views were
+**Status: release 1.3.** Release 1.3 is the design of commit `50c3916`. Run
+R7 built it from a clean checkout with `make signoff SIGNOFF_ARGS=--release`
+and ended in **SIGNOFF PASS**; the record is `runs/r7_release.rst`, and the
+record run S6 (`runs/s6_release_1_3_record.rst`) wrote the figures that R7
+was held to. Every own check and long run passed, all 13 hand-off views were
 read back, the timing models agreed with flat timing at all three corners,
-and every timing target held with the metal fill. The record is
-`runs/r6_release.rst`; its figures equal those of the record run S5
-(`runs/s5_release_1_2_1_record.rst`) but for the bench's time. Run D5 ran DRC
-with the kit's extra rules on the same layout and found no marker in 863
-rules and density (`runs/d5_extra_rules_release_1_2_1.rst`).
+and every timing target held with the metal fill. Run D6 ran DRC with the
+kit's extra rules on the same layout and found no marker in 863 rules and
+density (`runs/d6_extra_rules_release_1_3.rst`).
 `signoff/pending` is empty.
 
-Release 1.2.1 is a revision of release 1.2 in metal only. In release 1.2 the
-divider flop of `ro_clk` took the datapath reset, so `ro_clk` stopped low
-under `CTRL.dp_reset` and through MBIST, against the interface, which has it
-toggle in every cycle (review finding RO-1). Release 1.2.1 moves the reset
-pins of the six readout port registers (`ro_clk`, `ro_data[3:0]`,
-`ro_frame`) to the core reset, and a datapath reset now ends a frame at the
-next falling edge of `ro_clk` (`doc/interface.rst`, Readout port). `rtl/`,
-`tb/`, `sdc/` and the flow scripts are those of release 1.2, so `make final`
-rebuilds release 1.2's database with the sum of its release run. The RTL and
-bench change is the pair of patches in `eco/`, and the layout change is the
-revision stage of `flow/revision.mk`: it moves the six pins to a spare buffer
-on the core reset tree, routes the seven changed nets alone with every other
-net held, and writes the GDS by the release's last steps. No cell was added,
-removed, resized or moved, every other net keeps its wiring, clock nets
-included, and every base layer of the two GDS files is equal; only the masks
-of Via1 to Via4 and Metal2 to Metal5 change (`doc/integration.rst`, A fix in
-metal). The new bench case `readout_reset` fails on release 1.2's RTL and
-passes on the patched RTL and both netlists of the revision.
+Release 1.3 counts every amplitude of the charge-sharing correction exactly
+once. In release 1.2.1 an event whose target was not a winner gave its
+amplitude to a sum that was never counted (review finding CS-1), about 8% of
+the events of the workload. An amplitude now moves on along its own stamp
+through non-winners whose target is on the chip, and every event at which
+amplitudes stop is counted: a winner with its own amplitude and what stops at
+it, a non-winner with what stops at it (`doc/plan.rst`, Charge-sharing
+correction, Where amplitudes stop). A chain of one stamp therefore ends in its
+largest pixel, and a chain through several stamps or across a border gives
+more than one count (CS-4). The rule was reviewed before its RTL (rows CS-1
+to CS-7). The reference model, the case generator's joined-run audit (which
+now fails on an amplitude counted nowhere), the bench cases `chain` and
+`chain_border` (both failing on the RTL of release 1.2.1) and the cluster unit
+follow it; the cases `boundary`, `engine`, `resets`, `workload`, `memory`,
+`mbist` and `cluster` were regenerated, and `align`, `link_count`, `links`,
+`saturation`, `spi` and `testmode` pass unchanged. The change needs logic in
+every cluster column, more than the spare groups hold, so release 1.3 is a new
+layout from `rtl/`. It keeps the pads, pins, pin order and outline of release
+1.2, which the frozen check proves against release 1.2 rebuilt from its
+commit (`make start`).
 
-Release 1.2 (commit `8d6d0f8`, release run R5, `runs/r5_release.rst`,
-SIGNOFF PASS, and D4 with the kit's extra DRC rules, 0 markers) gates the
-clocks of register banks that do not load (`doc/plan.rst`, Clock gating): synthesis infers 1,750 integrated clock gates
-for 7,926 of the 10,414 flip-flops, and the clock-tree stage moves each gate
-to its flops and copies 68 whose flops spread, so 1,818 stand in the layout.
-The workload takes **59.7 mW** at the typical corner, pads included, against
-88.8 mW in release 1.1 and the goal of at most 62 mW. Every port and readable
-register behaves as in release 1.1 cycle for cycle: the locked bench passes
-unchanged on the RTL and on both netlists. The layout keeps the pads, pins,
-pin order and outline of release 1.1, which sign-off's frozen check proves
-against release 1.1 rebuilt from its commit `6954c21` (`make start`). Run W1
-measured release 1.1's power by class, unit and register bank, and the record
-run S4 first signed the layout off (`runs/w1_power_release_1_1.rst`,
-`runs/s4_release_1_2_record.rst`).
+Release 1.3 also takes in release 1.2.1's readout port: `ro_clk`, `ro_data`
+and `ro_frame` take the core reset in `rtl/`, and the bench runs with the
+strict readout receiver of `bench/readout_reset.patch`, which `make
+bench-src` applies to a copy of `tb/`, and with the `readout_reset` case.
 
-Release 1.1 (commit `6954c21`, run R4, `runs/r4_release.rst`) fixed review
-finding B-1 with an aligned state in each link receiver and an alignment
-request (`doc/interface.rst`, Link alignment), and added spare cells to the
-base layers (`doc/integration.rst`, Spare cells). Run D3 ran DRC with the
-kit's extra rules on its layout and found no marker. Releases 1.0 and 1.0.1
-are recorded in `runs/r2_release.rst` and `runs/r3_release.rst`. What stays
-open is listed below.
+Release 1.2.1 (commit `c8294c2`, run R6, `runs/r6_release.rst`) was a revision
+of release 1.2 in metal only, made by the patches in `eco/` and the revision
+stage of `flow/revision.mk` with its own sign-off configuration
+`signoff/skiffwake_eco.toml`. Those files stay in the tree but are outside the
+build and CI from release 1.3 on; they run at commit `c8294c2`
+(`doc/integration.rst`, A fix in metal). Release 1.2 (commit `8d6d0f8`, run
+R5) gated the clocks of register banks that do not load, release 1.1 (commit
+`6954c21`, run R4) added the link alignment and the spare cells, and releases
+1.0 and 1.0.1 are recorded in `runs/r2_release.rst` and `runs/r3_release.rst`.
+What stays open is listed below.
 
-The release 1.2.1 column comes from run R6 at commit `46d6e45`, whose figures equal those of the record run S5, and from the checks that `make signoff` ran around it, unless a row names another run. The release 1.2 column is run R5's at commit `8d6d0f8`, whose
-figures equal those of the record run S4, with the checks that `make
-signoff` ran around it, unless a row names another run. Release 1.1's
-figures stand in `runs/r4_release.rst`. RTL
-freeze was declared at commit `fab8a6c`; the RTL changed after it for a
-reason from a review or a report each time (the delay FIFO's index,
-`585dae4`, the packed delay lines, `2e36059`, the link alignment of release
-1.1, `69838ab` and `d9fae8e`, and the load enables of release 1.2, `145361b`,
-`c38309b` and `d47c6a0`). Release 1.2.1 leaves `rtl/` as it is and patches a
-copy (`eco/01_readout_reset_rtl.patch`).
+The release 1.3 column comes from run R7 at commit `50c3916`, whose figures
+equal those of the record run S6, and from the checks that `make signoff` ran
+around it, unless a row names another run. The release 1.2.1 column is run
+R6's at commit `46d6e45` with the patches of `eco/`, and its records S5 and
+R5, unless a row names another run.
 
-| Target | Specification | Release 1.2.1 (R6) | Release 1.2 (R5) | Run |
+| Target | Specification | Release 1.3 (R7) | Release 1.2.1 (R6) | Run |
 |---|---|---|---|---|
-| Base layers | frozen check with `base_layers`; cells added, removed, resized, moved 0; base-layer masks of both GDS equal | frozen passed on base layers, ports, pins, pin order and outline; 0, 0, 0, 0; every base layer of the flattened GDS equal, and only Via1 to Via4 and Metal2 to Metal5 with their fill differ | n/a | R6, `make revision-compare` |
-| Routing | rerouted nets at most the count derived from the edit; every other net's wiring unchanged, clock nets included | 7 rerouted (goal 7); 69,946 other nets unchanged, 6,425 clock nets among them | n/a | R6, `make revision-wiring` |
-| `ro_clk` through a datapath reset | the new case passes on the patched RTL and both netlists, and fails on release 1.2's RTL | passes on the patched RTL, its synthesized netlist and the final netlist; fails on release 1.2's RTL with 7 readout errors | stops low | R6 bench and `gatesim`, `make revision-case-check` |
-| Recovery and removal at the moved reset pins | met at both corners | recovery +1.543 ns (func, slow), removal +2.227 ns (func, fast) at the least | on the datapath reset | R6, `make revision-reset-timing` |
-| Power, pileup workload | reported; at most 62 mW from release 1.2, typical corner, pads included | **59.7 mW** (59.715): 48.9 mW in core cells and SRAMs, 10.8 mW in the pad cells | **59.7 mW**: 48.9 mW in core cells and SRAMs, 10.8 mW in the pad cells | R6 |
-| Core power by class | reported against release 1.1 | flip-flops 23.4 mW, clock tree 14.8, clock gates and clock muxes 4.8, combinational cells 5.4, hold buffers 0.3, SRAMs 0.2 | flip-flops 23.4 mW, clock tree 14.8, clock gates and clock muxes 4.8, combinational cells 5.5, hold buffers 0.3, SRAMs 0.2 | S5 (`scripts/power_breakdown.py`) |
-| Flip-flop power by unit | reported against release 1.1 | cluster unit 4.0 mW, filter engines 11.8, histogram units 1.7, ADC lanes 3.6, links 0.8, SPI registers 0.9, readout 0.36, the rest 0.3 | cluster unit 4.0 mW, filter engines 11.8, histogram units 1.7, ADC lanes 3.6, links 0.8, SPI registers 0.9, readout 0.35, the rest 0.3 | S5 |
-| Shift power | reported | 51.0 mW in core cells and SRAMs | 51.0 mW in core cells and SRAMs | R6 `make checks` |
-| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | func register paths +0.605 ns slow, +3.269 ns fast; outputs +1.620 ns slow, +1.443 ns fast | func register paths +0.605 ns slow, +3.269 ns fast; outputs +1.633 ns slow, +1.447 ns fast | R6 |
-| Hold | met at both corners | func +0.287 ns slow, +0.102 ns fast | func +0.287 ns slow, +0.102 ns fast | R6 |
-| Shift and capture | setup and hold met | setup +4.881 ns on register paths and +5.493 ns on outputs (slow), hold +0.123 ns (fast) | setup +4.881 ns on register paths and +5.493 ns on outputs (slow), hold +0.123 ns (fast) | R6 |
-| Clock-gate enables | setup and hold at every gate, every mode, both corners | 1,818 gates: least setup +1.992 ns (func, slow), least hold +0.197 ns (fast) | 1,818 gates: least setup +1.992 ns (func, slow), least hold +0.197 ns (fast) | R6 |
-| Timing with the metal fill | every slack above and the clock limits hold with the fill | least setup +0.462 ns (func, slow), +4.549 ns (shift, slow); least hold +0.100 ns (fast) and +0.282 ns (slow), with grounded fill on all nets, clock nets or data nets; no-fill case equal to sign-off to 0.0 ps | least setup +0.462 ns (func, slow), +4.549 ns (shift, slow); least hold +0.100 ns (fast) and +0.282 ns (slow), with grounded fill on all nets, clock nets or data nets | R6, `make fill-timing` |
-| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.205 ns pessimistic, at all three corners | at most 0.001 ns optimistic, 0.205 ns pessimistic, at all three corners | R6, `make views-compare` |
-| Group edges in shift | 10 ns apart at the flops | 12.786 ns closest (slow), 13.505 ns (fast); with the metal fill 12.724 and 13.482 ns | 12.786 ns closest (slow), 13.505 ns (fast); with the metal fill 12.724 and 13.482 ns | R6, `make fill-timing` |
-| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad, flops behind the functional gates included | 2.195 / 0.175 ns slow, 0.939 / 0.090 ns fast; with the metal fill 2.353 / 0.186 and 0.990 / 0.092 ns | 2.183 / 0.164 ns slow, 0.939 / 0.090 ns fast; with the metal fill 2.344 / 0.177 and 0.990 / 0.092 ns | R6, `make fill-timing` |
-| Hold buffers | under 8% of cell area | 1.52% | 1.52% | R6, `make checks` |
-| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.59% VDD, 0.68% VSS | 0.59% VDD, 0.68% VSS | R6 |
-| Static IR drop, pileup workload at 1.25 times | 2% | 0.74% VDD, 0.86% VSS | 0.74% VDD, 0.86% VSS | S5, `make ir-results` |
-| Static IR drop, shift | 2% at 1.25 times its power, now the larger of the two | 1.11% VDD, 1.22% VSS, release 1.2's figure from R5 | 1.11% VDD, 1.22% VSS | R5, `make checks` |
-| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | 400 MS/s, no sample dropped | R6 bench `workload` |
-| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | west 668 sent / 219 dropped, east 670 / 232 | R6 bench `workload` |
-| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | the same runs pass on the patched RTL | worst 76 and 84 cycles in the model; the bench compares the transmitted beats with the model outside the alignment windows and reads `STATUS` at the 156-cycle bound | R6 `make revision-bench-long` (`align`) |
-| Cells | about 33,000; reported against release 1.1 | 51,697 logic cells, buffers and ties aside (53,069 in all), and 1,821 spare cells, one of them now in use | 51,697 logic cells, buffers and ties aside (53,069 in all), and 1,821 spare cells | R6 |
-| Spare cells | groups on a grid of about 150 um and beside each named unit; 1.5 to 2% of the logic cell area | 119 groups, 2.58% of the logic cell area; one buffer of `spare_c08r08` taken by the revision | 119 groups (109 on the 13 x 13 grid, 2 beside the links with 26 flops and 124 gates each, 8 beside units), 2.58% of the logic cell area | R6, `make check-spares` |
-| `MF_TAPS` | 4 to 8, nearest the estimate | 4 | 4 | patched RTL |
-| Pads | 88, sides as planned | south 29, west 26, east 14, north 19, kept from release 1.2 | south 29, west 26, east 14, north 19 | R6 `frozen` |
-| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), kept from release 1.2 | 2038.08 x 2041.20 um at (465.60, 461.16), kept from release 1.1 | R6 `frozen` and goals |
-| Die | pad-limited, 2970 um | 2970 x 2970 um | 2970 x 2970 um | R6 goals |
-| SRAM pairs | apart by what NW.b1 and M2.b need | 1.80 um, base layers kept | 1.80 um | R6 `frozen` |
-| Scan | 8 chains, 2 per group, each group 25% +-5% of flops; every scan flop behind exactly one group gate | 8 chains of 1260, 1261, 1349, 1349, 1354, 1354, 1242 and 1243 flops shifted through, the spare flops on none; 10,412 of 10,412 scan flops reach one group gate, 7,926 of them through a functional gate | 8 chains of 1242 to 1354 flops, groups -3.2, +3.6, +4.0, -4.5%, the spare flops on none; 10,412 of 10,412 scan flops reach one group gate, 7,926 of them through a functional gate | R6 `make checks` |
-| Coverage, mutants | 90% lines and branches; 85% of mutants and 70% of control mutants at a release (26 of 30 and 14 of 20 for release 1.2), by the main bench alone | 99.2% / 97.4%; 27 of 30 (90.0%) and 19 of 20 (95%); the survivors of release 1.2, answered in S4 | 99.2% / 97.4%; 27 of 30 (90.0%) and 19 of 20 (95%); survivors answered in S4 | R6 |
-| Main bench | within 40 s | 39.8 s, ten runs with `readout_reset` (36.0 s in S5) | 36.2 s | R6 |
-| DRC, LVS | clean | main rules clean (591 rules and density), LVS clean | main rules clean (591 rules and density), LVS clean | R6 |
-| DRC, the kit's extra rules | clean | 0 markers (863 rules and density) | 0 markers (863 rules and density) | D5, `make revision-drc-extra` |
-| Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | 0 markers in the strict deck | S5, `make check-antenna-strict` |
+| Charge counted once | every amplitude in exactly one counted sum over both chips | the joined audit of every case finds none counted twice or nowhere; `chain` counts 600 in column 2, `chain_border` 100 in column 0 here and 500 on the neighbor | about 8% of the workload's events counted nowhere; `chain` and `chain_border` fail | R7 bench, `make cases` |
+| `ro_clk` through a datapath reset | the `readout_reset` case passes on the RTL and both netlists | passes on the RTL, the synthesized netlist and the final netlist | passes (release 1.2.1's patched RTL) | R7 bench and `gatesim` |
+| Power, pileup workload | at most 62 mW at the typical corner, pads included | **61.3 mW** (61.315): 50.5 mW in core cells and SRAMs, 10.8 mW in the pad cells | 59.7 mW: 48.9 mW in core cells and SRAMs, 10.8 mW in the pad cells | R7 |
+| Core power by class | reported | flip-flops 23.6 mW, clock tree 15.9, clock gates and clock muxes 4.8, combinational cells 5.6, hold buffers 0.3, SRAMs 0.2 | flip-flops 23.4 mW, clock tree 14.8, clock gates and clock muxes 4.8, combinational cells 5.4, hold buffers 0.3, SRAMs 0.2 | S6 (`scripts/power_breakdown.py`) |
+| Flip-flop power by unit | reported | cluster unit 4.3 mW, filter engines 11.7, histogram units 1.7, ADC lanes 3.6, links 0.8, SPI registers 0.9, readout 0.25, the rest 0.3 | cluster unit 4.0 mW, filter engines 11.8, histogram units 1.7, ADC lanes 3.6, links 0.8, SPI registers 0.9, readout 0.36, the rest 0.3 | S6 |
+| Shift power | reported | 53.5 mW in core cells and SRAMs | 51.0 mW (release 1.2, R5) | R7 `make checks` |
+| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | least +0.629 ns (func, slow, a datapath reset recovery path); register paths +0.660 ns slow, +3.313 ns fast; outputs +1.423 ns slow, +1.367 ns fast | register paths +0.605 ns slow, +3.269 ns fast; outputs +1.620 ns slow, +1.443 ns fast | R7 |
+| Hold | met at both corners | func +0.337 ns slow, +0.109 ns fast | func +0.287 ns slow, +0.102 ns fast | R7 |
+| Shift and capture | setup and hold met | setup +4.001 ns on register paths and +5.425 ns on outputs (slow), hold +0.120 ns (fast) | setup +4.881 ns and +5.493 ns (slow), hold +0.123 ns (fast) | R7 |
+| Clock-gate enables | setup and hold at every gate, every mode, both corners | 1,841 gates: least setup +1.323 ns (func, slow), least hold +0.200 ns (fast) | 1,818 gates: +1.992 ns, +0.197 ns | R7 |
+| Timing with the metal fill | every slack above and the clock limits hold with the fill | least setup +0.368 ns (func, slow), +3.671 ns (shift, slow); least hold +0.113 ns (fast); no-fill case equal to sign-off to 0.0 ps | least setup +0.462 ns, +4.549 ns; least hold +0.100 ns | R7, `make fill-timing` |
+| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.216 ns pessimistic, at all three corners | 0.001 ns optimistic, 0.205 ns pessimistic | R7, `make views-compare` |
+| Group edges in shift | 10 ns apart at the flops | 12.799 ns closest (slow), 13.506 ns (fast); with the metal fill 12.785 and 13.500 ns | 12.786 ns (slow), 13.505 ns (fast); with fill 12.724 and 13.482 ns | R7, `make fill-timing` |
+| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad, flops behind the functional gates included | 2.278 / 0.264 ns slow, 0.976 / 0.120 ns fast; with the metal fill 2.450 / 0.264 and 1.039 / 0.125 ns | 2.195 / 0.175 ns slow, 0.939 / 0.090 ns fast; with fill 2.353 / 0.186 and 0.990 / 0.092 ns | R7, `make fill-timing` |
+| Hold buffers | under 8% of cell area | 1.37% | 1.52% | R7, `make checks` |
+| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.61% VDD, 0.70% VSS | 0.59% VDD, 0.68% VSS | R7 |
+| Static IR drop, pileup workload at 1.25 times | 2% | 0.77% VDD, 0.88% VSS | 0.74% VDD, 0.86% VSS (S5) | S6, `make ir-results` |
+| Static IR drop, shift | 2% at 1.25 times its power, the larger of the two | 0.99% VDD, 1.05% VSS | 1.11% VDD, 1.22% VSS, release 1.2's figure from R5 | R7, `make checks` |
+| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | 400 MS/s | R7 bench `workload` |
+| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | the same | R7 bench `workload` |
+| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | `align` passes | `align` passes | R7 `make bench-long` |
+| Cells | about 33,000; reported | 52,585 logic cells, buffers and ties aside (53,993 in synthesis), and 1,821 spare cells | 51,697 logic cells (53,069 in synthesis), and 1,821 spare cells | R7 |
+| Spare cells | groups on a grid of about 150 um and beside each named unit; 1.5 to 2% of the logic cell area | 119 groups, 2.55% of the logic cell area, every named unit within 80.8 um of a group | 119 groups, 2.58% | R7, `make check-spares` |
+| `MF_TAPS` | 4 to 8, nearest the estimate | 4 | 4 | RTL |
+| Pads | 88, sides as planned | south 29, west 26, east 14, north 19, kept from release 1.2 | the same | R7 `frozen` |
+| Core | frozen outline, 300 um keep-out | 2038.08 x 2041.20 um at (465.60, 461.16), kept from release 1.2 | the same | R7 `frozen` and goals |
+| Die | pad-limited, 2970 um | 2970 x 2970 um | 2970 x 2970 um | R7 goals |
+| Scan | 8 chains, 2 per group, each group 25% +-5% of flops; every scan flop behind exactly one group gate | 8 chains of 1266, 1267, 1355, 1356, 1360, 1361, 1248 and 1249 flops shifted through, the spare flops on none; 10,462 of 10,462 scan flops reach one group gate, 7,948 of them through a functional gate | 8 chains of 1242 to 1354 flops; 10,412 of 10,412 | R7 `make checks` |
+| Coverage, mutants | 90% lines and branches; 85% of mutants and 70% of control mutants at a release, by the main bench alone | 99.2% / 97.4%; 26 of 30 (86.7%) and 19 of 20 (95%); survivors answered in S6 | 99.2% / 97.4%; 27 of 30 and 19 of 20 | R7 |
+| Main bench | within 40 s | 30.7 s, twelve runs (29.1 s in S6) | 39.8 s, ten runs | R7 |
+| DRC, LVS | clean | main rules clean, LVS clean | clean | R7 |
+| DRC, the kit's extra rules | clean | 0 markers (863 rules and density) | 0 markers (D5) | D6, `make drc-extra` |
+| Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck | 0 markers | S6 layout, `make check-antenna-strict` |
 
 ## What is closed and what is open
 
@@ -157,9 +135,9 @@ hold assertion each and a run that shows one failing on a forced enable
 gates (`make check-scan-groups`, seen failing on cut, renamed and tied
 netlists), the tree through the gates with each gate at its flops, the
 frozen check against release 1.1, and the power goal of 62 mW in sign-off.
-For release 1.2.1: the interface's readout port and reset table, review rows
+For release 1.2.1, at commit `c8294c2`: the interface's readout port and reset table, review rows
 RO-1 to RO-4, the RTL and bench patches in `eco/` with the `readout_reset`
-case (failing on release 1.2's RTL, `make revision-case-check` in CI), the
+case (failing on release 1.2's RTL, `make revision-case-check`), the
 revision stage on release 1.2's database with its sum check, the spare
 buffer under the fanout limit, the route of the seven changed nets alone,
 the wiring and base-layer comparisons, each seen failing once
@@ -167,24 +145,41 @@ the wiring and base-layer comparisons, each seen failing once
 reset-pin timing, sign-off of the revised chip with its own configuration and
 goals, the extra-rules DRC D5 (0 markers), the strict antenna deck on the
 revised GDS, and the integration notes' procedure for a fix in metal. For the constraints: run X1 lists every exception of every
-mode with its reason and endpoints.
+mode with its reason and endpoints. For release 1.3: the interface's
+timings and reset values that a test from the pins needs, the specification's
+rule of where an amplitude stops with a case for each kind of stop, review
+rows CS-1 to CS-7, the model and its tests, the joined-run audit that fails on
+an amplitude counted nowhere (seen failing in `make model-test`), the cases
+`chain` and `chain_border` (seen failing on the RTL of release 1.2.1), the
+cluster unit's same-stamp chain and counted non-winners, the readout port of
+release 1.2.1 in `rtl/` with the strict readout receiver in the bench, the
+slew repair of the static test controls, the spare groups after a first
+placement with the ports' nets, the frozen check against release 1.2, and a
+new layout signed off in S6 and R7 with the extra-rules DRC D6.
 
 Open:
 
-- The `readout_reset` case tries the reset just after a frame's last nibble
-  at a falling `ro_clk` edge only, and that frame carries zero counts. `make
-  revision-cases` is a plain comparison of folders and was not seen failing.
-- The main bench of release 1.2.1 took 39.8 s of the 40 s that sign-off
-  allows in R6 (36.0 s in S5), with the tenth run `readout_reset`.
-- Record run S5 failed `power`, `ir` and `goals` on the workload's name; they
-  passed in a run of those checks on the same layout, and R6 passed them all.
-- The extra-rules DRC D5 ran beside the record run S5, not alone, on a GDS
-  that equals R6's but for its creation dates.
-- The new reset wires add coupling to some clock wires: at the slow corner
-  the extracted clock insertion and skew rose by 12 and 11 ps and the
-  readout outputs' setup fell by 13 ps, all within their limits.
-- `make ir-results` and the strict antenna deck ran on the revised layout in
-  S5, not in R6.
+- A chain of targets through several stamps, or one that leaves the chip at
+  a delivered event whose target is a received event, is counted as more
+  than one corrected count: its amplitudes stop at the first event of another
+  stamp, or at that delivered event (CS-4). Only chains of one stamp end in
+  their largest pixel, because a chain through stamps can grow without bound
+  while every event is held a fixed 48 cycles.
+- The workload takes 61.3 mW of the 62 mW goal, 1.6 mW more than release
+  1.2, 1.1 mW of it in the clock tree: every counted event now carries its
+  sum through the window's exit stages.
+- The spare groups are placed at the units' places in a first placement,
+  which the placement proper can move a unit away from. Layout L2 failed the
+  spare check by 9.5 um on the east link; L3 passes with every unit within
+  80.8 um (`runs/l1_release_1_3_layouts.rst`).
+- The strict readout receiver is a patch to the bench (`bench/readout_reset.patch`),
+  applied to a copy by `make bench-src`, because `tb/` stays as it was
+  written. The `readout_reset` case tries the reset just after a frame's last
+  nibble at a falling `ro_clk` edge only, and that frame carries zero counts.
+- D6 and the strict antenna deck ran beside the record run S6, and D6 beside
+  R7 as well, not alone.
+- Mutant 30 of release 1.3's draw (the stagger counter's bit 0 inverted) is
+  answered by an argument in S6, not caught by any run.
 
 - Release 1.2's functional gates each carry two clock inverters behind them,
   which the tree builder adds (1,750 `sg13g2_inv_1` and their leaf drivers),
@@ -227,22 +222,22 @@ Open:
   are covered by RTL assertions (`link_rx`, `link_tx`, and the readout's
   `output_on_falling_edge`), not by a proof, and no run shows those three
   assertions failing on a design that loads at another phase.
-- The spare cells take 2.58% of the logic cell area (2.57% in release 1.1), above the 1.5 to 2% that
+- The spare cells take 2.55% of the logic cell area (2.58% in release 1.2), above the 1.5 to 2% that
   the plan estimated, because a grid of about 150 um over this core holds 109
   groups of the planned contents and the link groups hold twice the link fix
   (`doc/integration.rst`, Spare cells).
 - The `align` case, which holds the B-1, LA-2 and LA-3 checks, runs with the
   long runs (`make bench-long`, part of CI and of `make signoff`), because
-  the nine main bench runs already take 39.9 s of the 40 s that sign-off
-  allows (R4). Its checks are therefore outside the sign-off mutant count. The
+  its 10 s did not fit beside the main bench runs when they took 39.9 s of the
+  40 s that sign-off allows (R4). Its checks are therefore outside the
+  sign-off mutant count. The
   transmitted beats are not compared while a chip's own link is aligning
   after its datapath reset, and for 16 cycles around a realignment
   (`runs/m2_link_alignment.rst`).
-- The nine main bench runs take 36.2 s of the 40 s that sign-off allows
-  in release 1.2 (R5), and took 39.9 s in release 1.1 (R4) and 40.9 s in S3,
-  with a second sign-off beside it. Sign-off passed the bench there with the
-  note that over 40 s makes the gate-level and mutant checks slow.
-- Two mutants of release 1.2's draw survive every bench, because no input
+- The twelve main bench runs take 30.7 s of the 40 s that sign-off allows
+  in R7 (29.1 s in S6); the ten of release 1.2.1 took 39.8 s in R6, and release 1.1's nine
+  took 39.9 s (R4) and 40.9 s in S3, with a second sign-off beside it.
+- Two mutants of the draw (the same in releases 1.2 and 1.3) survive every bench, because no input
   that the specification allows tells them from the design: entry 3 of the
   east receive pool never freed (5), which the arrival spacing and entry
   lifetime never reach, and lane 3's FIFO words left unreset (6), which no
@@ -253,9 +248,9 @@ Open:
   cycles), which CI and `make signoff` run but the sign-off mutant count does
   not. Release 1.1's draw left mutants 6 and 7 and control mutant 104, each
   argued in `runs/m1_surviving_mutants.rst`.
-- The sign-off RTL comparison rests 264 of 33,595 compare points in the
+- The sign-off RTL comparison rests 206 of 33,751 compare points in the
   matched filters and the pileup test's product on random runs, not a proof
-  (R5; 340 of 33,562 in release 1.1).
+  (S6; 264 of 33,595 in release 1.2).
   The flow's equivalence job proves them.
 - The cell count is well above the first estimate, mainly because of the
   cluster unit (B-2).
@@ -273,8 +268,8 @@ Open:
 - The timing models state `rst_n` against its latest end, a bypass mux input
   that no clock captures, so each `rst_n` arc alone is up to 1.6 ns
   pessimistic against its own clock. The models are compared with flat timing
-  at zero input slew only, and the readout outputs read up to 0.205 ns
-  pessimistic (R5).
+  at zero input slew only, and the readout outputs read up to 0.216 ns
+  pessimistic (S6).
 - The clock insertion, skew and group-edge figures of `make checks`, which
   runs before the chip is extracted, come from placement estimates; the
   extracted figures are those of `make fill-timing` in the table.
@@ -291,33 +286,26 @@ synthesis, layout, simulation and equivalence programs named in
 [tools/README.rst](tools/README.rst), OpenROAD, Verilator, KLayout and
 Python 3. `build/` should be a link to a folder outside the checkout.
 
-A full run needs the machine to itself. `make signoff` rebuilds release
-1.2 and checks its database by the release run's sum, applies the revision
-of release 1.2.1, runs the revision's compare checks, the own checks on the
-revised netlist and the long runs on the patched RTL, and signs the revised
-chip off with `signoff/skiffwake_eco.toml` and eight jobs. It then times the
-moved reset pins, writes the views, compares the timing models with flat
-timing and times the chip with its metal fill. In run R6, from a clean checkout on 15 cores and 47 GB, it took 2 h 0 min (13 to release 1.2's GDS, 10 for the revision stage, 16 for the compare checks, own checks and long runs, 60 for sign-off, 4 for the reset-pin timing, 6 for the views and their comparison, 11 for the timing with fill), and peaked at 20.3 GiB in use on the machine, 10.6 GiB in its largest process.
-`make signoff-release-1.2` signs off release 1.2 itself as before: it builds
-release 1.1 from its commit as the start of its frozen check, runs the own
-checks and the whole sign-off, then the views and the fill timing. In run R5, from a clean checkout on 15 cores and 47 GB, it took 1 h 37
-min (11 to the GDS, 10 for release 1.1, 7 for the own checks and the long
-bench, 51 for sign-off, 5 for the views and their comparison, 14 for the
-timing with fill), used 5.0 cores on average, and peaked at 21.5 GiB in use
-on the machine, 11.1 GiB in its largest process.
-`make revision-drc-extra` took 2 h 27 min on release 1.2.1's layout in run
-D5, beside other runs. `make drc-extra`, DRC with the kit's extra rules, took 2 h 14 min on release
-1.2's layout in run D4 (2 h 8 min on release 1.1's in D3), most of it in one
-rule group that runs flat on one core (127 minutes), and peaked at 5.7 GiB in
-its largest process and 15.0 GiB in use on the machine, alone. Do not start a
-second sign-off, DRC, CI or layout run beside either: two full sign-off runs
-beside the extra-rules DRC and a CI run did not fit in 48 GB (runs R1 and C1,
-review item L-7).
+A full run needs the machine to itself. `make signoff` rebuilds the chip,
+builds release 1.2 from its commit as the start of the frozen check, runs the
+own checks and the long runs, signs off with eight jobs, and after SIGNOFF
+PASS writes the views, compares the timing models with flat timing and times
+the chip with its metal fill. In run R7, from a clean checkout on 15 cores and
+47 GB, it took 53 min (25 of them in sign-off), with the extra-rules DRC
+beside it, and peaked at 21.6 GiB in use on the machine, 10.9 GiB in its
+largest process. `make drc-extra`, DRC with the kit's extra rules, took 60
+min on release 1.3's layout in run D6 and 2 h 14 min on release 1.2's in D4,
+most of it in one rule group that runs flat on one core, and peaked at 5.8
+GiB in its largest process. Do not start a second sign-off, DRC, CI or layout
+run beside either: two full sign-off runs beside the extra-rules DRC and a CI
+run did not fit in 48 GB (runs R1 and C1, review item L-7). The metal-only
+revision of release 1.2.1 and its targets run at commit `c8294c2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the exception table's fixture test, bench cases, bench, the long runs, the long mutant run and the forced-enable run, the revision's model tests, cases, case check and bench, flow through placement, floorplan and scan group checks, early sign-off, equivalence. `.ci/run` calls it. |
-| `make bench` | The bench runs through `signoff run --only lock,design,bench` |
+| `make ci` | The test command: model tests, the exception table's fixture test, bench cases, bench, the long runs, the long mutant run and the forced-enable run, flow through placement, floorplan and scan group checks, early sign-off, equivalence. `.ci/run` calls it. |
+| `make bench` | The bench runs through `signoff run --only lock,design,bench,mutants,coverage`, on the bench copy that `make bench-src` makes |
+| `make bench-src` | Copies `tb/` to `build/bench/tb` and applies `bench/readout_reset.patch` |
 | `make model-test` | Tests of the reference model |
 | `make cases` | Regenerates `tests/cases/` from the model |
 | `make synth`, `make floorplan`, `make place` | The flow up to each stage |
@@ -325,7 +313,7 @@ review item L-7).
 | `make early` | `signoff run --early` on the placed DEF |
 | `make equivalence` | RTL against the synthesized netlist, and that against the placed one |
 | `make cts`, `make route`, `make eco`, `make final` | The back-end stages to the GDS, and the pictures of the layout and of the spare groups |
-| `make start` | Builds release 1.1 from commit `6954c21` into `build/start/`, the start layout of the frozen check (about 10 minutes; `make signoff` runs it) |
+| `make start` | Builds release 1.2 from commit `8d6d0f8` into `build/start/`, the start layout of the frozen check (about 10 minutes; `make signoff` runs it) |
 | `make link-fix-size` | Synthesizes `nbr_link` at release 1.0.1 and now, and prints the cells of the link fix by kind |
 | `make checks` | Spare cells, the scan group trace, scan shift, four-state, MBIST gate-level simulations, group edges, clock insertion and skew, shift IR drop |
 | `make check-scan-groups` | Every scan flop's clock traced through the tree and the functional clock gates to exactly one group gate, and every functional gate's test enable on `scan_en` |
@@ -333,18 +321,7 @@ review item L-7).
 | `make check-spares` | The spare cells on the final (else the placed) DEF: kept in place, inputs tied, outputs open, off the chains, a group beside each unit named in the integration notes |
 | `make bench-long` | The counter saturation, sent-count and link alignment (`align`) runs in the simulator |
 | `make bench-long-mutant` | The sent-count run on a copy of the RTL whose east sent counter saturates at 0xFFF7; passes only when the bench catches it |
-| `make signoff` | Release 1.2.1: rebuilds release 1.2, applies the revision, runs its compare checks, the own checks and long runs, the whole sign-off of the revised chip and, if it passes, the reset-pin timing, the views, their comparison and the fill timing of the revised chip (`SIGNOFF_ARGS=--release` or `--record` are passed on) |
-| `make signoff-release-1.2` | Release 1.2's own sign-off, as run in R5 |
-| `make revision-src` | Applies the patches in `eco/` to a copy of the RTL, bench, model and cases in `build/revision/src/` |
-| `make revision-final` | The revision stage on release 1.2's database: the sum check, the edit, the route of the changed nets, the splice, the GDS and the pictures, in `build/revision/` |
-| `make revision-compare` | The count of changed nets against the sign-off goal, the wiring of every other net, and the base layers of both GDS files |
-| `make revision-compare-faults` | Both compare checks on copies with a moved clock wire and a moved Activ shape; passes only when both fail |
-| `make revision-synth` | Synthesis of the patched RTL, the netlist that the revision's `equiv` compares with |
-| `make revision-cases`, `make revision-model-test` | Regenerates the copy's cases and compares them with the patch's; the patched model's tests |
-| `make revision-case-check` | The `readout_reset` case on release 1.2's RTL (must fail through the readout checks) and on the patched RTL (must pass) |
-| `make revision-bench` | The revision's bench runs through `signoff run --only lock,design,bench` |
-| `make revision-reset-timing` | Recovery and removal at the six moved reset pins, from the revision's sign-off run |
-| `make revision-drc-extra` | DRC with the kit's extra rules on the revised chip (about two hours, alone, outside CI) |
+| `make signoff` | Rebuilds the chip, builds the frozen check's start, runs the own checks and long runs, the whole sign-off and, if it passes, the views, their comparison and the fill timing (`SIGNOFF_ARGS=--release` or `--record` are passed on) |
 | `make exception-table` | Every timing exception of every mode with its reason and endpoints, against sign-off's count (`make exception-table-test` on a fixture, in CI) |
 | `make ir-results` | Static IR drop of both workloads at 1x and 1.25x on both rails, with drop maps, on the final database |
 | `make grid-report` | The power grid as built on the final database: straps, via stacks and the tracks a stack takes |
