@@ -39,7 +39,8 @@ Data flow
    * - ``cluster_unit``
      - 1
      - Holds every non-pileup event from age 41 to 55 core cycles, decides its
-       target at age 48 and counts the events at which charge stops at age 56.
+       target at age 48, moves each amplitude to the end of its cluster and
+       counts the events that hold amplitudes at age 57.
        Sliced by pixel column.
    * - ``nbr_link``
      - 2
@@ -162,44 +163,58 @@ The target of each event is decided at age 48:
   that is a local event it is the target, and otherwise the received event is
   ignored on this chip.
 
-A local event whose target is itself is a winner. Every other amplitude goes to
-its target, and moves on only along its own stamp: while its target is a local
-non-winner of the same stamp whose own target is local, it goes on to that
-target's target. It stops at the first event that is not such an event, which
-is a winner, a local event of another stamp, or a delivered event whose target
-is a received event. A received event's amplitude stops at its local target,
-and a local event whose target is a received event adds nothing on this chip.
+A local event whose target is itself is a winner. A local non-winner whose
+target is local, and a received event whose target is local, are senders. A
+local event whose target is a received event is a stop: it adds nothing on this
+chip.
 
-Each local event at which amplitudes stop is counted when it leaves the window
-after age 55: a winner with its own amplitude and those that stop at it, a
-non-winner with those that stop at it alone. The sum, saturated to 4095, is
-counted in corrected memory k at the event's own view and row by bin(sum). Every
+Amplitudes move along the targets to the end of their cluster. Stamps are
+decided in order, all events of one stamp in one cycle. At its decision each
+sender takes a forward event: its target, or, when its target is a sender
+already decided (of an earlier stamp or of its own), the target's forward event.
+If the event so found is more than 7 cycles older than the sender, the sender
+takes its target instead, since the window no longer holds that event. Every
+earlier sender whose forward event is a sender of this stamp then takes that
+sender's forward event, so a forward event is always a winner, a stop, an
+event not yet decided, or the target of a sender that took its target. After
+the decisions of the next stamp, each sender of a stamp moves its amplitude,
+and for a local sender all the amplitudes that have reached it, to its forward
+event. An event not yet decided keeps what reaches it until it moves on itself.
+
+Each local event that holds amplitudes is counted: a winner with its own
+amplitude and all that reached it, a stop with what reached it, and a sender
+with what reached it after it moved its amplitudes, when that is not nothing. The sum, saturated to 4095, is counted
+in corrected memory k at the event's own view and row by bin(sum). Every
 amplitude is therefore counted exactly once, on one chip. The delivered
 neighbors of an edge event are the other row of its own edge column and the
 received events of that side, which both chips hold, so both chips reach the
 same boundary decisions.
 
-Where amplitudes stop
-   A chain of one stamp runs one way across the columns, at most three steps,
-   and all of its events are decided in the same cycle, so it ends in its
-   winner: row 0 with 100, 200 and 300 in columns 0 to 2 at one stamp counts
-   600 in column 2. A chain through several stamps can grow without bound in
-   time while every event is held a fixed 48 cycles, so its amplitudes are
-   counted at the first event of another stamp that they reach, and one
-   cluster can give more than one corrected count: row 0 with 300, 600 and 900
-   in columns 0 to 2 at stamps 10, 11 and 12 (``WINDOW`` 7) counts 1500 in
-   column 2 and 300 in column 1. At a border the other chip never learns what
-   reached a delivered event whose target is a received event, so it is
-   counted at that event: with 200 in column 0 and 100 in column 1 of row 0,
-   and a received column-3 event of 300 at the same stamp, the west chip counts
-   500 and this chip counts 100 in column 0.
+Where amplitudes end
+   A cluster ends in its largest pixel when every piece lies within ``WINDOW``
+   cycles of it, whatever the pieces' stamps and whether they were received:
+   each piece's forward event is then that pixel or an event not yet decided,
+   never one more than 7 cycles older. Row 0 with 300, 600 and 900 in columns 0
+   to 2 at stamps 10, 11 and 12 (``WINDOW`` 7) counts 1800 in column 2. A
+   chain may span more than ``WINDOW`` cycles, because each step spans up to
+   ``WINDOW``; where a sender would reach an event more than 7 cycles older, it
+   stops at its target, which counts it: row 0 with 900 in column 0 at stamp
+   10, 600 in column 1 at stamp 15 and 300 in column 2 at stamp 19 counts 1500
+   in column 0 and 300 in column 1. At a border the other chip never learns
+   what reached a stop, so it is counted at the stop: with 200 in column 0 and
+   100 in column 1 of row 0, and a received column-3 event of 300 at the same
+   stamp, the west chip counts 500 and this chip counts 100 in column 0. A
+   received amplitude goes on like a local one: with 200 in column 0 and 300
+   in column 1 of row 0, and a received column-3 event of 100 at the same stamp
+   whose target is the 200, this chip counts 600 in column 1.
 
-Why 41, 48 and 56 cycles
+Why 41, 48 and 57 cycles
    A received event reaches the window at most 40 cycles after its stamp, so at
-   age 48 every event within a window of 7 has arrived. The target of an event
-   stamped up to 7 cycles after a counted event is decided up to 55 cycles after
-   that event's stamp, so the event is counted at 56. A window of 8 would need a
-   longer hold, which is why 7 is the limit.
+   age 48 every event within a window of 7 has arrived. A piece stamped up to 7
+   cycles after a counted event is decided up to 55 cycles after that event's
+   stamp, and its amplitude moves after the next stamp's decisions, so the
+   event is counted at 57. A window of 8 would need a longer hold, which is why
+   7 is the limit.
 
 Neighbor links
 --------------

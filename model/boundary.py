@@ -2,7 +2,9 @@
 
 from dataclasses import dataclass, field
 
+from . import registers as R
 from .cluster import EAST, WEST
+from .timing import DECIDE_AGE
 
 RESET_MARGIN = 64
 LARGEST_WINDOW = 7
@@ -19,13 +21,14 @@ class Audit:
     disagree: list = field(default_factory=list)
     double: list = field(default_factory=list)
     nowhere: list = field(default_factory=list)
+    split: list = field(default_factory=list)
     arrived_unaligned: list = field(default_factory=list)
     related_unaligned: list = field(default_factory=list)
 
     @property
     def ok(self):
         return not (self.lost or self.phantom or self.disagree or self.double or self.nowhere
-                    or self.arrived_unaligned or self.related_unaligned)
+                    or self.split or self.arrived_unaligned or self.related_unaligned)
 
 
 def global_key(chip, key):
@@ -141,7 +144,42 @@ def audit_pair(west, east):
                 continue
             if global_key(chip, key) not in owners:
                 audit.nowhere.append((key, target))
+
+    # a cluster within one window counted only in its largest pixel
+    for chip in (west, east):
+        for end, pieces in clusters(chip).items():
+            if not checked(end[-1]):
+                continue
+            window = chip.reg(R.WINDOW, end[-1] + DECIDE_AGE) & 7
+            if any(abs(chip.window_events[k].stamp - end[-1]) > window for k in pieces):
+                continue
+            counted = set(chip.decision.members.get(end, []))
+            missing = [k for k in pieces if k not in counted]
+            if missing:
+                audit.split.append((chip.name, end, missing))
     return audit
+
+
+def clusters(chip):
+    """Amplitudes grouped by the winner or stop at the end of their target chain."""
+    events = chip.window_events
+    target = chip.decision.target
+
+    def sender(key):
+        aim = target.get(key)
+        return aim is not None and aim != key and events[aim].local
+
+    found = {}
+    for key, event in events.items():
+        if not event.local and not sender(key):
+            continue
+        if event.local and not (sender(key) or target.get(key) == key):
+            continue
+        end = key
+        while sender(end):
+            end = target[end]
+        found.setdefault(end, []).append(key)
+    return found
 
 
 def join_pair(west, east, rounds=40):

@@ -7,6 +7,10 @@ WEST = -1
 EAST = 4
 SUM_LIMIT = 4095
 
+# An amount moves only to an event at most this many cycles older than the
+# event that sends it; the window holds no older event at that time.
+HOLD = 7
+
 
 @dataclass
 class WindowEvent:
@@ -35,6 +39,7 @@ class Decision:
     target: dict = field(default_factory=dict)
     sums: dict = field(default_factory=dict)
     members: dict = field(default_factory=dict)
+    forward: dict = field(default_factory=dict)
 
     def winners(self):
         return [key for key, target in self.target.items() if target == key and key in self.sums]
@@ -66,10 +71,7 @@ def decide(events, window_of):
     ordered = sorted(events, key=lambda e: e.stamp)
     stamps = [e.stamp for e in ordered]
     decision = Decision()
-    local_events = {}
     for event in ordered:
-        if event.local:
-            local_events[event.key] = event
         near = neighbors(event, ordered, stamps, window_of(event.stamp))
         delivered_max = max([event] + [e for e in near if e.delivered], key=rank)
 
@@ -86,31 +88,88 @@ def decide(events, window_of):
         local_max = max([event] + [e for e in near if e.local], key=rank)
         decision.target[event.key] = local_max.key
 
-    # carry each amplitude to the event that counts it
-    amps = {e.key: e.amp for e in ordered}
-    for key, target in decision.target.items():
-        if target is None or target not in local_events:
-            continue
-        counter = target
-        if key in local_events:
-            counter = carry(decision, local_events, counter, local_events[key].stamp)
-        decision.members.setdefault(counter, []).append(key)
-    for counter, members in decision.members.items():
-        decision.sums[counter] = min(SUM_LIMIT, sum(amps[k] for k in members))
+    route(decision, ordered)
     return decision
 
 
-def carry(decision, local_events, target, stamp):
-    """Event at which a local amplitude of the given stamp stops.
+def route(decision, ordered):
+    """Move every amplitude to the event that counts it.
 
-    It goes on through non-winners of its own stamp whose target is local, and
-    stops at a winner, at an event of another stamp, and at a delivered event
-    whose target is a received event.
+    Stamps are taken in order. At the decision of a stamp each sender (a local
+    non-winner whose target is local, or a received event whose target is
+    local) finds where an amount that reaches it goes: to its target, or, when
+    the target has already sent on, to where the target's amount goes. An event
+    found more than HOLD cycles older than the sender is replaced by the target.
+    Pointers to a sender of this stamp then move on to where it points. The
+    amounts of a stamp move after the decisions of the next stamp: a sender
+    gives its amplitude and all that has reached it to the event it points to.
     """
-    while True:
-        onward = decision.target[target]
-        if onward == target or local_events[target].stamp != stamp:
-            return target
-        if onward not in local_events:
-            return target
-        target = onward
+    events = {e.key: e for e in ordered}
+    local = {key for key, e in events.items() if e.local}
+    target = decision.target
+    forward = decision.forward
+    holding = {key: [] for key in local}
+    pointed = {}
+    groups = {}
+    for event in ordered:
+        groups.setdefault(event.stamp, []).append(event)
+
+    def sender(key):
+        aim = target.get(key)
+        return aim is not None and aim != key and aim in local
+
+    def send(group):
+        moving = []
+        for event in group:
+            if not sender(event.key):
+                continue
+            members = [event.key]
+            if event.local:
+                members += holding[event.key]
+                holding[event.key] = []
+            moving.append((forward[event.key], members))
+        for destination, members in moving:
+            holding[destination] += members
+
+    waiting = None
+    for stamp in sorted(groups):
+        group = groups[stamp]
+        if waiting is not None and waiting[0] < stamp - 1:
+            send(waiting[1])
+            waiting = None
+
+        # decide: the larger event first, so that a target of the same stamp
+        # already points where its amount goes
+        for event in sorted(group, key=rank, reverse=True):
+            if not sender(event.key):
+                continue
+            aim = target[event.key]
+            found = forward[aim] if aim in forward else aim
+            if stamp - events[found].stamp > HOLD:
+                found = aim
+            forward[event.key] = found
+            pointed.setdefault(found, []).append(event.key)
+
+        # pointers to a sender of this stamp move on
+        for event in group:
+            if event.key not in forward:
+                continue
+            onward = forward[event.key]
+            for key in pointed.pop(event.key, []):
+                if forward.get(key) == event.key and key != event.key:
+                    forward[key] = onward
+                    pointed.setdefault(onward, []).append(key)
+
+        if waiting is not None:
+            send(waiting[1])
+        waiting = (stamp, group)
+    if waiting is not None:
+        send(waiting[1])
+
+    amps = {key: e.amp for key, e in events.items()}
+    for key in sorted(local, key=lambda k: (events[k].stamp, events[k].col)):
+        members = ([key] if target.get(key) == key else []) + holding[key]
+        members.sort(key=lambda k: (events[k].stamp, events[k].col, events[k].row))
+        if members:
+            decision.members[key] = members
+            decision.sums[key] = min(SUM_LIMIT, sum(amps[k] for k in members))

@@ -88,3 +88,19 @@ def test_amplitude_counted_nowhere_fails(pair):
         members.append(dropped)
     assert not audit.ok
     assert [key for key, _ in audit.nowhere] == [dropped]
+
+
+def test_cluster_counted_outside_its_largest_pixel_fails(pair):
+    west, east = pair
+    end, piece = next((c, k) for c, m in east.decision.members.items()
+                      for k in m if k != c and k[0] == east.name)
+    members = east.decision.members
+    members[end].remove(piece)
+    members[piece] = [piece]
+    try:
+        audit = audit_pair(west, east)
+    finally:
+        del members[piece]
+        members[end].append(piece)
+    assert not audit.ok
+    assert audit.split == [(east.name, end, [piece])]

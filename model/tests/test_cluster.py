@@ -35,29 +35,59 @@ def test_chain_runs_the_width_of_the_chip():
     assert result == {(0, 0): 1000}
 
 
-def test_chain_that_leaves_its_stamp_stops_at_the_first_other_stamp():
+def test_chain_through_two_stamps_ends_in_its_winner():
     # 100 targets 200 of its own stamp, which targets 300 one stamp later, a
-    # non-winner that gives its own amplitude to 400
+    # non-winner that gives its amplitude to 400
     events = [local(0, 0, 100, 100), local(1, 0, 200, 100), local(2, 1, 300, 101),
               local(3, 1, 400, 101)]
     result, decision = sums(events)
-    assert result == {(2, 1): 300, (3, 1): 700}
-    assert decision.collectors() == [("dut", 2, 1, 101)]
+    assert result == {(3, 1): 1000}
+    assert decision.collectors() == []
 
 
-def test_amplitude_of_another_stamp_stops_at_a_non_winner():
+def test_amplitude_of_an_earlier_stamp_goes_on():
     events = [local(0, 0, 100, 98), local(1, 0, 200, 100), local(2, 0, 300, 100)]
     result, _ = sums(events)
-    assert result == {(1, 0): 100, (2, 0): 500}
+    assert result == {(2, 0): 600}
 
 
-def test_collector_sum_saturates():
+def test_pieces_one_sample_apart_end_in_the_largest_pixel():
+    for late in (102, 103):
+        events = [local(0, 0, 100, 100), local(2, 0, 300, 100), local(1, 0, 200, late)]
+        result, _ = sums(events, window=7)
+        assert result == {(2, 0): 600}
+
+
+def test_amplitude_reaching_a_sender_decided_earlier_goes_on():
+    # 100 targets 300, which has already given its amplitude to 600, and 600 to 1000
+    events = [local(0, 0, 1000, 10), local(2, 0, 300, 11), local(1, 0, 600, 12),
+              local(3, 0, 100, 13)]
+    result, decision = sums(events)
+    assert decision.target[("dut", 3, 0, 13)] == ("dut", 2, 0, 11)
+    assert decision.forward[("dut", 2, 0, 11)] == ("dut", 0, 0, 10)
+    assert result == {(0, 0): 2000}
+
+
+def test_chain_longer_than_the_hold_stops_at_the_target():
+    events = [local(0, 0, 900, 10), local(1, 0, 600, 15), local(2, 0, 300, 19)]
+    result, decision = sums(events, window=7)
+    assert result == {(0, 0): 1500, (1, 0): 300}
+    assert decision.collectors() == [("dut", 1, 0, 15)]
+
+
+def test_sum_of_several_stamps_saturates():
     events = [local(0, 0, 2500, 98), local(0, 1, 2000, 99), local(1, 0, 3000, 100),
               local(2, 0, 3500, 100)]
     result, decision = sums(events, window=4)
     assert decision.target[("dut", 1, 0, 100)] == ("dut", 2, 0, 100)
-    assert result[(1, 0)] == 4095
-    assert result[(2, 0)] == 4095
+    assert result == {(2, 0): 4095}
+
+
+def test_sender_not_counted_still_moves_its_amplitude():
+    events = [local(1, 0, 200), local(2, 0, 300, 101)]
+    events[0].count = False
+    result, _ = sums(events)
+    assert result == {(2, 0): 500}
 
 
 def test_chain_that_leaves_the_chip_stops_at_the_delivered_event():
@@ -67,12 +97,20 @@ def test_chain_that_leaves_the_chip_stops_at_the_delivered_event():
     assert result == {(0, 0): 100}
 
 
-def test_received_amplitude_stops_at_a_local_non_winner():
+def test_received_amplitude_goes_on_past_a_local_sender():
     events = [local(3, 0, 500, 100, delivered=True), local(2, 0, 900, 100),
               remote(EAST, 0, 300, 100)]
     result, decision = sums(events)
     assert decision.target[(EAST, 0, 100)] == ("dut", 3, 0, 100)
-    assert result == {(2, 0): 1400, (3, 0): 300}
+    assert result == {(2, 0): 1700}
+
+
+def test_received_piece_ends_in_the_largest_local_pixel():
+    events = [local(0, 0, 200, 100, delivered=True), local(1, 0, 300, 100),
+              remote(WEST, 0, 100, 100)]
+    result, decision = sums(events)
+    assert decision.target[(WEST, 0, 100)] == ("dut", 0, 0, 100)
+    assert result == {(1, 0): 600}
 
 
 def test_tie_goes_to_smaller_gidx():
