@@ -7,20 +7,10 @@ BENCH_CORES    ?= 8
 PYTHON3        ?= python3
 
 .DEFAULT_GOAL := bench
-.PHONY: bench bench-src model-test cases ci
-
-# Copy the bench and apply its readout reset patch, which makes the readout
-# receiver strict through a datapath reset. The patch must apply exactly.
-bench-src:
-	rm -rf build/bench/tb.new
-	mkdir -p build/bench/tb.new
-	cp tb/*.sv build/bench/tb.new/
-	patch -d build/bench/tb.new -p2 -F0 -N -s --no-backup-if-mismatch < bench/readout_reset.patch
-	rm -rf build/bench/tb
-	mv build/bench/tb.new build/bench/tb
+.PHONY: bench model-test cases ci
 
 # testbench runs on the RTL
-bench: bench-src
+bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(BENCH_CORES) --only $(BENCH_CHECKS) --out $(BENCH_OUT)
 
 # reference model tests

@@ -63,12 +63,12 @@
   "bench": {
     "top": "skiffwake_tb",
     "files": [
-      "build/bench/tb/skiffwake_tb_pkg.sv",
-      "build/bench/tb/adc_driver.sv",
-      "build/bench/tb/link_port.sv",
-      "build/bench/tb/readout_receiver.sv",
-      "build/bench/tb/spi_master.sv",
-      "build/bench/tb/skiffwake_tb.sv"
+      "tb/skiffwake_tb_pkg.sv",
+      "tb/adc_driver.sv",
+      "tb/link_port.sv",
+      "tb/readout_receiver.sv",
+      "tb/spi_master.sv",
+      "tb/skiffwake_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -148,7 +148,7 @@ $(START_ODB):
 # fill follow only a run whose verdict is SIGNOFF PASS, since they read its
 # parasitics and report. SIGNOFF_ARGS can add --record or --release.
 signoff: final $(START_ODB)
-	$(MAKE) --no-print-directory -C $(PROJECT_DIR) bench-src checks bench-long bench-long-mutant
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) checks bench-long bench-long-mutant
 	signoff run $(PROJECT_DIR)/signoff/skiffwake.toml -j 8 $(SIGNOFF_ARGS) --out $(PROJECT_DIR)/build/signoff-full \
 	  > $(PROJECT_DIR)/build/signoff-full.log 2>&1; status=$$?; \
 	  cat $(PROJECT_DIR)/build/signoff-full.log; test $$status -eq 0

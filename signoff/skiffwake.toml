@@ -11,9 +11,9 @@ gds = "build/skiffwake/final.gds"
 # Test mode, kept off the netlists because the stitched chains drive the transmit pads there
 [[extra_bench]]
 top = "skiffwake_tb"
-files = ["build/bench/tb/skiffwake_tb_pkg.sv", "build/bench/tb/adc_driver.sv",
-         "build/bench/tb/link_port.sv", "build/bench/tb/readout_receiver.sv",
-         "build/bench/tb/spi_master.sv", "build/bench/tb/skiffwake_tb.sv"]
+files = ["tb/skiffwake_tb_pkg.sv", "tb/adc_driver.sv",
+         "tb/link_port.sv", "tb/readout_receiver.sv",
+         "tb/spi_master.sv", "tb/skiffwake_tb.sv"]
 plusargs = ["+test=testmode"]
 
 # Power from the workload run, fed at the four core supply pads of each rail,

@@ -68,13 +68,10 @@ module skiffwake_tb;
   longint last_sync_edge = -1;
   longint release_edge = -1;
 
-  // Reset windows that relax the output checks
+  // Chip reset window that relaxes the output checks
   bit     chip_reset_window = 1;
   longint chip_window_end = -1;
-  bit     dp_reset_window = 0;
-  longint dp_window_end = -1;
   bit     first_release_done = 0;
-  wire    reset_window = chip_reset_window | dp_reset_window;
 
   // Test mode window, which ends one cycle after the pin falls
   bit     test_window = 0;
@@ -163,8 +160,9 @@ module skiffwake_tb;
 
   readout_receiver u_readout (
     .clk_core        (clk_core),
+    .core_edge       (core_edge),
     .edge_time_ps    (edge_time_ps),
-    .reset_window    (reset_window),
+    .reset_window    (chip_reset_window),
     .scan_window     (scan_window),
     .ro_clk          (ro_clk),
     .ro_frame        (ro_frame),
@@ -202,8 +200,6 @@ module skiffwake_tb;
       chip_reset_window = 0;
       first_release_done = 1;
     end
-    if (dp_reset_window && dp_window_end >= 0 && index >= dp_window_end)
-      dp_reset_window = 0;
     if (test_window && test_window_end >= 0 && index >= test_window_end)
       test_window = 0;
   endfunction
@@ -266,14 +262,6 @@ module skiffwake_tb;
     at_edge(command_edge);
     if (test_mode !== 1'b0)
       fail($sformatf("SPI access at cycle %0d in test mode", command_edge));
-    if (!read && address == AddrCtrl && rises == 32) begin
-      if (write_data[0]) begin
-        dp_reset_window = 1;
-        dp_window_end = -1;
-      end else if (dp_reset_window) begin
-        dp_window_end = command_edge + SpiCycles + SettleCycles;
-      end
-    end
     u_spi.transfer(read, address, write_data, read_data, half_period, rises);
     command_edge += SpiCycles;
   endtask
@@ -286,7 +274,6 @@ module skiffwake_tb;
     sync_target = -1;
     chip_reset_window = 1;
     chip_window_end = -1;
-    dp_reset_window = 0;
     command_edge += cycles;
     at_edge(command_edge);
     rst_n = 1'b1;
