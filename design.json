@@ -86,7 +86,9 @@
       "+test=memory",
       "+test=readout_reset",
       "+test=chain",
-      "+test=chain_border"
+      "+test=chain_border",
+      "+test=cluster_stamps",
+      "+test=cluster_received"
     ]
   },
   "spec": "doc/plan.rst",

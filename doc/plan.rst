@@ -170,22 +170,27 @@ chip.
 
 Amplitudes move along the targets to the end of their cluster. Stamps are
 decided in order, all events of one stamp in one cycle. At its decision each
-sender takes a forward event: its target, or, when its target is a sender
-already decided (of an earlier stamp or of its own), the target's forward event.
-If the event so found is more than 7 cycles older than the sender, the sender
-takes its target instead, since the window no longer holds that event. Every
-earlier sender whose forward event is a sender of this stamp then takes that
-sender's forward event, so a forward event is always a winner, a stop, an
-event not yet decided, or the target of a sender that took its target. After
-the decisions of the next stamp, each sender of a stamp moves its amplitude,
-and for a local sender all the amplitudes that have reached it, to its forward
-event. An event not yet decided keeps what reaches it until it moves on itself.
+sender takes a forward event. It starts from its target. A target of an earlier
+stamp that is a sender is replaced by that target's forward event, unless that
+event is more than 7 cycles older than the sender, since the window no longer
+holds it. Then, while the event so found is a sender of the sender's own stamp,
+it is replaced by that sender's forward event. Every earlier sender whose
+forward event is a sender of this stamp then takes that sender's forward event,
+so a forward event is always a winner, a stop, an event not yet decided, or the
+target of a sender that kept its target. After the decisions of the next stamp,
+each sender of a stamp moves its amplitude, and for a local sender all the
+amplitudes that have reached it, to its forward event. An event not yet decided
+keeps what reaches it until it moves on itself. Every event takes part whatever
+its count flag. The flag decides only whether the event that holds amplitudes
+is counted, so amplitudes held by an event whose flag is 0 are not counted
+anywhere.
 
 Each local event that holds amplitudes is counted: a winner with its own
 amplitude and all that reached it, a stop with what reached it, and a sender
 with what reached it after it moved its amplitudes, when that is not nothing. The sum, saturated to 4095, is counted
 in corrected memory k at the event's own view and row by bin(sum). Every
-amplitude is therefore counted exactly once, on one chip. The delivered
+amplitude that reaches a counted event is therefore counted exactly once, on
+one chip. The delivered
 neighbors of an edge event are the other row of its own edge column and the
 received events of that side, which both chips hold, so both chips reach the
 same boundary decisions.
@@ -213,8 +218,10 @@ Why 41, 48 and 57 cycles
    age 48 every event within a window of 7 has arrived. A piece stamped up to 7
    cycles after a counted event is decided up to 55 cycles after that event's
    stamp, and its amplitude moves after the next stamp's decisions, so the
-   event is counted at 57. A window of 8 would need a longer hold, which is why
-   7 is the limit.
+   event holds all its amplitudes at 57. The pipeline keeps every sum until
+   age 62, and the corrected memory is written two cycles later, well inside
+   the 100 cycles that the view ring allows. A window of 8 would need a longer
+   hold, which is why 7 is the limit.
 
 Neighbor links
 --------------

@@ -41,7 +41,7 @@ class Variant:
     fifo_span: int = 40
     mbist_cycles: int = 5130
     raw_write_delay: int = 8
-    corrected_write_delay: int = 6
+    corrected_write_delay: int = 7
 
 
 NOMINAL = Variant()

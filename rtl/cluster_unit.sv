@@ -37,12 +37,19 @@ module cluster_unit (
 );
 
   // Pipeline, by the age of the decided event: at 48 the group leaders are
-  // taken, at 49 the row and column maxima, at 50 the targets, at 51 the
-  // update amounts, and at 52 the amounts are added into the target sums.
-  // Counted events leave at age 60.
+  // taken, at 49 the row and column maxima, at 50 the targets and at 51 the
+  // forward events. At 53, after the next stamp's forward events, each
+  // sender's amount is merged with the others of its stamp by destination,
+  // and at 54 it is added into the destination's sum. Counted events leave at
+  // age 62.
 
   // window index of the decided event when its leaders are taken
   localparam int CENTER = 7;
+
+  // Forward events are a column and a stamp distance, the sender's stamp minus
+  // the event's, as a 5-bit two's complement number.
+  localparam int FWD = 7;
+  localparam int SOURCES = 6;
 
   logic [3:0]  accept;
   logic [3:0]  fifo_valid;
@@ -68,7 +75,11 @@ module cluster_unit (
   logic [3:0]  dec_row;
   logic [3:0]  dec_delivered;
   logic [11:0] dec_amp [4];
-  logic [11:0] con_amp [4];
+
+  logic [1:0]  look_sender [4];
+  logic [2*FWD-1:0] look_fwd [4];
+  logic [1:0]  dlook_sender [4];
+  logic [2*FWD-1:0] dlook_fwd [4];
 
   logic [3:0]  winner;
   logic [3:0]  to_own;
@@ -77,30 +88,40 @@ module cluster_unit (
   logic [3:0]  to_right;
   logic [3:0]  to_right_row;
 
-  // Events of one stamp are decided in one cycle. A non-winner with a local
-  // target passes on what same-stamp neighbors give it, so a chain of one
-  // stamp runs across the columns in the amount stage and only its last
-  // event's target takes the total.
-  logic [3:0]  same_left;
-  logic [3:0]  same_right;
-  logic [3:0]  passes;
-  logic [3:0]  same_left_q;
-  logic [3:0]  same_right_q;
-  logic [3:0]  passes_q;
-  logic [3:0]  through_left;
-  logic [3:0]  through_right;
-  logic [13:0] chain_right [4];
-  logic [13:0] chain_left [4];
-  logic [13:0] send_amount [4];
+  // Senders of one stamp that target each other are decided in one cycle, and
+  // such a chain runs one way, at most three steps. Each column's forward
+  // event is found in three rounds that follow those links.
+  logic [3:0]     sender;
+  logic [3:0]     sender_q;
+  logic [3:0]     add_q;
+  logic [1:0]     target_col_q [4];
+  logic [3:0]     target_row_q;
+  logic [3:0]     target_pos_q [4];
+  logic [7:0]     pos_q [4];
+  logic [7:0]     dpos_q [4];
+  logic [3:0]     link;
+  logic [1:0]     link_col [4];
+  logic [FWD-1:0] found [4];
+  logic [FWD-1:0] node [4];
+  logic [FWD-1:0] node_1 [4];
+  logic [FWD-1:0] node_2 [4];
+  logic [FWD-1:0] node_3 [4];
+  logic [FWD-1:0] forward [4];
+  logic [4*FWD-1:0] bc_fwd;
 
+  logic [SOURCES-1:0] src_valid;
+  logic [11:0]        src_amount [SOURCES];
+  logic [FWD-1:0]     src_fwd [SOURCES];
+  logic [SOURCES-1:0] land_valid;
+  logic [1:0]         land_col [SOURCES];
+  logic [3:0]         land_pos [SOURCES];
+  logic [11:0]        land_amount [SOURCES];
+
+  logic [1:0]  rx_decided;
   logic [1:0]  rx_max_valid [2];
   logic [23:0] rx_max_amp [2];
   logic [1:0]  rx_any_valid;
   logic [11:0] rx_any_amp [2];
-  logic [1:0]  rx_hit;
-  logic [1:0]  rx_hit_row;
-  logic [11:0] rx_con_amp [2];
-  logic [1:0]  rx_dec_valid;
 
   // hand accepted edge events to the transmitters in their stamp cycle
   assign west_tx_valid = accept[0];
@@ -111,6 +132,21 @@ module cluster_unit (
   assign east_tx_row = local_row[3];
   assign east_tx_amp = local_amp[47:36];
   assign east_tx_stamp = cycle;
+
+  // find the event that an amount reaching a target at window index pos goes
+  // to, from the target's own forward event when it has already sent on
+  function automatic logic [FWD-1:0] resolve(input logic [1:0] col, input logic [3:0] pos,
+                                             input logic sent, input logic [FWD-1:0] onward);
+    logic signed [5:0] distance;
+    logic signed [5:0] beyond;
+
+    distance = 6'(signed'({1'b0, pos})) - 6'sd7;
+    beyond = distance + 6'(signed'(onward[4:0]));
+    if (sent && pos > 4'(CENTER) && beyond <= 6'sd7) begin
+      return {onward[6:5], beyond[4:0]};
+    end
+    return {col, distance[4:0]};
+  endfunction
 
   for (genvar c = 0; c < 4; c++) begin : g_col
 
@@ -158,9 +194,19 @@ module cluster_unit (
       .out_delivered (fifo_delivered[c])
     );
 
-    logic [2:0]  upd_valid;
-    logic [11:0] upd_pos;
-    logic [35:0] upd_amount;
+    logic [SOURCES-1:0] port_valid;
+    logic [4*SOURCES-1:0] port_pos;
+    logic [12*SOURCES-1:0] port_amount;
+    logic        send_valid;
+    logic [11:0] send_amount;
+    logic [FWD-1:0] send_fwd;
+
+    // give each merged amount to the column it lands in
+    for (genvar i = 0; i < SOURCES; i++) begin : g_port
+      assign port_valid[i] = land_valid[i] & (land_col[i] == 2'(c));
+      assign port_pos[4*i +: 4] = land_pos[i];
+      assign port_amount[12*i +: 12] = land_amount[i];
+    end
 
     cluster_window #(
       .EDGE (EDGE)
@@ -187,20 +233,37 @@ module cluster_unit (
       .dcol_valid    (dcol_valid[c]),
       .dcol_row      (dcol_row[c]),
       .dcol_amp      (dcol_amp[c]),
+      .look_pos      (pos_q[c]),
+      .look_sender   (look_sender[c]),
+      .look_fwd      (look_fwd[c]),
+      .dlook_pos     (dpos_q[c]),
+      .dlook_sender  (dlook_sender[c]),
+      .dlook_fwd     (dlook_fwd[c]),
       .dec_valid     (dec_valid[c]),
       .dec_row       (dec_row[c]),
       .dec_amp       (dec_amp[c]),
       .dec_delivered (dec_delivered[c]),
       .dec_winner    (winner[c]),
-      .con_amp       (con_amp[c]),
-      .upd_valid     (upd_valid),
-      .upd_pos       (upd_pos),
-      .upd_amount    (upd_amount),
+      .res_add       (add_q[c]),
+      .res_sender    (sender_q[c]),
+      .res_fwd       (forward[c]),
+      .bc_valid      (sender_q),
+      .bc_fwd        (bc_fwd),
+      .send_valid    (send_valid),
+      .send_amount   (send_amount),
+      .send_fwd      (send_fwd),
+      .land_valid    (port_valid),
+      .land_pos      (port_pos),
+      .land_amount   (port_amount),
       .out_valid     (win_valid[c]),
       .out_row       (win_row[c]),
       .out_sum       (win_sum[12*c +: 12]),
       .out_view      (win_view[6*c +: 6])
     );
+
+    assign src_valid[c] = send_valid;
+    assign src_amount[c] = send_amount;
+    assign src_fwd[c] = send_fwd;
 
     logic        remote_valid;
     logic [11:0] remote_amp;
@@ -244,216 +307,93 @@ module cluster_unit (
       .to_right_row  (to_right_row[c])
     );
 
-    logic [1:0] from_left;
-    logic [1:0] from_own;
-    logic [1:0] from_right;
-    logic [1:0] from_left_q;
-    logic [1:0] from_own_q;
-    logic [1:0] from_right_q;
-    logic [7:0] pos_q;
+    logic [1:0] target_col;
+    logic       target_row;
+    logic [3:0] target_pos;
 
-    // collect the contributions aimed at each row of this column
-    for (genvar r = 0; r < 2; r++) begin : g_row
-      assign from_left[r] = HAS_LEFT & to_right[LEFT] & (to_right_row[LEFT] == 1'(r));
-      assign from_own[r] = to_own[c] & (dec_row[c] != 1'(r));
-      assign from_right[r] = HAS_RIGHT & to_left[RIGHT] & (to_left_row[RIGHT] == 1'(r));
-    end
+    // locate the target: column, row and window index
+    assign sender[c] = to_own[c] | to_left[c] | to_right[c];
+    assign target_col = to_left[c] ? 2'(LEFT) : to_right[c] ? 2'(RIGHT) : 2'(c);
+    assign target_row = to_left[c] ? to_left_row[c] : to_right[c] ? to_right_row[c] : !dec_row[c];
+    assign target_pos = max_pos[target_col][4*target_row +: 4];
 
-    // note a target of the same stamp, which is the neighbor's decided event
-    assign same_left[c] = HAS_LEFT & to_left[c]
-                        & (max_pos[LEFT][4*col_row[LEFT] +: 4] == 4'(CENTER));
-    assign same_right[c] = HAS_RIGHT & to_right[c]
-                         & (max_pos[RIGHT][4*col_row[RIGHT] +: 4] == 4'(CENTER));
-    assign passes[c] = to_own[c] | to_left[c] | to_right[c];
-
-    always_ff @(posedge clk_col[c] or negedge rst_n) begin
-      if (!rst_n) begin
-        from_left_q <= '0;
-        from_own_q <= '0;
-        from_right_q <= '0;
-        same_left_q[c] <= 1'b0;
-        same_right_q[c] <= 1'b0;
-        passes_q[c] <= 1'b0;
-      end else begin
-        from_left_q <= from_left;
-        from_own_q <= from_own;
-        from_right_q <= from_right;
-        same_left_q[c] <= same_left[c];
-        same_right_q[c] <= same_right[c];
-        passes_q[c] <= passes[c];
-      end
-    end
-
-    // take what same-stamp neighbors pass through this event
-    assign through_left[c] = HAS_LEFT & same_right_q[LEFT] & passes_q[c];
-    assign through_right[c] = HAS_RIGHT & same_left_q[RIGHT] & passes_q[c];
-
-    // Sum the chains from each side separately. A chain of one stamp runs one
-    // way, so an event that passes rightward never takes a leftward chain.
-    if (HAS_LEFT) begin : g_chain_right
-      assign chain_right[c] = {2'b0, con_amp[c]} + (through_left[c] ? chain_right[LEFT] : 14'd0);
-    end else begin : g_chain_right_start
-      assign chain_right[c] = {2'b0, con_amp[c]};
-    end
-
-    if (HAS_RIGHT) begin : g_chain_left
-      assign chain_left[c] = {2'b0, con_amp[c]} + (through_right[c] ? chain_left[RIGHT] : 14'd0);
-    end else begin : g_chain_left_start
-      assign chain_left[c] = {2'b0, con_amp[c]};
-    end
-
-    assign send_amount[c] = chain_right[c] + (through_right[c] ? chain_left[RIGHT] : 14'd0);
-
-    // Keep the row maxima only in a cycle that can send a contribution here:
-    // a decision in this column or a neighbor, or of the received pool at an edge.
+    // Register the choice, and the row maxima that a decision of this column
+    // or a neighbor can target, since forward events are found a cycle later.
     logic pos_load;
 
     if (EDGE) begin : g_pos_edge
-      assign pos_load = dec_valid[LEFT] | dec_valid[c] | dec_valid[RIGHT] | rx_dec_valid[SIDE];
+      assign pos_load = dec_valid[LEFT] | dec_valid[c] | dec_valid[RIGHT] | rx_decided[SIDE];
     end else begin : g_pos_inner
       assign pos_load = dec_valid[LEFT] | dec_valid[c] | dec_valid[RIGHT];
     end
 
+    logic       sender_r;
+    logic       add_r;
+    logic [1:0] target_col_r;
+    logic       target_row_r;
+    logic [3:0] target_pos_r;
+    logic [7:0] pos_r;
+    logic [7:0] dpos_r;
+
     always_ff @(posedge clk_col[c] or negedge rst_n) begin
       if (!rst_n) begin
-        pos_q <= '0;
+        sender_r <= 1'b0;
+        add_r <= 1'b0;
+      end else begin
+        sender_r <= sender[c];
+        add_r <= sender[c] | winner[c];
+      end
+    end
+
+    always_ff @(posedge clk_col[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        target_col_r <= '0;
+        target_row_r <= 1'b0;
+        target_pos_r <= '0;
+      end else if (sender[c]) begin
+        target_col_r <= target_col;
+        target_row_r <= target_row;
+        target_pos_r <= target_pos;
+      end
+    end
+
+    always_ff @(posedge clk_col[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        pos_r <= '0;
+        dpos_r <= '0;
       end else if (pos_load) begin
-        pos_q <= max_pos[c];
+        pos_r <= max_pos[c];
+        dpos_r <= dmax_pos[c];
       end
     end
 
-    logic [2:0]  next_valid;
-    logic [11:0] next_pos;
-    logic [15:0] next_total [3];
-    logic [1:0]  land_left;
-    logic [1:0]  land_right;
+    assign sender_q[c] = sender_r;
+    assign add_q[c] = add_r;
+    assign target_col_q[c] = target_col_r;
+    assign target_row_q[c] = target_row_r;
+    assign target_pos_q[c] = target_pos_r;
+    assign pos_q[c] = pos_r;
+    assign dpos_q[c] = dpos_r;
 
-    // A contribution to a same-stamp event that passes it on does not land
-    assign land_left = from_left_q & {2{!through_left[c]}};
-    assign land_right = from_right_q & {2{!through_right[c]}};
+    // Resolve the target into a forward event. One that is an event of the
+    // same stamp is followed in the rounds below.
+    assign found[c] = resolve(target_col_q[c], target_pos_q[c],
+                              look_sender[target_col_q[c]][target_row_q[c]],
+                              look_fwd[target_col_q[c]][FWD*target_row_q[c] +: FWD]);
+    assign link[c] = sender_q[c] & (found[c][4:0] == 5'd0);
+    assign link_col[c] = found[c][6:5];
 
-    if (EDGE) begin : g_edge
+    assign node[c] = sender_q[c] ? found[c] : {2'(c), 5'd0};
+    assign forward[c] = node_3[c];
+    assign bc_fwd[FWD*c +: FWD] = node_3[c];
 
-      logic [1:0] rx_hit_q;
-      logic [1:0] same_q;
-      logic [7:0] dpos_q;
-      logic [1:0] merge;
-      logic [1:0] apart;
+  end
 
-      // note where a received event lands
-      always_ff @(posedge clk_col[c] or negedge rst_n) begin
-        if (!rst_n) begin
-          rx_hit_q <= '0;
-        end else begin
-          rx_hit_q <= {rx_hit[SIDE] & rx_hit_row[SIDE], rx_hit[SIDE] & !rx_hit_row[SIDE]};
-        end
-      end
-
-      // note whether that event is also the row maximum, only while the pool decides
-      always_ff @(posedge clk_col[c] or negedge rst_n) begin
-        if (!rst_n) begin
-          same_q <= '0;
-          dpos_q <= '0;
-        end else if (rx_dec_valid[SIDE]) begin
-          dpos_q <= dmax_pos[c];
-          for (int r = 0; r < 2; r++) begin
-            same_q[r] <= max_pos[c][4*r +: 4] == dmax_pos[c][4*r +: 4];
-          end
-        end
-      end
-
-      /* verilator lint_off SYNCASYNCNET */
-      delivered_pos_hold: assert property (@(posedge clk_col[c]) disable iff (!rst_n)
-        !rx_dec_valid[SIDE] |=> $stable({dpos_q, same_q}))
-        else $error("cluster unit took delivered positions of column %0d without a pool decision", c);
-      /* verilator lint_on SYNCASYNCNET */
-
-      // fold a received contribution into the row update when both hit one event
-      assign merge = rx_hit_q & same_q;
-      assign apart = rx_hit_q & ~same_q;
-
-      always_comb begin
-        for (int r = 0; r < 2; r++) begin
-          next_valid[r] = land_left[r] | from_own_q[r] | land_right[r] | merge[r];
-          next_total[r] = (land_left[r] ? {2'b0, send_amount[LEFT]} : 16'd0)
-                        + (from_own_q[r] ? {2'b0, send_amount[c]} : 16'd0)
-                        + (land_right[r] ? {2'b0, send_amount[RIGHT]} : 16'd0)
-                        + (merge[r] ? {4'b0, rx_con_amp[SIDE]} : 16'd0);
-        end
-        next_valid[2] = |apart;
-        next_pos = {apart[0] ? dpos_q[3:0] : dpos_q[7:4], pos_q};
-        next_total[2] = {4'b0, rx_con_amp[SIDE]};
-      end
-
-    end else begin : g_inner_update
-
-      logic unused_dmax;
-
-      assign unused_dmax = ^{dmax_valid[c], dmax_amp[c], dmax_pos[c], dec_delivered[c],
-                             dcol_valid[c], dcol_row[c], dcol_amp[c]};
-
-      always_comb begin
-        for (int r = 0; r < 2; r++) begin
-          next_valid[r] = land_left[r] | from_own_q[r] | land_right[r];
-          next_total[r] = (land_left[r] ? {2'b0, send_amount[LEFT]} : 16'd0)
-                        + (from_own_q[r] ? {2'b0, send_amount[c]} : 16'd0)
-                        + (land_right[r] ? {2'b0, send_amount[RIGHT]} : 16'd0);
-        end
-        next_valid[2] = 1'b0;
-        next_pos = {4'd0, pos_q};
-        next_total[2] = '0;
-      end
-
-    end
-
-    // Register the amounts, clamped to 4095 like the sums they feed, so that
-    // the window adds only one operand to the stored sum. Each position and
-    // amount loads only with its valid bit.
-    always_ff @(posedge clk_col[c] or negedge rst_n) begin
-      if (!rst_n) begin
-        upd_valid <= '0;
-      end else begin
-        upd_valid <= next_valid;
-      end
-    end
-
-    always_ff @(posedge clk_col[c] or negedge rst_n) begin
-      if (!rst_n) begin
-        upd_pos <= '0;
-        upd_amount <= '0;
-      end else begin
-        for (int u = 0; u < 3; u++) begin
-          if (next_valid[u]) begin
-            upd_pos[4*u +: 4] <= next_pos[4*u +: 4];
-            upd_amount[12*u +: 12] <= (next_total[u] > 16'd4095) ? 12'd4095 : next_total[u][11:0];
-          end
-        end
-      end
-    end
-
-    // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
-    /* verilator lint_off SYNCASYNCNET */
-
-    // check that positions and amounts hold without a contribution
-    for (genvar u = 0; u < 3; u++) begin : g_update_check
-      update_hold: assert property (@(posedge clk_col[c]) disable iff (!rst_n)
-        !upd_valid[u] |-> $stable({upd_pos[4*u +: 4], upd_amount[12*u +: 12]}))
-        else $error("cluster unit loaded update %0d of column %0d without a contribution", u, c);
-    end
-
-    if (EDGE) begin : g_pos_check
-      pos_hold: assert property (@(posedge clk_col[c]) disable iff (!rst_n)
-        !(dec_valid[LEFT] || dec_valid[c] || dec_valid[RIGHT] || rx_dec_valid[SIDE])
-        |=> $stable(pos_q))
-        else $error("cluster unit took row maxima of column %0d without a decision", c);
-    end else begin : g_pos_check
-      pos_hold: assert property (@(posedge clk_col[c]) disable iff (!rst_n)
-        !(dec_valid[LEFT] || dec_valid[c] || dec_valid[RIGHT]) |=> $stable(pos_q))
-        else $error("cluster unit took row maxima of column %0d without a decision", c);
-    end
-
-    /* verilator lint_on SYNCASYNCNET */
-
+  // follow same-stamp links, one step per round
+  for (genvar c = 0; c < 4; c++) begin : g_link
+    assign node_1[c] = link[c] ? node[link_col[c]] : node[c];
+    assign node_2[c] = link[c] ? node_1[link_col[c]] : node_1[c];
+    assign node_3[c] = link[c] ? node_2[link_col[c]] : node_2[c];
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_side
@@ -467,6 +407,8 @@ module cluster_unit (
     logic        dec_rx_valid;
     logic        dec_rx_row;
     logic [11:0] dec_rx_amp;
+    logic        hit;
+    logic        hit_row;
 
     // take the received events of this side
     if (s == 0) begin : g_west
@@ -510,28 +452,175 @@ module cluster_unit (
       .local_valid (dcol_valid[COL]),
       .local_row   (dcol_row[COL]),
       .local_amp   (dcol_amp[COL]),
-      .hit         (rx_hit[s]),
-      .hit_row     (rx_hit_row[s])
+      .hit         (hit),
+      .hit_row     (hit_row)
     );
 
-    logic [11:0] con_amp_q;
+    logic           hit_q;
+    logic           hit_row_q;
+    logic [11:0]    hit_amount_q;
+    logic [3:0]     hit_pos_q;
+    logic [FWD-1:0] target_fwd;
+    logic [FWD-1:0] rx_found;
 
-    // keep the amplitude of a decided entry for the contribution cycle
+    assign rx_decided[s] = dec_rx_valid;
+
+    // register a received event that has a local target
     always_ff @(posedge clk_col[COL] or negedge rst_n) begin
       if (!rst_n) begin
-        con_amp_q <= '0;
-      end else if (dec_rx_valid) begin
-        con_amp_q <= dec_rx_amp;
+        hit_q <= 1'b0;
+      end else begin
+        hit_q <= hit;
       end
     end
 
-    assign rx_con_amp[s] = con_amp_q;
-    assign rx_dec_valid[s] = dec_rx_valid;
+    always_ff @(posedge clk_col[COL] or negedge rst_n) begin
+      if (!rst_n) begin
+        hit_row_q <= 1'b0;
+        hit_amount_q <= '0;
+        hit_pos_q <= '0;
+      end else if (hit) begin
+        hit_row_q <= hit_row;
+        hit_amount_q <= dec_rx_amp;
+        hit_pos_q <= dmax_pos[COL][4*hit_row +: 4];
+      end
+    end
+
+    // find its forward event, through a local event of the same stamp when
+    // the target or its forward event is one
+    assign rx_found = resolve(2'(COL), hit_pos_q, dlook_sender[COL][hit_row_q],
+                              dlook_fwd[COL][FWD*hit_row_q +: FWD]);
+    assign target_fwd = (rx_found[4:0] == 5'd0) ? node_3[rx_found[6:5]] : rx_found;
+
+    logic           wait_valid;
+    logic [11:0]    wait_amount;
+    logic [FWD-1:0] wait_fwd;
+    logic           ready_valid;
+    logic [11:0]    ready_amount;
+    logic [FWD-1:0] ready_fwd;
+
+    // Hold the decided event for two cycles, so that it sends with the local
+    // senders of its stamp. A forward event that the next stamp decides as a
+    // sender is replaced by that sender's forward event.
+    always_ff @(posedge clk_col[COL] or negedge rst_n) begin
+      if (!rst_n) begin
+        wait_valid <= 1'b0;
+        ready_valid <= 1'b0;
+      end else begin
+        wait_valid <= hit_q;
+        ready_valid <= wait_valid;
+      end
+    end
+
+    always_ff @(posedge clk_col[COL] or negedge rst_n) begin
+      if (!rst_n) begin
+        wait_amount <= '0;
+        wait_fwd <= '0;
+      end else if (hit_q) begin
+        wait_amount <= hit_amount_q;
+        wait_fwd <= target_fwd;
+      end
+    end
+
+    always_ff @(posedge clk_col[COL] or negedge rst_n) begin
+      if (!rst_n) begin
+        ready_amount <= '0;
+        ready_fwd <= '0;
+      end else if (wait_valid) begin
+        ready_amount <= wait_amount;
+        if (wait_fwd[4:0] == 5'h1F && sender_q[wait_fwd[6:5]]) begin
+          ready_fwd <= {bc_fwd[FWD*wait_fwd[6:5] + 5 +: 2],
+                        5'h1F + bc_fwd[FWD*wait_fwd[6:5] +: 5]};
+        end else begin
+          ready_fwd <= wait_fwd;
+        end
+      end
+    end
+
+    assign src_valid[4+s] = ready_valid;
+    assign src_amount[4+s] = ready_amount;
+    assign src_fwd[4+s] = ready_fwd;
 
     /* verilator lint_off SYNCASYNCNET */
-    con_amp_hold: assert property (@(posedge clk_col[COL]) disable iff (!rst_n)
-      !dec_rx_valid |=> $stable(con_amp_q))
-      else $error("cluster unit took a pool amplitude without a pool decision");
+    received_hold: assert property (@(posedge clk_col[COL]) disable iff (!rst_n)
+      !src_valid[4+s] |-> $stable(src_amount[4+s]))
+      else $error("cluster unit moved a received amplitude that was not ready");
+    /* verilator lint_on SYNCASYNCNET */
+
+  end
+
+  logic [SOURCES-1:0] first;
+  logic [11:0]        total [SOURCES];
+
+  // Merge the senders of one stamp by destination, so that every destination
+  // takes one amount. The lowest source of a destination carries the sum.
+  always_comb begin
+    for (int i = 0; i < SOURCES; i++) begin
+      logic [14:0] sum;
+
+      first[i] = src_valid[i];
+      sum = '0;
+      for (int j = 0; j < SOURCES; j++) begin
+        if (src_valid[j] && src_fwd[j] == src_fwd[i]) begin
+          if (j < i) begin
+            first[i] = 1'b0;
+          end else begin
+            sum = sum + 15'(src_amount[j]);
+          end
+        end
+      end
+      total[i] = (sum > 15'd4095) ? 12'd4095 : sum[11:0];
+    end
+  end
+
+  for (genvar i = 0; i < SOURCES; i++) begin : g_land
+
+    // clock each source's landing with the column it comes from
+    localparam int GROUP = (i < 4) ? i : (i == 4) ? 0 : 3;
+
+    logic        valid_q;
+    logic [1:0]  col_q;
+    logic [3:0]  index_q;
+    logic [11:0] amount_q;
+
+    // register the merged amount with the window index it lands at
+    always_ff @(posedge clk_col[GROUP] or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= first[i];
+      end
+    end
+
+    always_ff @(posedge clk_col[GROUP] or negedge rst_n) begin
+      if (!rst_n) begin
+        col_q <= '0;
+        index_q <= '0;
+        amount_q <= '0;
+      end else if (first[i]) begin
+        col_q <= src_fwd[i][6:5];
+        index_q <= src_fwd[i][3:0] ^ 4'b1000;
+        amount_q <= total[i];
+      end
+    end
+
+    assign land_valid[i] = valid_q;
+    assign land_col[i] = col_q;
+    assign land_pos[i] = index_q;
+    assign land_amount[i] = amount_q;
+
+    // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
+    /* verilator lint_off SYNCASYNCNET */
+
+    // check that a sender's forward event lies within the stages that hold sums
+    source_reach: assert property (@(posedge clk_col[GROUP]) disable iff (!rst_n)
+      src_valid[i] |-> (src_fwd[i][4] == src_fwd[i][3]))
+      else $error("cluster unit source %0d sends beyond the stages that hold sums", i);
+
+    land_hold: assert property (@(posedge clk_col[GROUP]) disable iff (!rst_n)
+      !land_valid[i] |-> $stable({land_col[i], land_pos[i], land_amount[i]}))
+      else $error("cluster unit loaded landing %0d without an amount", i);
+
     /* verilator lint_on SYNCASYNCNET */
 
   end

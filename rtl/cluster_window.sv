@@ -24,15 +24,28 @@ module cluster_window #(
   output logic        dcol_valid,
   output logic        dcol_row,
   output logic [11:0] dcol_amp,
+  input  logic [7:0]  look_pos,
+  output logic [1:0]  look_sender,
+  output logic [13:0] look_fwd,
+  input  logic [7:0]  dlook_pos,
+  output logic [1:0]  dlook_sender,
+  output logic [13:0] dlook_fwd,
   output logic        dec_valid,
   output logic        dec_row,
   output logic [11:0] dec_amp,
   output logic        dec_delivered,
   input  logic        dec_winner,
-  output logic [11:0] con_amp,
-  input  logic [2:0]  upd_valid,
-  input  logic [11:0] upd_pos,
-  input  logic [35:0] upd_amount,
+  input  logic        res_add,
+  input  logic        res_sender,
+  input  logic [6:0]  res_fwd,
+  input  logic [3:0]  bc_valid,
+  input  logic [27:0] bc_fwd,
+  output logic        send_valid,
+  output logic [11:0] send_amount,
+  output logic [6:0]  send_fwd,
+  input  logic [5:0]  land_valid,
+  input  logic [23:0] land_pos,
+  input  logic [71:0] land_amount,
   output logic        out_valid,
   output logic        out_row,
   output logic [11:0] out_sum,
@@ -41,15 +54,26 @@ module cluster_window #(
 
   // Index k of the shift register holds the event of age 41 + k. Indices 0 to
   // 14 form the window around index 7, which is decided. The group leaders are
-  // registered at index 8, the row and column maxima at 9, the targets at 10
-  // and the update amounts at 11, so a contribution found at index p lands at
-  // p + 4 and a counted event leaves from index 19 (age 60).
+  // registered at index 8, the row and column maxima at 9, where the target is
+  // found, and the forward event is found at 10. A sender's sum is read at 12
+  // and lands one cycle later at index 13 plus its forward distance, which
+  // reaches indices 5 to 20. A counted event leaves from index 21 (age 62).
   localparam int SPAN = 15;
   localparam int CENTER = 7;
   localparam int GROUP = 8;
-  localparam int LAG = 4;
+  localparam int LAG = 5;
   localparam int DECIDE = CENTER + 2;
-  localparam int LAST = SPAN + LAG;
+  localparam int RESOLVE = DECIDE + 1;
+  localparam int READ = RESOLVE + 2;
+  localparam int LAST = SPAN + LAG + 1;
+  localparam int PORTS = 6;
+  localparam int FWD = 7;
+
+  // Forward events are kept while the event can still be a target, up to
+  // index 17, since a target found at window index p sits at p + 3 when its
+  // forward event is looked up.
+  localparam int FIRST_FWD = RESOLVE + 1;
+  localparam int LAST_FWD = SPAN + 2;
 
   function automatic int gt_length(input int distance);
     return (distance == GROUP - 1) ? 1 : SPAN - distance;
@@ -92,8 +116,14 @@ module cluster_window #(
   logic [SPAN-1:0]    in_window;
   logic [11:0]        cur_sum [LAG:LAST-1];
   logic [11:0]        next_sum [LAG+1:LAST];
-  logic [11:0]        new_sum [3];
+  logic [11:0]        new_sum [PORTS];
   logic [12:0]        own_total;
+  logic [LAST_FWD:SPAN]   late_q;
+  logic [LAST_FWD:FIRST_FWD] sender_q;
+  logic [FWD-1:0]     fwd_q [FIRST_FWD:LAST_FWD];
+  logic [FWD-1:0]     fwd_next [FIRST_FWD:LAST_FWD];
+  logic               add_q;
+  logic [LAST_FWD:FIRST_FWD] holds;
 
   // compare the new event with the seven events ahead of it
   always_comb begin
@@ -177,15 +207,19 @@ module cluster_window #(
           view_q[k] <= view_q[k-1];
         end
       end
-      for (int k = LAG + 1; k <= DECIDE + 1; k++) begin
+      for (int k = LAG + 1; k <= READ; k++) begin
         if (valid_q[k-1]) begin
           sum_q[k] <= next_sum[k];
         end
       end
 
-      for (int k = DECIDE + 2; k <= LAST; k++) begin
+      for (int k = READ + 1; k <= LAST; k++) begin
         if (kept_q[k-1]) begin
           sum_q[k] <= next_sum[k];
+        end
+      end
+      for (int k = DECIDE + 2; k <= LAST; k++) begin
+        if (kept_q[k-1]) begin
           view_q[k] <= view_q[k-1];
         end
       end
@@ -458,50 +492,149 @@ module cluster_window #(
   assign dec_row = row_q[DECIDE];
   assign dec_amp = amp_q[DECIDE];
   assign dec_delivered = deliv_q[DECIDE];
-  assign con_amp = amp_q[DECIDE+1];
 
-  // Add the registered amounts into the target sums. A sum holds only what
-  // other events give, and a winner adds its own amplitude in the cycle after
-  // its decision, so that a non-winner keeps what stopped at it. Indices 15 to
-  // 19 exist only to catch contributions to an event in its last window cycle.
+  // keep the valid bits of the last two stages that hold forward events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_q <= '0;
+    end else begin
+      late_q <= {late_q[LAST_FWD-1:SPAN], valid_q[SPAN-1]};
+    end
+  end
+
+  // tell which forward stages hold an event
+  for (genvar k = FIRST_FWD; k <= LAST_FWD; k++) begin : g_holds
+    if (k < SPAN) begin : g_window
+      assign holds[k] = valid_q[k];
+    end else begin : g_late
+      assign holds[k] = late_q[k];
+    end
+  end
+
+  // A stored forward event that is a sender resolved in this cycle moves on to
+  // that sender's forward event. The event at index k lies 10 - k stamps from
+  // the resolved one, which is the distance that marks such a pointer.
+  always_comb begin
+    for (int k = FIRST_FWD; k <= LAST_FWD; k++) begin
+      logic [1:0] col;
+      logic [4:0] here;
+
+      col = fwd_q[k][6:5];
+      here = 5'(RESOLVE - k);
+      fwd_next[k] = fwd_q[k];
+      if (fwd_q[k][4:0] == here && bc_valid[col]) begin
+        fwd_next[k] = {bc_fwd[FWD*col + 5 +: 2], here + bc_fwd[FWD*col +: 5]};
+      end
+    end
+  end
+
+  // move sender flags and forward events with their events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_q <= 1'b0;
+      sender_q <= '0;
+      for (int k = FIRST_FWD; k <= LAST_FWD; k++) begin
+        fwd_q[k] <= '0;
+      end
+    end else begin
+      if (valid_q[RESOLVE]) begin
+        add_q <= res_add;
+        sender_q[FIRST_FWD] <= res_sender;
+        fwd_q[FIRST_FWD] <= res_fwd;
+      end
+      for (int k = FIRST_FWD + 1; k <= LAST_FWD; k++) begin
+        if (holds[k-1]) begin
+          sender_q[k] <= sender_q[k-1];
+          fwd_q[k] <= fwd_next[k-1];
+        end
+      end
+    end
+  end
+
+  // look up whether each row maximum of the last decision has sent on, and where to
+  function automatic logic [FWD:0] look(input logic [3:0] pos);
+    logic [FWD:0] found;
+
+    found = '0;
+    for (int k = FIRST_FWD; k <= LAST_FWD; k++) begin
+      if (pos == 4'(k - 3)) begin
+        found = {sender_q[k], fwd_q[k]};
+      end
+    end
+    return found;
+  endfunction
+
+  for (genvar r = 0; r < 2; r++) begin : g_look
+    logic [FWD:0] row_found;
+    logic [FWD:0] delivered_found;
+
+    assign row_found = look(look_pos[4*r +: 4]);
+    assign look_sender[r] = row_found[FWD];
+    assign look_fwd[FWD*r +: FWD] = row_found[FWD-1:0];
+
+    if (EDGE) begin : g_delivered_look
+      assign delivered_found = look(dlook_pos[4*r +: 4]);
+    end else begin : g_no_delivered_look
+      logic unused_dlook;
+
+      assign unused_dlook = ^dlook_pos[4*r +: 4];
+      assign delivered_found = '0;
+    end
+    assign dlook_sender[r] = delivered_found[FWD];
+    assign dlook_fwd[FWD*r +: FWD] = delivered_found[FWD-1:0];
+  end
+
+  // hand a sender's sum to the merge
+  assign send_valid = valid_q[READ] & sender_q[READ];
+  assign send_amount = sum_q[READ];
+  assign send_fwd = fwd_q[READ];
+
+  // Add the landing amounts into the sums. A sum holds only what other events
+  // give until the cycle after the decision, when winners and senders add
+  // their own amplitude. A sender's sum is cleared once it has been read, and
+  // what reaches it later stays there. Indices 15 to 20 exist only to catch
+  // amounts for events that have left the window.
   always_comb begin
     cur_sum[LAG] = '0;
     for (int k = LAG + 1; k < LAST; k++) begin
       cur_sum[k] = sum_q[k];
     end
+    if (send_valid) begin
+      cur_sum[READ] = '0;
+    end
 
-    for (int u = 0; u < 3; u++) begin
+    for (int u = 0; u < PORTS; u++) begin
       logic [11:0] picked;
       logic [12:0] total;
 
       picked = '0;
       for (int k = LAG; k < LAST; k++) begin
-        if (upd_pos[4*u +: 4] == 4'(k - LAG)) begin
+        if (land_pos[4*u +: 4] == 4'(k - LAG)) begin
           picked = cur_sum[k];
         end
       end
 
-      total = {1'b0, picked} + {1'b0, upd_amount[12*u +: 12]};
+      total = {1'b0, picked} + {1'b0, land_amount[12*u +: 12]};
       new_sum[u] = total[12] ? 12'd4095 : total[11:0];
     end
 
     for (int k = LAG; k < LAST; k++) begin
       next_sum[k+1] = cur_sum[k];
-      for (int u = 0; u < 3; u++) begin
-        if (upd_valid[u] && upd_pos[4*u +: 4] == 4'(k - LAG)) begin
+      for (int u = 0; u < PORTS; u++) begin
+        if (land_valid[u] && land_pos[4*u +: 4] == 4'(k - LAG)) begin
           next_sum[k+1] = new_sum[u];
         end
       end
     end
 
-    own_total = {1'b0, next_sum[DECIDE+2]} + {1'b0, winner_q[DECIDE+1] ? amp_q[DECIDE+1] : 12'd0};
-    next_sum[DECIDE+2] = own_total[12] ? 12'd4095 : own_total[11:0];
+    own_total = {1'b0, next_sum[READ]} + {1'b0, add_q ? amp_q[READ-1] : 12'd0};
+    next_sum[READ] = own_total[12] ? 12'd4095 : own_total[11:0];
   end
 
-  // Only the low view bit travels with the event. It leaves 60 cycles after its
+  // Only the low view bit travels with the event. It leaves 62 cycles after its
   // stamp and a view lasts 64 cycles unless a sync realigns the counter, so the
   // event belongs to the current view or the one before. A non-winner leaves
-  // as a count when some amplitude stopped at it.
+  // as a count when it holds amplitudes.
   assign out_valid = kept_q[LAST] & (winner_q[LAST] | (sum_q[LAST] != '0));
   assign out_row = row_q[LAST];
   assign out_sum = sum_q[LAST];
@@ -524,15 +657,15 @@ module cluster_window #(
     && (~valid_q[DECIDE+1:1] & (view_q[DECIDE+1:1] ^ $past(view_q[DECIDE+1:1]))) == '0)
     else $error("cluster window moved a count or view flag into an empty stage");
 
-  // check that sums load with valid events and, past the decision, with winners
+  // check that sums load with valid events and, past the read, with counted ones
   for (genvar k = LAG + 1; k <= LAST; k++) begin : g_sum_check
-    if (k <= DECIDE + 1) begin : g_window
+    if (k <= READ) begin : g_window
       sum_hold: assert property (@(posedge clk) disable iff (!rst_n)
         !valid_q[k] |-> $stable(sum_q[k]))
         else $error("cluster window loaded the sum of empty stage %0d", k);
     end else begin : g_exit
       sum_hold: assert property (@(posedge clk) disable iff (!rst_n)
-        !kept_q[k] |-> $stable({sum_q[k], view_q[k]}))
+        !kept_q[k] |-> $stable({sum_q[k], (k > DECIDE + 1) ? view_q[k] : 1'b0}))
         else $error("cluster window loaded the sum of stage %0d without a counted event", k);
     end
   end
@@ -559,6 +692,29 @@ module cluster_window #(
   max_hold: assert property (@(posedge clk) disable iff (!rst_n)
     max_valid == 2'b00 |-> $stable({max_amp, max_pos, col_row, col_amp}))
     else $error("cluster window loaded maxima without a valid leader");
+
+  // check that forward events move only with their events
+  for (genvar k = FIRST_FWD; k <= LAST_FWD; k++) begin : g_forward_check
+    forward_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !holds[k] |-> $stable({sender_q[k], fwd_q[k]}))
+      else $error("cluster window moved a forward event into empty stage %0d", k);
+  end
+
+  add_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    !valid_q[RESOLVE+1] |-> $stable(add_q))
+    else $error("cluster window took an own-amplitude flag without a decided event");
+
+  // check that amounts land only on events, and never on a sender being read
+  for (genvar u = 0; u < PORTS; u++) begin : g_land_check
+    land_on_event: assert property (@(posedge clk) disable iff (!rst_n)
+      land_valid[u] && int'(land_pos[4*u +: 4]) + LAG < SPAN
+      |-> valid_q[int'(land_pos[4*u +: 4]) + LAG])
+      else $error("cluster window landed amount %0d on an empty stage", u);
+
+    land_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+      land_valid[u] && int'(land_pos[4*u +: 4]) + LAG == READ |-> !send_valid)
+      else $error("cluster window landed amount %0d on a sender in its read cycle", u);
+  end
 
   /* verilator lint_on SYNCASYNCNET */
 

@@ -157,7 +157,7 @@ def build_expected(case, log):
                 f"{audit.received} received, {audit.unaligned} to an unaligned receiver, "
                 f"{audit.unchecked} near a reset, lost {len(audit.lost)}, "
                 f"disagree {len(audit.disagree)}, double {len(audit.double)}, "
-                f"nowhere {len(audit.nowhere)}")
+                f"nowhere {len(audit.nowhere)}, split {len(audit.split)}")
             if not audit.ok:
                 raise ModelError(f"{case.name}: boundary audit failed: {audit}")
     if case.verify is not None:
@@ -1978,25 +1978,26 @@ CHAIN_VIEW = 1152
 CHAIN_THRESHOLDS = (100, 300, 450, 550, 700, 900, 1100)
 
 
-def chain_settings():
+def chain_settings(window=4):
     """Filter output equal to y, a baseline that holds, and thresholds around the sums."""
     return ([(R.mf_coef(0), 1)] + [(R.mf_coef(index), 0) for index in range(1, TAPS)]
             + [(R.MF_SHIFT, 0), (R.TRIG, 50), (R.BL_CFG, 0x0004), (R.PILEUP_SEP, 0),
-               (R.WINDOW, 4)]
+               (R.WINDOW, window)]
             + [(R.bin_th(index), value) for index, value in enumerate(CHAIN_THRESHOLDS, 1)])
 
 
-def chain_script():
+def chain_script(window=4, views=1):
     script = Script()
-    pattern_end = startup(script, settings=chain_settings())
+    pattern_end = startup(script, settings=chain_settings(window))
     script.wait(SETTLE)
     first_sync = script.cursor
     script.view_sync()
     script.stream_start()
 
-    # drain the view that holds the clusters
-    script.wait_until(first_sync + CHAIN_VIEW)
-    script.view_sync()
+    # drain the views that hold the clusters
+    for index in range(1, views + 1):
+        script.wait_until(first_sync + index * CHAIN_VIEW)
+        script.view_sync()
     counter_checks(script, (R.LINK_SENT_W, R.LINK_RECV_W))
     script.wait_frames(0)
     script.end()
@@ -2007,11 +2008,19 @@ def chain_adc(script, pattern_end, first_sync, heights):
     """Flat input with the given spikes on one row-0 edge per cluster."""
     adc = new_adc(script, 3000, baseline=CHAIN_LEVEL)
     adc.pattern(0, adc_edge_at_cycle(pattern_end))
-    first = adc.next_edge(0, adc_edge_at_cycle(first_sync + 150))
-    for index in range(CHAIN_CLUSTERS):
-        for pixel, height in heights:
-            adc.add_spike(pixel, first + index * CHAIN_SPACING, height)
+    chain_group(adc, first_sync + 150, [(pixel, height, 0) for pixel, height in heights])
     return adc
+
+
+def chain_group(adc, cycle, pieces):
+    """Ten clusters from the first row-0 edge after cycle.
+
+    A piece is (pixel, height, late), with late counted in row-0 edges.
+    """
+    first = adc.next_edge(0, adc_edge_at_cycle(cycle))
+    for index in range(CHAIN_CLUSTERS):
+        for pixel, height, late in pieces:
+            adc.add_spike(pixel, first + index * CHAIN_SPACING + 2 * late, height)
 
 
 def case_chain():
@@ -2032,6 +2041,30 @@ def case_chain_border():
                 audit=True, extra_cycles=3000)
 
 
+def case_cluster_stamps():
+    # Every lane carries row 0 on the same edges, so one row-0 edge later is
+    # two ADC edges, and the late piece is stamped 2 or 3 cycles after the others.
+    script, pattern_end, first_sync = chain_script(window=7, views=2)
+    adc = chain_adc(script, pattern_end, first_sync, ())
+
+    # column 1 late, then column 0 late, one view each
+    chain_group(adc, first_sync + 150, ((0, 100, 0), (4, 300, 0), (2, 200, 1)))
+    chain_group(adc, first_sync + CHAIN_VIEW + 150, ((2, 200, 0), (4, 300, 0), (0, 100, 1)))
+    return Case("cluster_stamps", "row 0 clusters of 100, 200 and 300 with one piece "
+                "a row-0 edge late, links idle", script, adc=adc, extra_cycles=3000)
+
+
+def case_cluster_received():
+    # The west chip's pixel 6 peaks on the same edge as pixels 0 and 2 here,
+    # so the received 100 has the stamp of the delivered 200.
+    script, pattern_end, first_sync = chain_script()
+    adc = chain_adc(script, pattern_end, first_sync, ((0, 200), (2, 300)))
+    west = chain_adc(script, pattern_end, first_sync, ((6, 100),))
+    return Case("cluster_received", "row 0 chain of 200 and 300 at one stamp that a received "
+                "100 joins through the delivered event", script, adc=adc,
+                neighbors={WEST: west}, audit=True, extra_cycles=3000)
+
+
 # ----------------------------------------------------------------------
 RUNS = {
     "workload": case_workload,
@@ -2048,6 +2081,8 @@ RUNS = {
     "readout_reset": case_readout_reset,
     "chain": case_chain,
     "chain_border": case_chain_border,
+    "cluster_stamps": case_cluster_stamps,
+    "cluster_received": case_cluster_received,
     "saturation": case_saturation,
     "link_count": case_link_count,
 }
