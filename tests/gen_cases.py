@@ -2044,12 +2044,22 @@ def case_chain_border():
 def case_cluster_stamps():
     # Every lane carries row 0 on the same edges, so one row-0 edge later is
     # two ADC edges, and the late piece is stamped 2 or 3 cycles after the others.
-    script, pattern_end, first_sync = chain_script(window=7, views=2)
+    script, pattern_end, first_sync = chain_script(window=7, views=4)
     adc = chain_adc(script, pattern_end, first_sync, ())
 
     # column 1 late, then column 0 late, one view each
     chain_group(adc, first_sync + 150, ((0, 100, 0), (4, 300, 0), (2, 200, 1)))
     chain_group(adc, first_sync + CHAIN_VIEW + 150, ((2, 200, 0), (4, 300, 0), (0, 100, 1)))
+
+    # The early 200 points to the 300 before the 300 is decided, so the 100
+    # that targets the 200 must follow the 300 on to the 400 in its own cycle.
+    chain_group(adc, first_sync + 2 * CHAIN_VIEW + 150,
+                ((2, 200, 0), (0, 100, 1), (4, 300, 1), (6, 400, 1)))
+
+    # The 500 would reach the 900 about nine cycles back, so it stops at the 700,
+    # and the 300 of its stamp follows it there.
+    chain_group(adc, first_sync + 3 * CHAIN_VIEW + 150,
+                ((6, 900, 0), (4, 700, 2), (2, 500, 4), (0, 300, 4)))
     return Case("cluster_stamps", "row 0 clusters of 100, 200 and 300 with one piece "
                 "a row-0 edge late, links idle", script, adc=adc, extra_cycles=3000)
 

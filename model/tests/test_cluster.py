@@ -203,3 +203,24 @@ def test_pair_of_chips_counts_each_amplitude_once():
     assert west_decision.sums == {("w", 3, 0, 100): 300}
     assert west_decision.target[("w", 2, 0, 100)] == ("w", 3, 0, 100)
     assert east_decision.sums == {("e", 0, 0, 101): 1450}
+
+
+def test_forward_event_of_the_own_stamp_is_followed():
+    # 100 targets 200, which pointed to the 300 before the 300 was decided;
+    # the 300 sends to the 400 in the same cycle as the 100 is decided
+    events = [local(1, 0, 200, 9), local(0, 0, 100, 10), local(2, 0, 300, 10),
+              local(3, 0, 400, 10)]
+    result, decision = sums(events, window=7)
+    assert decision.forward[("dut", 0, 0, 10)] == ("dut", 3, 0, 10)
+    assert result == {(3, 0): 1000}
+
+
+def test_cut_comes_before_the_same_stamp_step():
+    # the 500 finds the 900 eight cycles older and keeps its target, the 700;
+    # the 300 of its stamp follows it there
+    events = [local(3, 0, 900, 2), local(2, 0, 700, 5), local(1, 0, 500, 10),
+              local(0, 0, 300, 10)]
+    result, decision = sums(events, window=7)
+    assert decision.forward[("dut", 1, 0, 10)] == ("dut", 2, 0, 5)
+    assert decision.forward[("dut", 0, 0, 10)] == ("dut", 2, 0, 5)
+    assert result == {(3, 0): 1600, (2, 0): 800}
