@@ -86,9 +86,7 @@
       "+test=memory",
       "+test=readout_reset",
       "+test=chain",
-      "+test=chain_border",
-      "+test=cluster_stamps",
-      "+test=cluster_received"
+      "+test=chain_border"
     ]
   },
   "spec": "doc/plan.rst",

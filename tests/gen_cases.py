@@ -927,9 +927,24 @@ def case_boundary():
     for index in range(1, views + 1):
         script.wait_until(first_sync + index * view)
         script.view_sync()
+
+    # Directed clusters follow on quiet inputs, with the registers of the chain
+    # cases: four views at WINDOW 7, then one at WINDOW 4 for a received piece.
+    for address, value in chain_settings(7):
+        script.spi_write(address, value)
+    directed = first_sync + -(-(script.cursor - first_sync) // 64) * 64
+    script.wait_until(directed)
+    script.view_sync()
+    for index in range(1, 5):
+        script.wait_until(directed + index * CHAIN_VIEW)
+        script.view_sync()
+    script.spi_write(R.WINDOW, 4)
+    received = script.cursor + 64
+    script.wait_until(directed + 4 * CHAIN_VIEW + 2048)
+    script.view_sync()
     counter_checks(script)
     script.spi_read(R.STATUS)
-    script.wait_frames(views)
+    script.wait_frames(views + 6)
     script.end()
 
     k0 = first_sync + 2
@@ -975,7 +990,28 @@ def case_boundary():
         for kind in kinds:
             for _ in range(int(4.0 * duration_us)):
                 deposit(kind, left, right, int(rng.integers(0, 2)))
-    return Case("boundary", "full edge load with shared charge across both borders", script,
+
+    # Pieces a row-0 edge apart end in the largest pixel whichever comes late,
+    # so column 2 counts 600 and nothing else.
+    dut = chips["dut"]
+    chain_group(dut, directed + 150, ((0, 100, 0), (4, 300, 0), (2, 200, 1)))
+    chain_group(dut, directed + CHAIN_VIEW + 150, ((2, 200, 0), (4, 300, 0), (0, 100, 1)))
+
+    # The early 200 points to the 300 before the 300 is decided, so the 100
+    # that targets the 200 must follow the 300 on to the 400 in its own cycle.
+    chain_group(dut, directed + 2 * CHAIN_VIEW + 150,
+                ((2, 200, 0), (0, 100, 1), (4, 300, 1), (6, 400, 1)))
+
+    # The 500 would reach the 900 about nine cycles back, so it stops at the 700,
+    # and the 300 of its stamp follows it there.
+    chain_group(dut, directed + 3 * CHAIN_VIEW + 150,
+                ((6, 900, 0), (4, 700, 2), (2, 500, 4), (0, 300, 4)))
+
+    # A received 100 targets the delivered 200, which gives it on to the 300.
+    chain_group(dut, received + 150, ((0, 200, 0), (2, 300, 0)))
+    chain_group(chips["west"], received + 150, ((6, 100, 0),))
+    return Case("boundary", "full edge load with shared charge across both borders, then "
+                "directed clusters whose pieces differ in stamp or arrive over a link", script,
                 adc=chips["dut"], neighbors={WEST: chips["west"], EAST: chips["east"]},
                 audit=True, extra_cycles=4000)
 
@@ -2041,40 +2077,6 @@ def case_chain_border():
                 audit=True, extra_cycles=3000)
 
 
-def case_cluster_stamps():
-    # Every lane carries row 0 on the same edges, so one row-0 edge later is
-    # two ADC edges, and the late piece is stamped 2 or 3 cycles after the others.
-    script, pattern_end, first_sync = chain_script(window=7, views=4)
-    adc = chain_adc(script, pattern_end, first_sync, ())
-
-    # column 1 late, then column 0 late, one view each
-    chain_group(adc, first_sync + 150, ((0, 100, 0), (4, 300, 0), (2, 200, 1)))
-    chain_group(adc, first_sync + CHAIN_VIEW + 150, ((2, 200, 0), (4, 300, 0), (0, 100, 1)))
-
-    # The early 200 points to the 300 before the 300 is decided, so the 100
-    # that targets the 200 must follow the 300 on to the 400 in its own cycle.
-    chain_group(adc, first_sync + 2 * CHAIN_VIEW + 150,
-                ((2, 200, 0), (0, 100, 1), (4, 300, 1), (6, 400, 1)))
-
-    # The 500 would reach the 900 about nine cycles back, so it stops at the 700,
-    # and the 300 of its stamp follows it there.
-    chain_group(adc, first_sync + 3 * CHAIN_VIEW + 150,
-                ((6, 900, 0), (4, 700, 2), (2, 500, 4), (0, 300, 4)))
-    return Case("cluster_stamps", "row 0 clusters of 100, 200 and 300 with one piece "
-                "a row-0 edge late, links idle", script, adc=adc, extra_cycles=3000)
-
-
-def case_cluster_received():
-    # The west chip's pixel 6 peaks on the same edge as pixels 0 and 2 here,
-    # so the received 100 has the stamp of the delivered 200.
-    script, pattern_end, first_sync = chain_script()
-    adc = chain_adc(script, pattern_end, first_sync, ((0, 200), (2, 300)))
-    west = chain_adc(script, pattern_end, first_sync, ((6, 100),))
-    return Case("cluster_received", "row 0 chain of 200 and 300 at one stamp that a received "
-                "100 joins through the delivered event", script, adc=adc,
-                neighbors={WEST: west}, audit=True, extra_cycles=3000)
-
-
 # ----------------------------------------------------------------------
 RUNS = {
     "workload": case_workload,
@@ -2091,8 +2093,6 @@ RUNS = {
     "readout_reset": case_readout_reset,
     "chain": case_chain,
     "chain_border": case_chain_border,
-    "cluster_stamps": case_cluster_stamps,
-    "cluster_received": case_cluster_received,
     "saturation": case_saturation,
     "link_count": case_link_count,
 }
