@@ -116,8 +116,6 @@ module cluster_window #(
   logic [SPAN-1:0]    in_window;
   logic [11:0]        cur_sum [LAG:LAST-1];
   logic [11:0]        next_sum [LAG+1:LAST];
-  logic [11:0]        new_sum [PORTS];
-  logic [12:0]        own_total;
   logic [LAST_FWD:SPAN]   late_q;
   logic [LAST_FWD:FIRST_FWD] sender_q;
   logic [FWD-1:0]     fwd_q [FIRST_FWD:LAST_FWD];
@@ -603,32 +601,24 @@ module cluster_window #(
       cur_sum[READ] = '0;
     end
 
-    for (int u = 0; u < PORTS; u++) begin
-      logic [11:0] picked;
-      logic [12:0] total;
-
-      picked = '0;
-      for (int k = LAG; k < LAST; k++) begin
-        if (land_pos[4*u +: 4] == 4'(k - LAG)) begin
-          picked = cur_sum[k];
-        end
-      end
-
-      total = {1'b0, picked} + {1'b0, land_amount[12*u +: 12]};
-      new_sum[u] = total[12] ? 12'd4095 : total[11:0];
-    end
-
+    // Each event takes at most one merged amount per cycle, and the event
+    // entering the read index also its own amplitude.
     for (int k = LAG; k < LAST; k++) begin
-      next_sum[k+1] = cur_sum[k];
+      logic [11:0] incoming;
+      logic [11:0] own;
+      logic [13:0] total;
+
+      incoming = '0;
       for (int u = 0; u < PORTS; u++) begin
         if (land_valid[u] && land_pos[4*u +: 4] == 4'(k - LAG)) begin
-          next_sum[k+1] = new_sum[u];
+          incoming = incoming | land_amount[12*u +: 12];
         end
       end
-    end
 
-    own_total = {1'b0, next_sum[READ]} + {1'b0, add_q ? amp_q[READ-1] : 12'd0};
-    next_sum[READ] = own_total[12] ? 12'd4095 : own_total[11:0];
+      own = (k == READ - 1 && add_q) ? amp_q[READ-1] : 12'd0;
+      total = {2'b0, cur_sum[k]} + {2'b0, incoming} + {2'b0, own};
+      next_sum[k+1] = (total > 14'd4095) ? 12'd4095 : total[11:0];
+    end
   end
 
   // Only the low view bit travels with the event. It leaves 62 cycles after its
@@ -714,6 +704,12 @@ module cluster_window #(
     land_after_read: assert property (@(posedge clk) disable iff (!rst_n)
       land_valid[u] && int'(land_pos[4*u +: 4]) + LAG == READ |-> !send_valid)
       else $error("cluster window landed amount %0d on a sender in its read cycle", u);
+
+    for (genvar v = u + 1; v < PORTS; v++) begin : g_pair
+      land_apart: assert property (@(posedge clk) disable iff (!rst_n)
+        !(land_valid[u] && land_valid[v] && land_pos[4*u +: 4] == land_pos[4*v +: 4]))
+        else $error("cluster window landed amounts %0d and %0d on one event", u, v);
+    end
   end
 
   /* verilator lint_on SYNCASYNCNET */
