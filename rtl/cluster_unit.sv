@@ -112,10 +112,8 @@ module cluster_unit (
   logic [SOURCES-1:0] src_valid;
   logic [11:0]        src_amount [SOURCES];
   logic [FWD-1:0]     src_fwd [SOURCES];
-  logic [SOURCES-1:0] land_valid;
-  logic [1:0]         land_col [SOURCES];
-  logic [3:0]         land_pos [SOURCES];
-  logic [11:0]        land_amount [SOURCES];
+  logic [SOURCES-1:0] first;
+  logic [11:0]        total [SOURCES];
 
   logic [1:0]  rx_decided;
   logic [1:0]  rx_max_valid [2];
@@ -194,18 +192,36 @@ module cluster_unit (
       .out_delivered (fifo_delivered[c])
     );
 
-    logic [SOURCES-1:0] port_valid;
-    logic [4*SOURCES-1:0] port_pos;
+    logic [SOURCES-1:0]    arrive;
+    logic [SOURCES-1:0]    port_valid;
+    logic [4*SOURCES-1:0]  port_pos;
     logic [12*SOURCES-1:0] port_amount;
-    logic        send_valid;
-    logic [11:0] send_amount;
-    logic [FWD-1:0] send_fwd;
+    logic                  send_valid;
+    logic [11:0]           send_amount;
+    logic [FWD-1:0]        send_fwd;
 
-    // give each merged amount to the column it lands in
+    // Register each merged amount that lands in this column, with the window
+    // index it lands at, so that every column adds from registers of its own.
     for (genvar i = 0; i < SOURCES; i++) begin : g_port
-      assign port_valid[i] = land_valid[i] & (land_col[i] == 2'(c));
-      assign port_pos[4*i +: 4] = land_pos[i];
-      assign port_amount[12*i +: 12] = land_amount[i];
+      assign arrive[i] = first[i] & (src_fwd[i][6:5] == 2'(c));
+
+      always_ff @(posedge clk_col[c] or negedge rst_n) begin
+        if (!rst_n) begin
+          port_pos[4*i +: 4] <= '0;
+          port_amount[12*i +: 12] <= '0;
+        end else if (arrive[i]) begin
+          port_pos[4*i +: 4] <= src_fwd[i][3:0] ^ 4'b1000;
+          port_amount[12*i +: 12] <= total[i];
+        end
+      end
+    end
+
+    always_ff @(posedge clk_col[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        port_valid <= '0;
+      end else begin
+        port_valid <= arrive;
+      end
     end
 
     cluster_window #(
@@ -549,9 +565,6 @@ module cluster_unit (
 
   end
 
-  logic [SOURCES-1:0] first;
-  logic [11:0]        total [SOURCES];
-
   // Merge the senders of one stamp by destination, so that every destination
   // takes one amount. The lowest source of a destination carries the sum.
   always_comb begin
@@ -573,57 +586,19 @@ module cluster_unit (
     end
   end
 
-  for (genvar i = 0; i < SOURCES; i++) begin : g_land
+  // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
+  /* verilator lint_off SYNCASYNCNET */
 
-    // clock each source's landing with the column it comes from
+  // check that a sender's forward event lies within the stages that hold sums
+  for (genvar i = 0; i < SOURCES; i++) begin : g_source_check
     localparam int GROUP = (i < 4) ? i : (i == 4) ? 0 : 3;
 
-    logic        valid_q;
-    logic [1:0]  col_q;
-    logic [3:0]  index_q;
-    logic [11:0] amount_q;
-
-    // register the merged amount with the window index it lands at
-    always_ff @(posedge clk_col[GROUP] or negedge rst_n) begin
-      if (!rst_n) begin
-        valid_q <= 1'b0;
-      end else begin
-        valid_q <= first[i];
-      end
-    end
-
-    always_ff @(posedge clk_col[GROUP] or negedge rst_n) begin
-      if (!rst_n) begin
-        col_q <= '0;
-        index_q <= '0;
-        amount_q <= '0;
-      end else if (first[i]) begin
-        col_q <= src_fwd[i][6:5];
-        index_q <= src_fwd[i][3:0] ^ 4'b1000;
-        amount_q <= total[i];
-      end
-    end
-
-    assign land_valid[i] = valid_q;
-    assign land_col[i] = col_q;
-    assign land_pos[i] = index_q;
-    assign land_amount[i] = amount_q;
-
-    // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
-    /* verilator lint_off SYNCASYNCNET */
-
-    // check that a sender's forward event lies within the stages that hold sums
     source_reach: assert property (@(posedge clk_col[GROUP]) disable iff (!rst_n)
       src_valid[i] |-> (src_fwd[i][4] == src_fwd[i][3]))
       else $error("cluster unit source %0d sends beyond the stages that hold sums", i);
-
-    land_hold: assert property (@(posedge clk_col[GROUP]) disable iff (!rst_n)
-      !land_valid[i] |-> $stable({land_col[i], land_pos[i], land_amount[i]}))
-      else $error("cluster unit loaded landing %0d without an amount", i);
-
-    /* verilator lint_on SYNCASYNCNET */
-
   end
+
+  /* verilator lint_on SYNCASYNCNET */
 
   logic [2:0] drops;
 

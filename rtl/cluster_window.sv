@@ -705,6 +705,10 @@ module cluster_window #(
       land_valid[u] && int'(land_pos[4*u +: 4]) + LAG == READ |-> !send_valid)
       else $error("cluster window landed amount %0d on a sender in its read cycle", u);
 
+    land_hold: assert property (@(posedge clk) disable iff (!rst_n)
+      !land_valid[u] |-> $stable({land_pos[4*u +: 4], land_amount[12*u +: 12]}))
+      else $error("cluster window saw landing %0d move without an amount", u);
+
     for (genvar v = u + 1; v < PORTS; v++) begin : g_pair
       land_apart: assert property (@(posedge clk) disable iff (!rst_n)
         !(land_valid[u] && land_valid[v] && land_pos[4*u +: 4] == land_pos[4*v +: 4]))
