@@ -2,6 +2,7 @@
 module adc_lane (
   input  logic        adc_clk,
   input  logic        adc_rst_n,
+  input  logic        scan_en,
   input  logic [9:0]  adc_data,
   input  logic        clk,
   input  logic        rst_n,
@@ -52,15 +53,16 @@ module adc_lane (
     .WIDTH (11),
     .DEPTH (8)
   ) u_fifo (
-    .wclk   (adc_clk),
-    .wrst_n (adc_rst_n),
-    .wen    (pin_loaded),
-    .wdata  ({pin_toggle, pin_data}),
-    .wfull  (fifo_full),
-    .rclk   (clk),
-    .rrst_n (rst_n),
-    .rvalid (word_valid),
-    .rdata  (word)
+    .wclk    (adc_clk),
+    .wrst_n  (adc_rst_n),
+    .scan_en (scan_en),
+    .wen     (pin_loaded),
+    .wdata   ({pin_toggle, pin_data}),
+    .wfull   (fifo_full),
+    .rclk    (clk),
+    .rrst_n  (rst_n),
+    .rvalid  (word_valid),
+    .rdata   (word)
   );
 
   // flag a sample that found the FIFO full
@@ -72,8 +74,19 @@ module adc_lane (
     end
   end
 
+  // Gate the held samples by hand as well, since they load only twice after
+  // a reset.
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk         (adc_clk),
+    .enable      (pin_loaded && !hold1_loaded),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
   // hold the first two samples for the phase search
-  always_ff @(posedge adc_clk or negedge adc_rst_n) begin
+  always_ff @(posedge hold_clk or negedge adc_rst_n) begin
     if (!adc_rst_n) begin
       hold0        <= '0;
       hold1        <= '0;

@@ -5,6 +5,7 @@ module cdc_fifo #(
 ) (
   input  logic             wclk,
   input  logic             wrst_n,
+  input  logic             scan_en,
   input  logic             wen,
   input  logic [WIDTH-1:0] wdata,
   output logic             wfull,
@@ -63,14 +64,25 @@ module cdc_fifo #(
     end
   end
 
-  // write the word
-  always_ff @(posedge wclk or negedge wrst_n) begin
-    if (!wrst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
+  // Give each word a clock gate of its own, since synthesis puts none behind
+  // the lane's test clock mux and a word loads once in DEPTH samples.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_gate (
+      .clk         (wclk),
+      .enable      (write_accept && write_bin[ADDR-1:0] == ADDR'(i)),
+      .test_enable (scan_en),
+      .gclk        (word_clk)
+    );
+
+    // write the word
+    always_ff @(posedge word_clk or negedge wrst_n) begin
+      if (!wrst_n) begin
         memory[i] <= '0;
+      end else begin
+        memory[i] <= wdata;
       end
-    end else if (write_accept) begin
-      memory[write_bin[ADDR-1:0]] <= wdata;
     end
   end
 

@@ -1,4 +1,4 @@
-// Group clock gate
+// Clock gate
 module clock_gate (
   input  logic clk,
   input  logic enable,

@@ -200,16 +200,20 @@ module cluster_unit (
     logic [11:0]           send_amount;
     logic [FWD-1:0]        send_fwd;
 
-    // Register each merged amount that lands in this column, with the window
-    // index it lands at, so that every column adds from registers of its own.
+    // Register the merged amounts that land in this column, with the window
+    // index each lands at, so that every column adds from registers of its
+    // own. All ports load together when any amount arrives, to keep one clock
+    // gate, and a port is read only behind its valid bit.
     for (genvar i = 0; i < SOURCES; i++) begin : g_port
       assign arrive[i] = first[i] & (src_fwd[i][6:5] == 2'(c));
+    end
 
-      always_ff @(posedge clk_col[c] or negedge rst_n) begin
-        if (!rst_n) begin
-          port_pos[4*i +: 4] <= '0;
-          port_amount[12*i +: 12] <= '0;
-        end else if (arrive[i]) begin
+    always_ff @(posedge clk_col[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        port_pos <= '0;
+        port_amount <= '0;
+      end else if (|arrive) begin
+        for (int i = 0; i < SOURCES; i++) begin
           port_pos[4*i +: 4] <= src_fwd[i][3:0] ^ 4'b1000;
           port_amount[12*i +: 12] <= total[i];
         end
@@ -361,23 +365,19 @@ module cluster_unit (
       end
     end
 
+    // The target loads with the row maxima, whose enable covers every
+    // decision of this column, and is read only behind the sender flag.
     always_ff @(posedge clk_col[c] or negedge rst_n) begin
       if (!rst_n) begin
         target_col_r <= '0;
         target_row_r <= 1'b0;
         target_pos_r <= '0;
-      end else if (sender[c]) begin
-        target_col_r <= target_col;
-        target_row_r <= target_row;
-        target_pos_r <= target_pos;
-      end
-    end
-
-    always_ff @(posedge clk_col[c] or negedge rst_n) begin
-      if (!rst_n) begin
         pos_r <= '0;
         dpos_r <= '0;
       end else if (pos_load) begin
+        target_col_r <= target_col;
+        target_row_r <= target_row;
+        target_pos_r <= target_pos;
         pos_r <= max_pos[c];
         dpos_r <= dmax_pos[c];
       end

@@ -694,6 +694,11 @@ module cluster_window #(
     !valid_q[RESOLVE+1] |-> $stable(add_q))
     else $error("cluster window took an own-amplitude flag without a decided event");
 
+  // check that the landing ports hold while no amount arrives
+  land_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    land_valid == '0 |-> $stable({land_pos, land_amount}))
+    else $error("cluster window saw its landing ports move without an amount");
+
   // check that amounts land only on events, and never on a sender being read
   for (genvar u = 0; u < PORTS; u++) begin : g_land_check
     land_on_event: assert property (@(posedge clk) disable iff (!rst_n)
@@ -704,10 +709,6 @@ module cluster_window #(
     land_after_read: assert property (@(posedge clk) disable iff (!rst_n)
       land_valid[u] && int'(land_pos[4*u +: 4]) + LAG == READ |-> !send_valid)
       else $error("cluster window landed amount %0d on a sender in its read cycle", u);
-
-    land_hold: assert property (@(posedge clk) disable iff (!rst_n)
-      !land_valid[u] |-> $stable({land_pos[4*u +: 4], land_amount[12*u +: 12]}))
-      else $error("cluster window saw landing %0d move without an amount", u);
 
     for (genvar v = u + 1; v < PORTS; v++) begin : g_pair
       land_apart: assert property (@(posedge clk) disable iff (!rst_n)

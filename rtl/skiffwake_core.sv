@@ -326,6 +326,7 @@ module skiffwake_core #(
     adc_lane u_lane (
       .adc_clk      (lane_clk[k]),
       .adc_rst_n    (adc_rst_n[k]),
+      .scan_en      (scan_en),
       .adc_data     (adc_data[10*k +: 10]),
       .clk          (gclk[k]),
       .rst_n        (lane_rst_n),
