@@ -929,22 +929,22 @@ def case_boundary():
         script.view_sync()
 
     # Directed clusters follow on quiet inputs, with the registers of the chain
-    # cases: four views at WINDOW 7, then one at WINDOW 4 for a received piece.
+    # cases: five views at WINDOW 7, then one at WINDOW 4 for a received piece.
     for address, value in chain_settings(7):
         script.spi_write(address, value)
     directed = first_sync + -(-(script.cursor - first_sync) // 64) * 64
     script.wait_until(directed)
     script.view_sync()
-    for index in range(1, 5):
+    for index in range(1, 6):
         script.wait_until(directed + index * CHAIN_VIEW)
         script.view_sync()
     script.spi_write(R.WINDOW, 4)
     received = script.cursor + 64
-    script.wait_until(directed + 4 * CHAIN_VIEW + 2048)
+    script.wait_until(directed + 5 * CHAIN_VIEW + 2048)
     script.view_sync()
     counter_checks(script)
     script.spi_read(R.STATUS)
-    script.wait_frames(views + 6)
+    script.wait_frames(views + 7)
     script.end()
 
     k0 = first_sync + 2
@@ -1006,6 +1006,15 @@ def case_boundary():
     # and the 300 of its stamp follows it there.
     chain_group(dut, directed + 3 * CHAIN_VIEW + 150,
                 ((6, 900, 0), (4, 700, 2), (2, 500, 4), (0, 300, 4)))
+
+    # Column 1's 600 is a winner, with only the 300 of its other row beside it,
+    # which goes to the 900 of column 0 eleven cycles before the 600.
+    first = dut.next_edge(0, adc_edge_at_cycle(directed + 4 * CHAIN_VIEW + 150))
+    for index in range(CHAIN_CLUSTERS):
+        edge = first + index * CHAIN_SPACING
+        dut.add_spike(0, edge, 900)
+        dut.add_spike(3, edge + 5, 300)
+        dut.add_spike(2, edge + 10, 600)
 
     # A received 100 targets the delivered 200, which gives it on to the 300.
     chain_group(dut, received + 150, ((0, 200, 0), (2, 300, 0)))
