@@ -97,6 +97,8 @@ module cluster_unit (
   logic [1:0]     target_col_q [4];
   logic [3:0]     target_row_q;
   logic [3:0]     target_pos_q [4];
+  logic [7:0]     pos_q [4];
+  logic [7:0]     dpos_q [4];
   logic [3:0]     link;
   logic [1:0]     link_col [4];
   logic [FWD-1:0] found [4];
@@ -133,12 +135,12 @@ module cluster_unit (
   // to, from the target's own forward event when it has already sent on
   function automatic logic [FWD-1:0] resolve(input logic [1:0] col, input logic [3:0] pos,
                                              input logic sent, input logic [FWD-1:0] onward);
-    logic [5:0] distance;
-    logic [5:0] beyond;
+    logic signed [5:0] distance;
+    logic signed [5:0] beyond;
 
-    distance = {2'b00, pos} - 6'd7;
-    beyond = distance + {onward[4], onward[4:0]};
-    if (sent && pos > 4'(CENTER) && (beyond[5] || beyond <= 6'd7)) begin
+    distance = 6'(signed'({1'b0, pos})) - 6'sd7;
+    beyond = distance + 6'(signed'(onward[4:0]));
+    if (sent && pos > 4'(CENTER) && beyond <= 6'sd7) begin
       return {onward[6:5], beyond[4:0]};
     end
     return {col, distance[4:0]};
@@ -251,9 +253,10 @@ module cluster_unit (
       .dcol_valid    (dcol_valid[c]),
       .dcol_row      (dcol_row[c]),
       .dcol_amp      (dcol_amp[c]),
-      .look_load     (pos_load),
+      .look_pos      (pos_q[c]),
       .look_sender   (look_sender[c]),
       .look_fwd      (look_fwd[c]),
+      .dlook_pos     (dpos_q[c]),
       .dlook_sender  (dlook_sender[c]),
       .dlook_fwd     (dlook_fwd[c]),
       .dec_valid     (dec_valid[c]),
@@ -334,9 +337,8 @@ module cluster_unit (
     assign target_row = to_left[c] ? to_left_row[c] : to_right[c] ? to_right_row[c] : !dec_row[c];
     assign target_pos = max_pos[target_col][4*target_row +: 4];
 
-    // Register the choice, and have the window look up the row maxima that a
-    // decision of this column or a neighbor can target, since forward events
-    // are found a cycle later.
+    // Register the choice, and the row maxima that a decision of this column
+    // or a neighbor can target, since forward events are found a cycle later.
     logic pos_load;
 
     if (EDGE) begin : g_pos_edge
@@ -350,6 +352,8 @@ module cluster_unit (
     logic [1:0] target_col_r;
     logic       target_row_r;
     logic [3:0] target_pos_r;
+    logic [7:0] pos_r;
+    logic [7:0] dpos_r;
 
     always_ff @(posedge clk_col[c] or negedge rst_n) begin
       if (!rst_n) begin
@@ -361,18 +365,21 @@ module cluster_unit (
       end
     end
 
-    // The target loads with the lookups of the row maxima, whose enable
-    // covers every decision of this column, and is read only behind the
-    // sender flag.
+    // The target loads with the row maxima, whose enable covers every
+    // decision of this column, and is read only behind the sender flag.
     always_ff @(posedge clk_col[c] or negedge rst_n) begin
       if (!rst_n) begin
         target_col_r <= '0;
         target_row_r <= 1'b0;
         target_pos_r <= '0;
+        pos_r <= '0;
+        dpos_r <= '0;
       end else if (pos_load) begin
         target_col_r <= target_col;
         target_row_r <= target_row;
         target_pos_r <= target_pos;
+        pos_r <= max_pos[c];
+        dpos_r <= dmax_pos[c];
       end
     end
 
@@ -381,6 +388,8 @@ module cluster_unit (
     assign target_col_q[c] = target_col_r;
     assign target_row_q[c] = target_row_r;
     assign target_pos_q[c] = target_pos_r;
+    assign pos_q[c] = pos_r;
+    assign dpos_q[c] = dpos_r;
 
     // Resolve the target into a forward event. One that is an event of the
     // same stamp is followed in the rounds below.

@@ -24,9 +24,10 @@ module cluster_window #(
   output logic        dcol_valid,
   output logic        dcol_row,
   output logic [11:0] dcol_amp,
-  input  logic        look_load,
+  input  logic [7:0]  look_pos,
   output logic [1:0]  look_sender,
   output logic [13:0] look_fwd,
+  input  logic [7:0]  dlook_pos,
   output logic [1:0]  dlook_sender,
   output logic [13:0] dlook_fwd,
   output logic        dec_valid,
@@ -69,10 +70,10 @@ module cluster_window #(
   localparam int FWD = 7;
 
   // Forward events are kept while the event can still be a target, up to
-  // index 16, since a target found at window index p sits at p + 2 when its
+  // index 17, since a target found at window index p sits at p + 3 when its
   // forward event is looked up.
   localparam int FIRST_FWD = RESOLVE + 1;
-  localparam int LAST_FWD = SPAN + 1;
+  localparam int LAST_FWD = SPAN + 2;
 
   function automatic int gt_length(input int distance);
     return (distance == GROUP - 1) ? 1 : SPAN - distance;
@@ -548,46 +549,37 @@ module cluster_window #(
     end
   end
 
-  // Look up whether each row maximum has sent on, and where to, in the cycle
-  // of the decision. The entry takes this cycle's pointer moves, and for the
-  // event one stamp older the forward event being found now, so that it
-  // reads as the stage would in the next cycle.
+  // look up whether each row maximum of the last decision has sent on, and where to
   function automatic logic [FWD:0] look(input logic [3:0] pos);
     logic [FWD:0] found;
 
     found = '0;
-    if (pos == 4'(RESOLVE - 2)) begin
-      found = {res_sender, res_fwd};
-    end
     for (int k = FIRST_FWD; k <= LAST_FWD; k++) begin
-      if (pos == 4'(k - 2)) begin
-        found = {sender_q[k], fwd_next[k]};
+      if (pos == 4'(k - 3)) begin
+        found = {sender_q[k], fwd_q[k]};
       end
     end
     return found;
   endfunction
 
-  logic [2*FWD+1:0] row_found_q;
-  logic [2*FWD+1:0] delivered_found_q;
-
-  // register the lookups while a decision can read them
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      row_found_q <= '0;
-      delivered_found_q <= '0;
-    end else if (look_load) begin
-      for (int r = 0; r < 2; r++) begin
-        row_found_q[(FWD+1)*r +: FWD+1] <= look(max_pos[4*r +: 4]);
-        delivered_found_q[(FWD+1)*r +: FWD+1] <= EDGE ? look(dmax_pos[4*r +: 4]) : '0;
-      end
-    end
-  end
-
   for (genvar r = 0; r < 2; r++) begin : g_look
-    assign look_sender[r] = row_found_q[(FWD+1)*r + FWD];
-    assign look_fwd[FWD*r +: FWD] = row_found_q[(FWD+1)*r +: FWD];
-    assign dlook_sender[r] = delivered_found_q[(FWD+1)*r + FWD];
-    assign dlook_fwd[FWD*r +: FWD] = delivered_found_q[(FWD+1)*r +: FWD];
+    logic [FWD:0] row_found;
+    logic [FWD:0] delivered_found;
+
+    assign row_found = look(look_pos[4*r +: 4]);
+    assign look_sender[r] = row_found[FWD];
+    assign look_fwd[FWD*r +: FWD] = row_found[FWD-1:0];
+
+    if (EDGE) begin : g_delivered_look
+      assign delivered_found = look(dlook_pos[4*r +: 4]);
+    end else begin : g_no_delivered_look
+      logic unused_dlook;
+
+      assign unused_dlook = ^dlook_pos[4*r +: 4];
+      assign delivered_found = '0;
+    end
+    assign dlook_sender[r] = delivered_found[FWD];
+    assign dlook_fwd[FWD*r +: FWD] = delivered_found[FWD-1:0];
   end
 
   // hand a sender's sum to the merge
