@@ -348,9 +348,12 @@ bits, each gate driving three to five flops of one bank. The gates stand
 among their flops, and the tree builder still adds a stage of two clock
 inverters behind each of them. The registers that drive the readout and link output
 pads stay on the ungated tree, so that their clock arrives with the other
-port registers. The lane FIFO words and the ``SPI`` slave registers sit behind
-the test clock muxes of their domains, where synthesis puts no gate, and keep
-their feedback muxes.
+port registers. Synthesis puts no gate behind the test clock muxes of the
+lane and ``SPI`` domains. Each lane FIFO word and each lane's pair of held
+samples therefore take their clock through a gate written in the RTL (the
+clock gate wrapper, with its test enable on ``scan_en``), since a word loads
+once in eight samples and the held samples twice after a reset. The ``SPI``
+slave registers keep their feedback muxes.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -428,14 +431,14 @@ after reset), whose cluster column event rate is 3.4%.
      - Rate
      - Reader
    * - cluster window
-     - payload of stages 1 to 14: amplitude, row, count and view flags,
-       delivered flag, comparison bits, sums up to index 10 (13 to 34,
-       14 per column)
+     - payload of stages 1 to 17: amplitude, row, count and view flags,
+       delivered flag, comparison bits, sums up to index 12, and from index
+       11 the sender flag and forward event (8 to about 40, 17 per column)
      - the previous stage holds a valid event
      - 3.4%
      - the stage's own valid bit gates every use
    * - cluster window
-     - sum, view and row of exit stages 11 to 19 (13 or 14, 9 per column)
+     - sum, view and row of exit stages 13 to 21 (13 or 14, 9 per column)
      - the previous stage holds a counted event
      - 3.4%
      - only counted events leave the window
@@ -446,11 +449,11 @@ after reset), whose cluster column event rate is 3.4%.
      - 21 to 27%
      - the leader's valid bit
    * - cluster unit
-     - ``pos_q``, ``dpos_q``, ``same_q``, ``con_amp_q``, target updates
-       (8 to 16, 18)
-     - a decision or contribution that reads them
-     - 0.9 to 9%
-     - the decision and update valid bits
+     - row maxima and targets of the last decision, received events waiting
+       to send, merged landing amounts (7 to 19, 24)
+     - a decision, received event or amount that reads them
+     - not counted for release 1.4
+     - the decision, sender and landing valid bits
    * - delay FIFO, receive pool
      - one word or entry (19 to 21, 56), pool outputs (49, 2)
      - the word is written; the pool holds an entry
@@ -532,9 +535,9 @@ the last value that it loaded, in cycles in which its valid bit or strobe is
   or of a stage without a counted event, the leaders' and maxima's index and
   amplitude (release 1.1 cleared them), and the cluster unit's ``win_row``,
   ``win_sum`` and ``win_view`` while ``win_valid`` is 0.
-- The cluster unit's ``pos_q``, ``dpos_q``, ``same_q``, ``upd_pos``,
-  ``upd_amount`` and ``con_amp_q`` between their decisions, and the receive
-  pool's outputs while it is empty (release 1.1 cleared them).
+- The cluster unit's registered row maxima and targets, received events and
+  landing amounts between their decisions, and the receive pool's outputs
+  while it is empty (release 1.1 cleared them).
 - The restorer's output level and update fields, the tap products, the
   accumulator and filter output in cycles without a sample, the detection
   fields without a sample, and the division stages' event fields, the
@@ -597,8 +600,8 @@ clock buffer for each flop, so a bank of four flops that loads in half the
 cycles saves about three times its gate. Run record W1 estimates 43 to
 46 mW for gating every bank of four bits or more that loads in at most half
 the cycles. This design gates fewer bits at higher rates: the engines'
-per-sample banks load in 87% of cycles, and the lane FIFO words stay
-ungated. The figure that counts is the sign-off power of the workload run on
+per-sample banks load in 87% of cycles, and the lane FIFO words were gated
+only from release 1.4, by hand. The figure that counts is the sign-off power of the workload run on
 the final layout, as the goal ``power_mw`` in the sign-off configuration.
 
 Floorplan
