@@ -52,6 +52,13 @@ set before [cell_states]
 remove_fillers
 global_route -start_incremental
 repair_design_helper
+
+# The metal fill, which this extraction leaves out, took up to 0.97 ns from
+# one setup path of release 1.4 (make fill-timing), whose VIEW bits run on
+# nets of up to 0.37 pF across the core into the SPI read mux. Long nets get
+# repeaters, and setup is repaired to a margin before hold.
+repair_design -max_wire_length 600 -verbose
+repair_timing -setup -setup_margin 0.5 -verbose
 repair_timing_helper -hold
 
 # Hold repair leaves a few ends every round. Put a delay cell in front of
