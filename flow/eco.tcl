@@ -56,8 +56,10 @@ repair_design_helper
 # The metal fill, which this extraction leaves out, took up to 0.97 ns from
 # one setup path of release 1.4 (make fill-timing), whose VIEW bits run on
 # nets of up to 0.37 pF across the core into the SPI read mux. Long nets get
-# repeaters, and setup is repaired to a margin before hold.
-repair_design -max_wire_length 600 -verbose
+# repeaters, and setup is repaired to a margin before hold. The repeaters are
+# sized against a capacitance 20% below the limit, since two of them drove
+# 341 and 304 fF of routed wire for 300 allowed when sized against the limit.
+repair_design -max_wire_length 600 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.5 -verbose
 repair_timing_helper -hold
 
