@@ -57,9 +57,9 @@ repair_design_helper
 # one setup path of release 1.4 (make fill-timing), whose VIEW bits run on
 # nets of up to 0.37 pF across the core into the SPI read mux. Long nets get
 # repeaters, and setup is repaired to a margin before hold. The repeaters are
-# sized against a capacitance 20% below the limit, since two of them drove
-# 341 and 304 fF of routed wire for 300 allowed when sized against the limit.
-repair_design -max_wire_length 600 -cap_margin 20 -verbose
+# sized against half the capacitance limit and placed every 400 um, since
+# one repeater every 600 um drove up to 346 fF of routed wire, 300 allowed.
+repair_design -max_wire_length 400 -cap_margin 50 -verbose
 repair_timing -setup -setup_margin 0.5 -verbose
 repair_timing_helper -hold
 
