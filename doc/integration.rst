@@ -613,8 +613,8 @@ release 1.2. Its edit moves the reset pins of the six readout port registers
 from the datapath reset to the core reset, and it changed Via1 to Via4 and
 Metal2 to Metal5 with their fill. Metal1, TopVia1, TopMetal1, TopVia2 and
 TopMetal2 stayed equal, so a revision of this size remakes eight masks.
-Release 1.3 changed the base layers again and is built from ``rtl/``, so the
-revision's targets (``flow/revision.mk``, with ``eco/`` and
+Releases 1.3 and 1.4 changed the base layers again and are built from
+``rtl/``, so the revision's targets (``flow/revision.mk``, with ``eco/`` and
 ``signoff/skiffwake_eco.toml``) are no longer part of the Makefile. They stay
 in the tree and run at commit ``c8294c2``, where the steps below were taken.
 For a new fix in metal, include ``flow/revision.mk`` again and point its sum
@@ -1132,6 +1132,10 @@ once and the threads of each.
 
 Results
 -------
+
+Release 1.4 is not signed off yet: its record run S8 ended in SIGNOFF FAIL on
+one capacitance pin (``runs/s8_release_1_4_record.rst``), so the table keeps
+the figures of release 1.3, the last signed-off release.
 
 The figures below come from the record run S6 of release 1.3 at commit
 ``a9aa8f8`` (``runs/s6_release_1_3_record.rst``) and from ``make ir-results``

@@ -424,3 +424,38 @@ load.
      - 0
      - 1,311,588
      - ``r7_release.rst``
+   * - L4 to L14
+     - ``371dc29`` to ``ed7941b``
+     - release 1.4, layouts of the changed cluster unit: landing paths, power
+       over 62 mW until the lane FIFO words were gated (L7: 61.5 mW), links
+       around an SRAM in L8 and L9, the routed ECO's long-net repeaters
+     - +0.188 to +0.636
+     - 0
+     - +0.102 to +0.122
+     - n/a
+     - 0
+     - n/a
+     - ``l4_release_1_4_layouts.rst``
+   * - S7, D7
+     - ``4b468b3``
+     - ``make signoff SIGNOFF_ARGS=--record`` on L7: SIGNOFF PASS, 30 checks,
+       then fill timing failed at -0.158 ns on the ``VIEW`` bits into the SPI
+       read mux; D7 beside it, 0 markers
+     - +0.300
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 1,395,900
+     - ``s7_release_1_4_first_record.rst``
+   * - S8
+     - ``ed7941b``
+     - ``make signoff SIGNOFF_ARGS=--record`` on L14: SIGNOFF FAIL on one
+       repeater at 307.2 fF, 300 allowed; views and fill timing not run
+     - +0.218
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 1,414,553
+     - ``s8_release_1_4_record.rst``
