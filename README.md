@@ -48,7 +48,7 @@ pads, pins, pin order and outline of release 1.2, which the frozen check
 proves against release 1.2 rebuilt from its commit (`make start`). To keep
 the 62 mW goal, the ADC lanes' FIFO words and held samples now take their
 clock through gates written in the RTL, and the routed-design ECO puts
-repeaters on long nets so that the timing holds with the metal fill
+repeaters on long nets, where the metal fill's coupling costs most
 (`runs/l4_release_1_4_layouts.rst`). The bench takes the strict readout
 receiver from `tb/`, where the locked testbench now holds it.
 
