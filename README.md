@@ -189,6 +189,11 @@ Open:
   change can meet the same.
 - Mutant 30 (the stagger bit inverted) is answered by an argument in S6, not
   caught by any run.
+- The floorplan check held the utilization at the floorplan to 53% +-1%, the
+  figure the frozen core was sized for; release 1.4's logic fills it to
+  54.97%, and the check now allows up to 56% (`scripts/check_floorplan.py`).
+  The band's new top was seen to pass 54.97% and the old one to fail it, but
+  no layout near 56% has been routed.
 
 - Release 1.2's functional gates each carry two clock inverters behind them,
   which the tree builder adds (1,750 `sg13g2_inv_1` and their leaf drivers),
