@@ -666,12 +666,14 @@ class Chip:
 
         The lanes run on the core clock and the memory enables are held low, so
         the ADC input must stay flat and no engine event, frame or clear may
-        meet a test-mode window.
+        meet a test-mode window. A window that closes in the cycle in which a
+        chip reset begins leaves nothing behind, so its events and lane input
+        need not be followed.
         """
         for low, high in self.test_windows:
             later_resets = [start for start, _ in self.chip_resets if start > low]
             until = min(later_resets, default=self.cycles)
-            if self._closes_script(high):
+            if self._closes_script(high) or high in later_resets:
                 until = low
             for event in self.engine_events:
                 if low - 2 <= event.cycle - ENGINE_LATENCY and event.cycle < until:

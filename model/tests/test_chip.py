@@ -254,6 +254,48 @@ def test_lane_input_may_move_only_in_a_window_that_closes_the_script():
         Chip().prepare(script, adc, 3000).finish()
 
 
+def window_before_reset(gap):
+    """A test-mode window over a spike, a chip reset gap cycles after it and a new alignment."""
+    script = Script()
+    script.chip_reset(16)
+    script.lane_align(0)
+    pattern_end = script.cursor + 60
+    script.wait(1000)
+    first_sync = script.cursor
+    script.view_sync()
+    script.stream_start()
+    script.wait_until(first_sync + 300)
+    low = script.cursor
+    script.test_mode(1)
+    script.wait(400)
+    script.test_mode(0)
+    script.wait(gap)
+    reset_at = script.cursor
+    script.chip_reset(16)
+    script.lane_align(0)
+    second_pattern_end = script.cursor + 60
+    script.wait(1000)
+    script.view_sync()
+    script.wait_frames(0)
+    script.end()
+    adc = AdcStream(adc_edge_at_cycle(script.cursor + 3000), 60)
+    adc.pattern(0, adc_edge_at_cycle(pattern_end))
+    adc.pattern(adc_edge_at_cycle(reset_at), adc_edge_at_cycle(second_pattern_end))
+    adc.add_spike(6, adc.next_edge(6, adc_edge_at_cycle(low + 100)), 300)
+    return script, adc
+
+
+def test_lane_input_may_move_in_a_window_that_ends_in_a_chip_reset():
+    script, adc = window_before_reset(0)
+    chip = Chip().prepare(script, adc, 3000).finish()
+    assert len(chip.engine_events) == 1
+    assert not chip.raw_writes and not chip.corrected_writes
+
+    script, adc = window_before_reset(1)
+    with pytest.raises(ModelError, match="after test mode"):
+        Chip().prepare(script, adc, 3000).finish()
+
+
 def test_clear_waits_for_a_running_mbist():
     script = Script()
     script.chip_reset(16)
