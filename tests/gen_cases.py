@@ -21,7 +21,7 @@ from model.link import (LinkEvent, Transmitter, encode_base, encode_frame,  # no
 from model import script as S  # noqa: E402
 from model.script import Script  # noqa: E402
 from model.stimulus import AdcStream, pulse_shape  # noqa: E402
-from model.timing import adc_edge_at_cycle, event_cycle  # noqa: E402
+from model.timing import COUNT_AGE, DECIDE_AGE, adc_edge_at_cycle, event_cycle  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 TAPS = R.MF_TAPS
@@ -2087,6 +2087,118 @@ def case_chain_border():
 
 
 # ----------------------------------------------------------------------
+# scan shift that starts with amounts in the cluster window
+SHIFT_VIEW = 1152
+SHIFT_AFTER = 4608
+SHIFT_LEAD = 8
+SHIFT_CYCLES = 800
+SHIFT_LEVEL = 120
+SHIFT_SPIKE_CHANCE = 0.05
+SHIFT_LINK_RATE = 23.0
+
+
+def random_spikes(adc, pixels, low_cycle, high_edge, rng, chance, heights):
+    """A spike of random height on a given share of each pixel's samples."""
+    for pixel in pixels:
+        n = adc.next_edge(pixel, adc_edge_at_cycle(low_cycle))
+        while n < min(high_edge, adc.edges):
+            if rng.random() < chance:
+                adc.add_spike(pixel, n, int(rng.integers(heights[0], heights[1] + 1)))
+            n += 2
+
+
+def in_flight(test_at, shift_at):
+    """Refuse a shift that finds no amplitude left to move in the cluster window.
+
+    Only events stamped before test mode count, because the lanes run on
+    their group clocks from there on.
+    """
+    def verify(dut, west, east):
+        held = [e for e in dut.window_events.values()
+                if shift_at - COUNT_AGE <= e.stamp < test_at]
+        local = sum(1 for e in held if e.local)
+        moving = sum(1 for e in held if e.key in dut.decision.forward
+                     and e.stamp + DECIDE_AGE >= shift_at)
+        if not moving:
+            raise ModelError("shift_inflight: no amplitude is left to move at the shift")
+        return [f"at the shift (cycle {shift_at}) the window holds {local} local and "
+                f"{len(held) - local} received events, with {moving} amplitude"
+                f"{'' if moving == 1 else 's'} still to move"]
+    return verify
+
+
+def case_shift_inflight():
+    script = Script()
+    pattern_end = startup(script)
+    script.wait(SETTLE)
+    first_sync = script.cursor
+    script.view_sync()
+    script.stream_start()
+    k0 = first_sync + 2
+    line = Timeline(script, first_sync)
+    for index in range(1, SHIFT_AFTER // SHIFT_VIEW):
+        line.sync(first_sync + index * SHIFT_VIEW)
+
+    # Open test mode once the last frame has left, because the model follows
+    # no frame into a test window. No sync closes the view of the shift.
+    last_end = max(frame.end for chip in probe_backlog(script, pattern_end)
+                   for frame in chip.frames)
+    test_at = max(first_sync + SHIFT_AFTER - SHIFT_LEAD, last_end + 8)
+    script.wait_until(test_at)
+    netlist_test_mode(script, 1)
+    script.wait(SHIFT_LEAD)
+    shift_at = script.cursor
+    script._add(ScanShift(S.TEST_MODE, script.cursor, data=1))
+    script.wait(SHIFT_CYCLES)
+
+    # Leave test mode in the cycle in which rst_n falls, so that the state the
+    # shift left behind never runs a functional cycle.
+    script.test_mode(0)
+    reset_at = script.cursor
+    second_pattern_end = startup(script)
+    script.wait(SETTLE)
+    realign_sync = line.sync()
+    sync = line.sync(realign_sync + SHIFT_VIEW)
+    final_sync = line.sync(sync + SHIFT_VIEW)
+    counter_checks(script)
+    script.spi_read(R.STATUS)
+    script.wait_frames(0)
+    script.end()
+
+    # spikes of 100 to 900 on a level of 120, before the shift and after the reset
+    rng = np.random.default_rng(1152)
+    adc = new_adc(script, 4000, baseline=SHIFT_LEVEL)
+    adc.pattern(0, adc_edge_at_cycle(pattern_end))
+    adc.pattern(adc_edge_at_cycle(reset_at), adc_edge_at_cycle(second_pattern_end))
+    random_spikes(adc, range(8), k0 + 80, adc_edge_at_cycle(test_at) - 4, rng,
+                  SHIFT_SPIKE_CHANCE, (100, 900))
+
+    # Test mode moves the lanes to their group clocks, so the samples taken
+    # across that change stay at the level. The spikes go on through the
+    # shift up to the reset, which clears whatever the shift made of them.
+    random_spikes(adc, range(8), test_at, adc_edge_at_cycle(reset_at), rng,
+                  SHIFT_SPIKE_CHANCE, (100, 900))
+    random_spikes(adc, range(8), realign_sync + 80, adc_edge_at_cycle(final_sync - 150), rng,
+                  SHIFT_SPIKE_CHANCE, (100, 900))
+
+    # Both neighbors offer an event about every fifth cycle per row, which keeps
+    # their links at line rate. They pause around the realigning sync so that
+    # the receivers find their idle beats.
+    beats = (script.cursor + 4000 - k0) // 4
+    streams = {}
+    for side, seed in ((WEST, 1153), (EAST, 1154)):
+        side_rng = np.random.default_rng(seed)
+        events = remote_events(side_rng, k0 + 100, final_sync - 200, SHIFT_LINK_RATE)
+        events = without(events, realign_sync - 60, realign_sync + 30)
+        streams[side] = synthetic_stream(events, k0, beats)
+    return Case("shift_inflight", "scan shift from full traffic with amounts in the cluster "
+                "window, then a chip reset and functional traffic", script, adc=adc,
+                streams=streams, extra_cycles=4000, verify=in_flight(test_at, shift_at),
+                notes=[f"test mode from cycle {test_at}, shift from {shift_at} to "
+                       f"{shift_at + SHIFT_CYCLES}, chip reset at {reset_at}"])
+
+
+# ----------------------------------------------------------------------
 RUNS = {
     "workload": case_workload,
     "spi": case_spi,
@@ -2104,6 +2216,7 @@ RUNS = {
     "chain_border": case_chain_border,
     "saturation": case_saturation,
     "link_count": case_link_count,
+    "shift_inflight": case_shift_inflight,
 }
 
 
