@@ -3,7 +3,7 @@
 POPPY        ?= poppy
 POPPY_JOBS   ?= 4
 PYTHON3      ?= python3
-LONG_RUNS    ?= saturation link_count align
+LONG_RUNS    ?= saturation link_count align shift_inflight
 LONG_DIR     ?= build/bench-long
 LONG_TIMEOUT ?= 1800
 LONG_DESIGN_FILE ?= design.json
@@ -42,6 +42,7 @@ bench-long:
 	  grep -E '^(FIGURE cycles|readout_receiver:|BENCH)' $(LONG_DIR)/$$run.log | tail -4; \
 	  last=$$(tail -n 1 $(LONG_DIR)/$$run.log); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	    grep -m 5 '^ERROR' $(LONG_DIR)/$$run.log || true; \
 	    echo "bench-long: $$run failed (exit $$status), log in $(LONG_DIR)/$$run.log"; \
 	    exit 1; \
 	  fi; \
