@@ -2,6 +2,7 @@
 module cluster_unit (
   input  logic [3:0]  clk_col,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [5:0]  cycle,
   input  logic [2:0]  window,
   input  logic [3:0]  local_valid,
@@ -233,6 +234,7 @@ module cluster_unit (
     ) u_window (
       .clk           (clk_col[c]),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .window        (window),
       .view          (local_view[6*c +: 6]),
       .in_valid      (fifo_valid[c]),
@@ -442,6 +444,7 @@ module cluster_unit (
     rx_pool u_pool (
       .clk       (clk_col[COL]),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .cycle     (cycle),
       .window    (window),
       .rx_valid  (in_valid),
@@ -557,8 +560,9 @@ module cluster_unit (
     assign src_amount[4+s] = ready_amount;
     assign src_fwd[4+s] = ready_fwd;
 
+    // off during scan shift
     /* verilator lint_off SYNCASYNCNET */
-    received_hold: assert property (@(posedge clk_col[COL]) disable iff (!rst_n)
+    received_hold: assert property (@(posedge clk_col[COL]) disable iff (!rst_n || scan_en)
       !src_valid[4+s] |-> $stable(src_amount[4+s]))
       else $error("cluster unit moved a received amplitude that was not ready");
     /* verilator lint_on SYNCASYNCNET */
@@ -587,13 +591,15 @@ module cluster_unit (
   end
 
   // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
+  // They are also off while scan_en is high, since the four column clocks step
+  // in turn during a shift and the merged senders are then out of step.
   /* verilator lint_off SYNCASYNCNET */
 
   // check that a sender's forward event lies within the stages that hold sums
   for (genvar i = 0; i < SOURCES; i++) begin : g_source_check
     localparam int GROUP = (i < 4) ? i : (i == 4) ? 0 : 3;
 
-    source_reach: assert property (@(posedge clk_col[GROUP]) disable iff (!rst_n)
+    source_reach: assert property (@(posedge clk_col[GROUP]) disable iff (!rst_n || scan_en)
       src_valid[i] |-> (src_fwd[i][4] == src_fwd[i][3]))
       else $error("cluster unit source %0d sends beyond the stages that hold sums", i);
   end

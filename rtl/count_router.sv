@@ -2,6 +2,7 @@
 module count_router (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [3:0]  win_valid,
   input  logic [3:0]  win_row,
   input  logic [47:0] win_sum,
@@ -31,9 +32,10 @@ module count_router (
     end
   end
 
-  // keep each column's fields between its winners
+  // Keep each column's fields between its winners. The winners come from the
+  // column clocks, so the check is off during scan shift.
   for (genvar c = 0; c < 4; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !$past(win_valid[c]) |-> $stable({cor_row[c], cor_amp[12*c +: 12], cor_view[6*c +: 6]}))
       else $error("count router fields changed without a winner");
   end

@@ -3,6 +3,7 @@ module hist_rmw (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        ev_valid,
   input  logic        ev_row,
   input  logic [11:0] ev_amp,
@@ -321,19 +322,21 @@ module hist_rmw (
 
   assign port_busy = a_men | b_men;
 
-  bist_change_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+  // Events, drain requests and the BIST controls come from other group clocks,
+  // so the checks that read them are off during scan shift.
+  bist_change_quiet: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     (bist_en != bist_en_q) |-> !port_busy && !$past(port_busy));
 
-  bist_change_quiet_after: assert property (@(posedge clk) disable iff (!rst_n)
+  bist_change_quiet_after: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     (bist_en != bist_en_q) |=> !port_busy);
 
-  queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     ev_valid |-> !queue_full || queue_pop);
 
-  count_after_clear: assert property (@(posedge clk) disable iff (!rst_n)
+  count_after_clear: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     ev_valid |-> cleared);
 
-  drain_accepted: assert property (@(posedge clk) disable iff (!rst_n)
+  drain_accepted: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     drain_req |-> drain_issue);
 
   // hold the gated banks between their loads
@@ -345,11 +348,11 @@ module hist_rmw (
     !$past(write_slot) && !$past(calc_valid) |-> $stable(a_addr))
     else $error("histogram port A address changed outside a read slot or write");
 
-  read_data_held: assert property (@(posedge clk) disable iff (!dout_rst_n)
+  read_data_held: assert property (@(posedge clk) disable iff (!dout_rst_n || scan_en)
     !$past(wait_valid) && !$past(bist_en) |-> $stable(read_data))
     else $error("histogram read data changed without a counting read or MBIST");
 
-  port_b_address_held: assert property (@(posedge clk) disable iff (!rst_n)
+  port_b_address_held: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !$past(clear_issue) && !$past(drain_req) |-> $stable(b_addr))
     else $error("histogram port B address changed without a drain request");
 

@@ -3,6 +3,7 @@ module readout (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   input  logic [5:0]   view,
   input  logic         sync_pulse,
   input  logic         aligned,
@@ -237,10 +238,12 @@ module readout (
   output_on_falling_edge: assert property (@(posedge clk) disable iff (!core_rst_n)
     (ro_data != $past(ro_data)) || (ro_frame != $past(ro_frame)) |-> $past(ro_clk));
 
-  word_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+  // The words come from memories on other group clocks, so the word supply is
+  // not checked during scan shift.
+  word_in_time: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     word_taken |-> next_ready);
 
-  capture_before_take: assert property (@(posedge clk) disable iff (!rst_n)
+  capture_before_take: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
     !(fetch_capture && word_taken));
 
   /* verilator lint_on SYNCASYNCNET */

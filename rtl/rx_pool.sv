@@ -2,6 +2,7 @@
 module rx_pool (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [5:0]  cycle,
   input  logic [2:0]  window,
   input  logic        rx_valid,
@@ -206,9 +207,10 @@ module rx_pool (
   // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
   /* verilator lint_off SYNCASYNCNET */
 
-  // check that entries load only with a placed arrival
+  // Check that entries load only with a placed arrival. The arrivals come from
+  // the link's group clock, so the check is off during scan shift.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry_check
-    entry_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    entry_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
       !(rx_valid && (!valid_q[i] || expire[i])) |=> $stable({row_q[i], amp_q[i], stamp_q[i]}))
       else $error("receive pool loaded entry %0d without a free slot for an arrival", i);
   end
