@@ -856,3 +856,9 @@ carry no result.
        0 and 100 in column 1, and the neighbor's column-3 event of 300 at the
        same stamp. This chip counts 100 in column 0 each time, and the joined
        run's audit shows the neighbor counting 500.
+   * - ``shift_inflight``
+     - Full traffic on every pixel and both links, then a scan shift of 800
+       cycles that starts with amplitudes still moving between the cluster
+       columns, ended by ``rst_n``. The RTL's checks must stay quiet through
+       the shift, and two checked views after the reset must read as in
+       functional mode. It runs with ``make bench-long``.

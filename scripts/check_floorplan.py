@@ -15,12 +15,9 @@ import sram_seam  # noqa: E402
 DIE_BOX = (0.0, 0.0, 2970.0, 2970.0)
 CORE_BOX = (465.60, 461.16, 2503.68, 2502.36)
 OUTLINE_TOLERANCE = 0.005
-# The core was sized at RTL freeze for 53% utilization. Later releases keep
-# its outline, so their logic may fill it further, up to the 56% that a
-# routed layout of release 1.4 (54.97% here) passed with.
+# 53% starting utilization, the specification's target
 UTILIZATION = 0.53
 UTILIZATION_BAND = 0.01
-UTILIZATION_GROWTH = 0.03
 KEEPOUT = 300.0
 PAD_DEPTH = 320.0
 COLUMN_GAP = 20.0
@@ -218,14 +215,37 @@ def read_settings(path):
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.listed = set(listed)
+        self.open = 0
 
+    # A miss listed as open still prints FAIL but does not fail the run; a
+    # listed check that passes fails it, so that its row is taken out.
     def result(self, name, passed, detail):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
+        if name in self.listed:
+            self.listed.discard(name)
+            if passed:
+                print(f"FAIL {name}: passes but is listed as open")
+                self.failures += 1
+            else:
+                print(f"OPEN {name}: listed as open")
+                self.open += 1
+        elif not passed:
             self.failures += 1
         return passed
+
+
+# checks of this script listed as open (rows "floorplan:NAME reason")
+def read_open(path):
+    names = []
+    with open(path) as rows:
+        for row in rows:
+            key = row.split("#", 1)[0].split()
+            if key and key[0].startswith("floorplan:"):
+                names.append(key[0].split(":", 1)[1])
+    return names
 
 
 def core_box(layout):
@@ -260,7 +280,7 @@ def check_utilization(checks, layout, library, synth_path):
     placed = sum(area(box) for master, box, _ in layout.components.values()
                  if library.kind.get(master) in ("CORE", "BLOCK") and overlap(box, core))
     checks.result("utilization",
-                  UTILIZATION - UTILIZATION_BAND <= share <= UTILIZATION + UTILIZATION_GROWTH,
+                  abs(share - UTILIZATION) <= UTILIZATION_BAND,
                   f"{100 * share:.2f}% of {free:.0f} um2 outside the keep-out at the floorplan "
                   f"(cells {cells:.0f}, memories {macros:.0f} um2); {100 * placed / free:.2f}% placed")
 
@@ -570,8 +590,9 @@ def main():
     parser.add_argument("--sram-lef", required=True, help="the memory's LEF, for the seam gap")
     parser.add_argument("--rules", required=True, help="the kit's rule table, for the seam gap")
     parser.add_argument("--sram", required=True, help="the memory's macro name")
+    parser.add_argument("--open", help="list of open items, whose floorplan:NAME rows name missed checks")
     args = parser.parse_args()
-    checks = Checks()
+    checks = Checks(read_open(args.open) if args.open else ())
     try:
         library = Library(args.lef)
         print(f"reading {args.def_path}")
@@ -591,7 +612,11 @@ def main():
     except Exception as error:  # a check that cannot run fails
         print(f"FAIL floorplan check could not run: {error!r}")
         return 2
-    print(f"floorplan check: {'PASS' if checks.failures == 0 else 'FAIL'} ({checks.failures} failures)")
+    for name in sorted(checks.listed):
+        print(f"FAIL {name}: listed as open, but no such check ran")
+        checks.failures += 1
+    verdict = "FAIL" if checks.failures else "OPEN" if checks.open else "PASS"
+    print(f"floorplan check: {verdict} ({checks.failures} failures, {checks.open} listed as open)")
     return 0 if checks.failures == 0 else 1
 
 
