@@ -58,14 +58,44 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.inputs
 	@tail -3 $(BUILD_DIR)/orfs/reports/ihp-sg13g2/skiffwake/base/5_route_drc.rpt 2>/dev/null || true
 
 # last hold, slew and antenna repairs on the routed design
-ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(BACKEND_SCRIPTS) $(FLOW_DIR)/eco.tcl
+ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(BACKEND_SCRIPTS) \
+	$(addprefix $(FLOW_DIR)/,eco.tcl eco_procs.tcl eco_limits.tcl eco_fix.tcl) \
+	$(addprefix $(PROJECT_DIR)/sdc/,func.sdc mbist.sdc shift.sdc capture.sdc)
 
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
 	@set -e; $(call digest,$(ECO_INPUTS))
 
+# The routed ECO is then extracted as sign-off extracts it, and every pin
+# that comes within 10% of a slew or capacitance limit at a sign-off corner
+# is mended and routed again, for at most three rounds. The first round also
+# sizes up the slow drivers on paths near their clock, against the fill.
+ECO_LIMITS_DIR   = $(BUILD_DIR)/eco_limits
+ECO_CORNERS      = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+ECO_LIMIT_MARGIN = 1.1
+ECO_LIMITS_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+	SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef SRAM_LIB_STEM=$(SRAM_DIR)/lib/$(SRAM_NAME) \
+	ECO_DEF=$(RESULTS)/5_4_eco.def ECO_LIMITS_DIR=$(ECO_LIMITS_DIR) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN)
+
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.inputs
 	cp $(BUILD_DIR)/5_route.odb $(RESULTS)/5_route.odb
 	$(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -rf $(BUILD_DIR)/eco_rounds
+	@set -e; for round in 1 2 3 4; do \
+	  rm -rf $(ECO_LIMITS_DIR) && mkdir -p $(ECO_LIMITS_DIR); \
+	  for corner in $(ECO_CORNERS); do \
+	    $(ECO_LIMITS_ENV) ECO_CORNER=$$corner openroad -no_init -no_splash -exit $(FLOW_DIR)/eco_limits.tcl \
+	      > $(ECO_LIMITS_DIR)/$$corner.log 2>&1 || { tail -20 $(ECO_LIMITS_DIR)/$$corner.log; exit 1; }; \
+	    grep '^eco limits:' $(ECO_LIMITS_DIR)/$$corner.log; \
+	  done; \
+	  cat $(ECO_CORNERS:%=$(ECO_LIMITS_DIR)/%.txt) > $(ECO_LIMITS_DIR)/misses.txt; \
+	  if [ $$round -eq 1 ]; then cat $(ECO_LIMITS_DIR)/drive.txt >> $(ECO_LIMITS_DIR)/misses.txt; fi; \
+	  test -s $(ECO_LIMITS_DIR)/misses.txt || break; \
+	  cat $(ECO_LIMITS_DIR)/misses.txt; \
+	  if [ $$round -eq 4 ]; then echo "eco: pins still over a limit after three rounds"; exit 1; fi; \
+	  mkdir -p $(BUILD_DIR)/eco_rounds; cp $(ECO_LIMITS_DIR)/misses.txt $(BUILD_DIR)/eco_rounds/misses_$$round.txt; \
+	  ECO_MISSES=$(BUILD_DIR)/eco_rounds/misses_$$round.txt \
+	    $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(FLOW_DIR)/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix_$$round; \
+	done
 	cp $(RESULTS)/5_4_eco.odb $@
 	@cat $(BUILD_DIR)/eco_timing.rpt
 

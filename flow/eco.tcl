@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 load_design 5_route.odb 5_route.sdc
 load_timing_modes
 set_pad_load 0.0
@@ -10,20 +11,24 @@ file delete $report
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
-# extract the routed wires for timing
+# Sign-off takes the slow corner at 1.12 times the extracted capacitance and
+# the fast corner at 0.88 times, so each scene reads a copy of the SPEF with
+# its unit scaled so.
+set ::cap_scales {slow 1.12 fast 0.88}
+
+# extract the routed wires and read them at each scene's corner
 proc extract_routed {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
-}
-
-# place and size of every cell, to find what the repairs touch
-proc cell_states {} {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  foreach {corner scale} $::cap_scales {
+    set copy [file rootname $spef]_$corner.spef
+    scale_spef $spef $copy $scale
+    foreach scene [lmap item [get_scenes] {get_name $item}] {
+      if {[string match *$corner $scene]} {
+        read_spef -corner $scene $copy
+      }
+    }
   }
-  return $states
 }
 
 # end points that miss the hold margin in any scene, each with its worst slack
@@ -53,12 +58,10 @@ remove_fillers
 global_route -start_incremental
 repair_design_helper
 
-# The metal fill, which this extraction leaves out, took up to 0.97 ns from
-# one setup path of release 1.4 (make fill-timing), whose VIEW bits run on
-# nets of up to 0.37 pF across the core into the SPI read mux. Long nets get
-# repeaters, and setup is repaired to a margin before hold. The repeaters are
-# sized against half the capacitance limit and placed every 400 um, since
-# one repeater every 600 um drove up to 346 fF of routed wire, 300 allowed.
+# The metal fill, which this extraction leaves out, couples most to long
+# nets, such as the VIEW bits that cross the core into the SPI read mux. Long
+# nets get a repeater every 400 um, sized against half the capacitance limit,
+# and setup is repaired to a 0.5 ns margin before hold.
 repair_design -max_wire_length 400 -cap_margin 50 -verbose
 repair_timing -setup -setup_margin 0.5 -verbose
 repair_timing_helper -hold
@@ -81,41 +84,10 @@ utl::report "ECO: $added delay cells in front of ends that still missed hold"
 detailed_placement
 check_placement -verbose
 
-# Reroute each net whose cells were added, resized or moved.
-set after [cell_states]
-set touched {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::report "ECO: [dict size $touched] nets to reroute"
-global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-# antenna repair, then filler cells and supply pins
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+reroute_changes $before
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_def $::env(RESULTS_DIR)/5_4_eco.def
 
 extract_routed $spef
 report_scene_slack $report "after the ECO"
