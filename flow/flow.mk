@@ -95,7 +95,7 @@ flowcheck: $(BUILD_DIR)/placed.def
 	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
 	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --sram $(SRAM_NAME) \
 	  --sram-lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --sram-gds $(SRAM_DIR)/gds/$(SRAM_NAME).gds \
-	  --rules $(KIT_RULES) --open $(PROJECT_DIR)/signoff/pending; floorplan=$$?; \
+	  --rules $(KIT_RULES) --open $(PROJECT_DIR)/scripts/pending; floorplan=$$?; \
 	test $$balance -eq 0 && test $$groups -eq 0 && test $$floorplan -eq 0
 
 # pictures of the placed layout and its congestion
