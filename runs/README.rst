@@ -459,3 +459,16 @@ load.
      - 0
      - 1,414,553
      - ``s8_release_1_4_record.rst``
+   * - L15 to L17, S9
+     - ``8f6626b``, ``f80e74c``
+     - release 1.4, the routed ECO checked against sign-off's extraction at
+       every corner: L15 one memory pin over its slew limit, L16 fill timing
+       at -0.007 ns, L17 passed (S9: ``signoff run --record --only`` with
+       nine checks, fill timing +0.487 ns)
+     - +0.719
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 1,415,025
+     - ``l15_release_1_4_eco_limits.rst``
