@@ -216,6 +216,40 @@ connect to. The specification (Floorplan, Power grid) gives the widths, via
 stacks and track counts, from ``make grid-report``. Signals route on Metal2 to
 TopMetal2.
 
+Routed ECO
+----------
+
+The routed database gets one round of repairs before the GDS is written
+(``make eco``). The repairs read the routed wires, extracted with each
+scene's corner scaled as sign-off scales it (1.12 times the capacitance at
+slow, 0.88 at fast). Long nets get a repeater every 400 um, sized against
+half the capacitance limit, setup is repaired to a margin of 0.5 ns, and hold
+after it, with a delay cell in front of each end that still misses.
+
+The place-and-route program's own extraction gives long wires about half the
+resistance that sign-off's extraction gives, so its slews read low near a
+limit. After the repairs, the routed chip is therefore written as DEF and
+extracted by the open extractor with sign-off's rules
+(``flow/eco_limits.tcl``). Each sign-off corner is timed in all four modes
+with 10% more capacitance than sign-off reads, and every pin over a slew or
+capacitance limit there is mended on the routed database
+(``flow/eco_fix.tcl``):
+
+* a driver over a limit gets the next stronger cell of its kind,
+* an input at the end of a slow wire gets a ``sg13g2_buf_4`` in front of it,
+  together with an antenna diode that sits beside it,
+* in the first round only, each data driver that slews over 0.35 ns on a
+  path within 0.8 ns of its clock at the slow corner gets one size up,
+  because the metal fill's capacitance slows such drivers most.
+
+The changed nets are routed again and the check repeats, for at most three
+rounds. A pin still over a limit after the third stops the flow. In release
+1.4 the first round buffered one memory pin (``A_BIST_REN`` of memory 0, 0.45
+ns of slew at fast against 0.38 allowed, with the margin) and sized up 13
+drivers, and the second found nothing (``runs/l15_release_1_4_eco_limits.rst``).
+Cells without a stronger size, such as ``sg13g2_nand4_1``, are left as they
+are by the first round's sizing.
+
 Metal fill
 ----------
 
@@ -245,15 +279,14 @@ wires. TopMetal1 and TopMetal2 are filled by the kit's fill script.
   floating fill can put on a net, and the two mixed cases cover a fill that
   loads clock and data nets unevenly. Crosstalk through the fill is not
   analysed, as sign-off does not analyse it for the wires either.
-* With the fill, the capacitance of all nets rises by 14% and that of the
-  clock nets by 22%. In release 1.2 (runs S4 and R5) the least setup slack
-  falls from +0.605 to +0.462 ns (``func``, slow) and from +4.881 to +4.549 ns
-  (shift and capture), and the least hold slack from +0.102 to +0.100 ns
-  (fast, fill on clock nets only). ``clk_core`` insertion rises by 0.16 ns at
-  slow, to 2.34 ns, and skew by 0.013 ns, to 0.18 ns. The closest shift group
-  edges stay 12.72 ns apart. Every timing target therefore holds with the
-  fill, and no net needs to be kept further from it. Release 1.1 showed the
-  same (runs F1 and S3: +0.911 to +0.601 ns, 23% on the clock nets).
+* With the fill, the capacitance of all nets rises by 13% and that of the
+  clock nets by 21% (release 1.4, run R8). The least setup slack falls from
+  +0.720 to +0.487 ns (``func``, slow) and from +4.130 to +3.658 ns (shift and
+  capture, slow), and the least hold slack stays at +0.107 ns (fast).
+  ``clk_core`` insertion rises by 0.20 ns at slow, to 2.71 ns, skew stays
+  about 0.30 ns, and the closest shift group edges stay 12.72 ns apart. Every
+  timing target therefore holds with the fill. The fill costs most on long
+  nets behind weak drivers, which the routed ECO sizes up (see Routed ECO).
 
 Keep-out
 --------
@@ -311,7 +344,7 @@ box. Both points are listed under What is open.
 Spare cells
 -----------
 
-The core carries 119 groups of spare cells, so that a functional fix after
+The core carries 120 groups of spare cells (release 1.4), so that a functional fix after
 tapeout can be made by changing metal and vias alone. A spare is an ordinary
 cell of the kit's library, fixed in a placement row, with every input tied low
 and every output left open, and its instance name begins with ``spare_``. The
@@ -405,10 +438,13 @@ against a fix of 13 flops and 61 gates (``LINK_FIX`` gives another).
      - 4,006.2
      -
 
-The logic cells of the chip (the cells of the synthesized netlist as they
-stand in the routed layout, with their scan flops, and without buffers and
-ties) take 1,085,650 um2 in release 1.2 (run S4). The spare cells are 2.58%
-of that, and 2.95% with their tie cells. This is above the 1.5 to 2% that the
+The table gives the groups of release 1.2 and 1.3. Release 1.4 has one more
+grid group, 120 groups with 1,834 spare cells of 28,203 um2 and 556 tie
+cells of 4,035 um2 (run R8, ``make check-spares``). The logic cells of the
+chip (the cells of the synthesized netlist as they stand in the routed
+layout, with their scan flops, and without buffers and ties) take 1,173,596
+um2 in release 1.4, and the spare cells are 2.40% of that, 2.75% with their
+tie cells (release 1.2, run S4: 2.58% and 2.95% of 1,085,650 um2). This is above the 1.5 to 2% that the
 plan estimated. The 117 grid and unit groups alone come to 2.15%, because a grid of about 150 um over
 this standard-cell area holds 109 groups, and the two link groups add 0.4%.
 A grid of at least 180 um (11 by 11 steps) would have cut the share to about
@@ -1133,22 +1169,17 @@ once and the threads of each.
 Results
 -------
 
-Release 1.4 is not signed off yet: its record run S8 ended in SIGNOFF FAIL on
-one capacitance pin (``runs/s8_release_1_4_record.rst``), so the table keeps
-the figures of release 1.3, the last signed-off release.
-
-The figures below come from the record run S6 of release 1.3 at commit
-``a9aa8f8`` (``runs/s6_release_1_3_record.rst``) and from ``make ir-results``
-on its layout; the release run R7 at commit ``50c3916`` rebuilt the same
-layout and gave the same figures (``runs/r7_release.rst``). IR drops are static, at the typical corner, in percent of the
-1.2 V supply, fed at the four core supply pads of each rail. The maps show each
+The figures below come from the release run R8 of release 1.4 at commit
+``f80e74c`` (``runs/r8_release.rst``), from ``make ir-results`` on its
+database and sign-off folder, and from D8 and the strict antenna deck on its
+GDS. IR drops are static, at the typical corner, in percent of the 1.2 V
+supply, fed at the four core supply pads of each rail. The maps show each
 rail at 1.25 times the workload's power. Sign-off gives the pileup workload
-61.3 mW at the typical corner (59.7 mW in release 1.2), of which 10.8 mW is in
-the pad cells. The IR analysis loads only the core grid, with the 50.5 mW of
-its standard cells and SRAMs; the pad cells draw through the pad ring's own
-rails, which it does not model. Scan shift (53.5 mW in the core) draws more
-than the workload, so the shift rows are the 2% case. Release 1.2.1 kept the
-figures of release 1.2, which run R6 and the records S4 and R5 give.
+61.7 mW at the typical corner, of which 10.7 mW is in the pad cells. The IR
+analysis loads only the core grid, with the 51.0 mW of its standard cells and
+SRAMs; the pad cells draw through the pad ring's own rails, which it does not
+model. Scan shift (56.9 mW in the core) draws more than the workload, so the
+shift rows are the 2% case.
 
 .. list-table::
    :header-rows: 1
@@ -1159,101 +1190,106 @@ figures of release 1.2, which run R6 and the records S4 and R5 give.
      - Worst location (um)
      - Limit
      - Run
-   * - IR drop, pileup workload (50.5 mW), own power, VDD
-     - 0.612%
-     - cell at (2005, 812)
+   * - IR drop, pileup workload (51.0 mW), own power, VDD
+     - 0.621%
+     - cell at (2145, 752)
      - 1.6%
-     - S6
+     - R8
    * - IR drop, pileup workload, own power, VSS
-     - 0.702%
-     - cell at (1981, 809)
+     - 0.717%
+     - cell at (2025, 975)
      - 1.6%
-     - S6
+     - R8
    * - IR drop, pileup workload, 1.25 times, VDD
-     - 0.765%
-     - cell at (2008, 812)
+     - 0.776%
+     - as at its own power
      - 2%
-     - S6, ``make ir-results``
+     - R8, ``make ir-results``
    * - IR drop, pileup workload, 1.25 times, VSS
-     - 0.877%
+     - 0.897%
      - as at its own power
      - 2%
-     - S6, ``make ir-results``
-   * - IR drop, scan shift (53.5 mW), own power, VDD
-     - 0.794%
-     - hold buffer at (1188, 472), near the core's south edge
+     - R8, ``make ir-results``
+   * - IR drop, scan shift (56.9 mW), own power, VDD
+     - 0.888%
+     - hold buffer at (1172, 465), near the core's south edge
      - none
-     - S6, ``make checks``
+     - R8, ``make checks``
    * - IR drop, scan shift, own power, VSS
-     - 0.843%
-     - hold buffer at (2133, 658)
+     - 0.976%
+     - cluster window flop at (1074, 1361)
      - none
-     - S6, ``make checks``
+     - R8, ``make checks``
    * - IR drop, scan shift, 1.25 times, VDD
-     - 0.993%
+     - 1.109%
      - as at its own power
      - 2%
-     - S6, ``make checks``
+     - R8, ``make checks``
    * - IR drop, scan shift, 1.25 times, VSS
-     - 1.053%
+     - 1.220%
      - as at its own power
      - 2%
-     - S6, ``make checks``
+     - R8, ``make checks``
    * - Scan shift simulation, all eight chains
-     - pass, chains of 1266, 1267, 1355, 1356, 1360, 1361, 1248 and 1249 flops, the 286 spare flops on none, capture through the functional gates
+     - pass, chains of 1353, 1353, 1420, 1421, 1425, 1426, 1335 and 1335 flops, the 288 spare flops on none, capture through the functional gates
      - 
      - each chain returns its load after its length, capture changes flops
-     - S6, ``make checks``
+     - R8, ``make checks``
    * - Scan groups through the functional gates
-     - pass, 10,462 of 10,462 scan flops reach exactly one group gate, 7,948 of them through a functional gate; 1,841 of 1,841 functional gates take ``scan_en``
+     - pass, 11,068 of 11,068 scan flops reach exactly one group gate, 9,006 of them through a functional gate; 2,020 of 2,020 functional gates take ``scan_en``
      - 
      - one group gate each
-     - S6, ``make checks``
+     - R8, ``make checks``
    * - MBIST simulation, final routed netlist
      - pass, ``MBIST_FAIL`` 0x00 clean and 0x24 with 0x24 injected
      - 
      - as written
-     - S6, ``make checks``
+     - R8, ``make checks``
    * - Four-state reset check, final netlist
      - pass, no output unknown in 2,984 cycles after the release
      - 
      - none unknown
-     - S6, ``make checks``
+     - R8, ``make checks``
    * - Spare cells
-     - pass, 119 groups and 2,373 cells (ties included) as placed, inputs tied, outputs open, none on a chain, a group within 80.8 um of each named unit
+     - pass, 120 groups and 2,390 cells (ties included) as placed, inputs tied, outputs open, none on a chain, a group within 84.8 um of each named unit
      - 
      - within 100 um
-     - S6, ``make check-spares``
+     - R8, ``make check-spares``
+   * - Routed ECO limit check
+     - 19 pins in the first round (one memory pin buffered, 13 drivers sized up), none in the second
+     - 
+     - no pin within 10% of a slew or capacitance limit
+     - R8, ``make eco``
    * - Sign-off
-     - SIGNOFF PASS, 30 checks passed with frozen against release 1.2 among them (rebuilt, levels, faults and record not applicable, since S6 wrote the record)
+     - SIGNOFF PASS with ``--release``, 30 checks passed with frozen against release 1.2 and record among them (lock, rebuilt, levels and faults not applicable)
      - 
      - SIGNOFF PASS
-     - S6
+     - R8
    * - DRC with the kit's extra rules
      - 863 rules and density, 0 markers (949 Pad.fR markers inside the kit's pad cells noted and not counted)
      - 
      - clean
-     - D6, ``make drc-extra``
+     - D8, ``make drc-extra``
    * - Strict antenna deck at the SRAM edges
      - 31 rules, 0 markers
      - 
      - no ratio over 220
-     - S6 layout, ``make check-antenna-strict``
+     - R8 GDS, ``make check-antenna-strict``
    * - Hand-off views
      - 13 of 13 read-backs passed
      - 
      - all pass
-     - S6, ``make views``
+     - R8, ``make views``
    * - Timing models against flat timing, every port at three corners
-     - at most 0.001 ns optimistic, 0.216 ns pessimistic
+     - at most 0.001 ns optimistic, 0.230 ns pessimistic
      - 
      - 0.010 optimistic, 0.250 pessimistic
-     - S6, ``make views-compare``
+     - R8, ``make views-compare``
    * - Timing with the metal fill, least slack of every mode
-     - setup +0.368 ns (func, slow), hold +0.113 ns (fast)
+     - setup +0.487 ns (func, slow), hold +0.107 ns (fast)
      - 
      - 0
-     - S6, ``make fill-timing``
+     - R8, ``make fill-timing``
 
 .. image:: images/ir_pileup_vdd.png
    :width: 45%
@@ -1276,11 +1312,11 @@ Running the sign-off
 1.2 from its commit as the start of the frozen check, runs the own checks
 and the long bench, signs off with eight jobs, and after SIGNOFF PASS writes
 the views, compares the timing models with flat timing and times the chip
-with its metal fill. In run R7, from a clean checkout on a machine of 15
-cores and 47 GB, it took 53 min, 25 of them in sign-off, with the
-extra-rules DRC beside it, and peaked at 21.6 GiB in use on the machine,
-10.9 GiB in its largest process (R5, for release 1.2: 1 h 37 min, 21.5 and
-11.1 GiB).
+with its metal fill. In run R8, from a clean checkout on a machine of 15
+cores and 47 GB, it took 1 h 08 min, 36 of them in sign-off, with the
+extra-rules DRC and the strict antenna deck beside it, and its largest
+process held 11.3 GiB (R7, for release 1.3: 53 min, 21.6 GiB in use on the
+machine at its peak).
 ``make drc-extra`` runs DRC with the kit's extra rules, which the release bars
 leave out at this size. On release 1.3's layout (run D6), beside other runs,
 it took 60 minutes. On release 1.2's layout (run D4), alone on the
@@ -1302,5 +1338,5 @@ What is open
   added when it is placed. The keep-out receives no fill.
 * The IR drops are static, with ideal supplies at the pads and no package.
   Dynamic drop and current density are not judged.
-* The spare cells take 2.55% of the logic cell area, above the 1.5 to 2% that
+* The spare cells take 2.40% of the logic cell area, above the 1.5 to 2% that
   the plan estimated (see Spare cells).

@@ -472,3 +472,17 @@ load.
      - 0
      - 1,415,025
      - ``l15_release_1_4_eco_limits.rst``
+   * - R8, D8
+     - ``f80e74c``
+     - release 1.4, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       checkout: SIGNOFF PASS with frozen against release 1.2 and record,
+       power 61.7 mW, views compared, fill timing passed (+0.487 ns); D8
+       beside it, 0 markers, and the strict antenna deck, 0 markers, on its
+       GDS
+     - +0.719
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 1,415,025
+     - ``r8_release.rst``
