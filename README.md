@@ -41,8 +41,9 @@ start`). The ADC lanes' FIFO words and held samples take their clock through
 clock gates written in the RTL. The routed-design ECO puts repeaters on long
 nets, and then extracts the chip as sign-off does and mends every pin within
 10% of a slew or capacitance limit at any sign-off corner
-(`doc/integration.rst`, Routed ECO). The RTL's checks are held off while
-`scan_en` is high, since the four group clocks step in turn in a shift.
+(`doc/integration.rst`, Routed ECO). The RTL's checks of state that crosses
+the group clocks are held off while `scan_en` is high, since the four group
+clocks step in turn in a shift.
 
 Release 1.3 (commit `50c3916`, run R7, `runs/r7_release.rst`) counted every
 amplitude once but split such clusters. Release 1.2.1 (commit `c8294c2`, run
@@ -101,7 +102,7 @@ Closed:
   LA-4, B-1 to B-3, CG-1 to CG-4, RO-1 to RO-4 and CS-1 to CS-13).
 - RTL of every unit at full size, with the charge-sharing rule of release 1.4,
   the clock gates of release 1.2 and the lane gates of release 1.4, and
-  checks that are held off while `scan_en` is high.
+  checks of cross-group state that are held off while `scan_en` is high.
 - Reference model and its tests, the joined-run audit (seen failing on an
   amplitude counted nowhere and on a split cluster in `make model-test`), and
   the bench cases generated from the model.
@@ -133,10 +134,10 @@ Open:
   at the sender's target and is counted there, so a cluster that spans more
   than `WINDOW` cycles can give more than one corrected count
   (specification, Where amplitudes end).
-- The RTL's checks are held off only while `scan_en` is high. In trial runs
-  that let the chip run on after a shift, the cluster window's landing check
-  and the link transmitter's phase check fired in the first one or two cycles
-  after `scan_en` fell, before `rst_n` was pulsed. The `shift_inflight` case
+- The RTL's cross-group checks are held off only while `scan_en` is high. In
+  trial runs that let the chip run on after a shift, the cluster window's
+  landing check and the link transmitter's phase check fired in the first one
+  or two cycles after `scan_en` fell, before `rst_n` was pulsed. The `shift_inflight` case
   pulses the reset as the shift ends, as the test procedure does.
 - `shift_inflight` runs on the 4-tap chip only. The model and the case
   generator take 8 taps, but the chip's top passes no `MF_TAPS` down, so an
