@@ -203,8 +203,11 @@ of the east link pads, the west pair beside the west transmit pads and the
 north pair beside the readout pads.
 
 The core ring starts 6 um outside the core on the top metals, with VDD outside
-and VSS inside, 10 um wide and 4 um apart (TopMetal2 on the south and north
-sides, TopMetal1 on the west and east sides). Inside the core, TopMetal1 straps
+and VSS inside, 10 um wide and 5 um apart (TopMetal2 on the south and north
+sides, TopMetal1 on the west and east sides). The kit recommends 5 um beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um (TM2.bR); the
+sign-off DRC leaves the recommended rules out, so ``make check-tm2-wide-space``
+(in ``make checks``) measures it on the final GDS. Inside the core, TopMetal1 straps
 run north to south and TopMetal2 straps east to west, 2.2 um wide at a pitch of
 75.6 um for each net. Metal1 rails follow the cell rows and join each
 TopMetal1 strap of their net through a via stack (Via1 to TopVia1), which

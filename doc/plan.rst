@@ -676,7 +676,8 @@ Power grid
         - Joins
       * - TopMetal2
         - Ring on the south and north sides, 10 um wide, VDD outside, VSS
-          inside, 4 um apart, 6 um outside the core. Straps east to west,
+          inside, 5 um apart (the kit's recommended space beside a line wider
+          than 5 um, TM2.bR), 6 um outside the core. Straps east to west,
           2.2 um wide, 27 per net at a pitch of 75.6 um, VDD 37.8 um north of
           VSS.
         - TopVia2 at each crossing with a TopMetal1 strap or ring side of its

@@ -10,8 +10,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core ring on the top metals
+# The ring's lines are 10 um wide and run the core's length side by side, so
+# they stand 5 um apart, the kit's recommended space beside a TopMetal2 line
+# wider than 5 um over a run of more than 50 um (TM2.bR).
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 5.0 \
   -core_offsets 6.0
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \

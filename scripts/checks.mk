@@ -29,7 +29,8 @@ CHECK_SIM_ARGS = $(addprefix --model ,$(CHECK_MODELS)) --simulator '$(CHECK_SIM)
 # Run every check, and fail at the end if any failed.
 checks:
 	@failed=""; \
-	for check in check-spares check-scan-groups check-scan check-xprop check-mbist-gates check-edges check-ir-shift; do \
+	for check in check-spares check-scan-groups check-scan check-xprop check-mbist-gates check-edges check-ir-shift \
+	    check-tm2-wide-space; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
@@ -138,6 +139,22 @@ check-antenna-strict:
 	  || { tail -20 antenna.log; exit 1; }
 	$(PYTHON3) $(CHECK_ROOT)/scripts/antenna_report.py $(ANTENNA_DIR)/antenna.lyrdb --limit 220
 
+# Space beside wide TopMetal2 lines on the final GDS: the kit's recommended
+# rule TM2.bR, 5 um beside a line wider than 5 um over a parallel run of more
+# than 50 um, with the values from the kit's rule table. The sign-off DRC
+# leaves the recommended rules out, and the kit's deck, run with them, finds
+# no marker between two wide lines side by side (its separation check takes
+# the pair as shielded), so the check is the project's own. A few seconds.
+KIT_DRC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+WIDE_SPACE_GDS ?= $(CHECK_BUILD)/final.gds
+
+.PHONY: check-tm2-wide-space
+check-tm2-wide-space:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON3) $(CHECK_ROOT)/scripts/tm2_wide_space.py $(WIDE_SPACE_GDS) --top skiffwake \
+	  --rules $(KIT_DRC_RULES) > $(CHECK_DIR)/tm2_wide_space.txt 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/tm2_wide_space.txt; exit $$status
+
 # Timing with the metal fill. The routed chip is extracted again with the fill
 # of the final GDS as grounded shapes, and every mode is timed at every corner
 # with no fill, with fill on every net, and with fill on clock nets or on data
@@ -172,3 +189,9 @@ exception-table:
 # refuse: seconds, no timer.
 exception-table-test:
 	$(PYTHON3) -m pytest -q $(CHECK_ROOT)/scripts/tests/test_exception_table.py
+
+# The wide-line space check on layouts that its test draws, the ring's old
+# 4 um gap among them: seconds.
+.PHONY: layout-check-tests
+layout-check-tests:
+	$(PYTHON3) -m pytest -q $(CHECK_ROOT)/scripts/tests/test_tm2_wide_space.py
