@@ -28,7 +28,7 @@ ci:
 	$(MAKE) --no-print-directory model-test
 	@echo "ci: exception table on its fixture"
 	$(MAKE) --no-print-directory exception-table-test
-	@echo "ci: wide-line space check on drawn layouts"
+	@echo "ci: wide-line space check and antenna measure on drawn layouts"
 	$(MAKE) --no-print-directory layout-check-tests
 	@echo "ci: bench cases"
 	$(MAKE) --no-print-directory cases

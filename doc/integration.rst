@@ -253,6 +253,45 @@ drivers, and the second found nothing (``runs/l15_release_1_4_eco_limits.rst``).
 Cells without a stronger size, such as ``sg13g2_nand4_1``, are left as they
 are by the first round's sizing.
 
+Antenna diodes
+--------------
+
+The router's antenna check counts a driver that only a higher metal joins,
+as the kit's antenna deck does, and it sees neither the gates nor the wire
+behind a memory's abstract. A gate at the end of a TopMetal1 run that joins
+its driver only through TopMetal2 then passes it, though the run's charge
+reaches the gate before TopMetal2 is made: 22 um of the 1.64 um TopMetal1
+wire on a ``sg13g2_buf_1`` input reach the LEF's ratio of 200. Diode cells
+(``sg13g2_antennanp``) go beside the gates at risk in three steps:
+
+1. Before global routing, one beside each memory input pin, 11 um out from
+   the memory's edge, and one beside each input that a memory output drives
+   (``flow/sram_diodes.tcl``).
+2. After the repairs at global route, which split memory nets with buffers
+   and take nets onto the top metals, and again in up to three rounds of
+   the routed ECO, each input on a net whose wire or guides reach TopMetal1
+   or TopMetal2, and each memory input or input driven by a memory on a net
+   whose pins span more than 50 um, gets one within 10 um (30 um of a
+   memory pin) unless its net has one there already (``flow/input_diodes.tcl``).
+   Where the rows are full, a diode that lands more than 30 um from its
+   input (45 um from a memory pin) is taken out again and the input listed
+   as left without one.
+3. In the limit rounds of the ECO, ``scripts/antenna_lef.py`` measures every
+   gate of the written DEF with the LEF's antenna values, counting a driver
+   or diode only from the metal that joins it, and every gate above 200 by
+   either of its two measures (below) gets a diode beside it, up to 60 um
+   away.
+
+``scripts/antenna_lef.py`` takes, for each gate and each metal, the piece of
+the net that reaches the gate through that metal and those below it, as the
+wafer has it when that metal is made. The cumulative measure adds each
+metal's area in its own piece, as the LEF's ``ANTENNACUMAREARATIO`` and the
+kit's deck count; the summed measure takes all metal of the piece at each
+layer, so lower metal that joins the gate only through a higher one counts
+too. ``make check-antenna-lef`` (in ``make checks``) fails above 200 by the
+first and above 220 by the second. It does not see a memory's own wire and
+gates, which ``make check-antenna-strict`` reads in the GDS.
+
 Metal fill
 ----------
 

@@ -36,7 +36,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.inputs
 # global routing with repair and antenna diodes
 GRT_INPUTS = $(BUILD_DIR)/4_cts.odb $(BACKEND_SCRIPTS) $(FLOW_DIR)/fastroute.tcl \
 	$(FLOW_DIR)/route_global.tcl $(FLOW_DIR)/route_global_done.tcl \
-	$(FLOW_DIR)/sram_diodes.tcl
+	$(FLOW_DIR)/sram_diodes.tcl $(FLOW_DIR)/input_diodes.tcl
 
 $(BUILD_DIR)/grt.inputs: $(BUILD_DIR)/4_cts.odb FORCE
 	@set -e; $(call digest,$(GRT_INPUTS))
@@ -58,8 +58,8 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.inputs
 	@tail -3 $(BUILD_DIR)/orfs/reports/ihp-sg13g2/skiffwake/base/5_route_drc.rpt 2>/dev/null || true
 
 # last hold, slew and antenna repairs on the routed design
-ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(BACKEND_SCRIPTS) \
-	$(addprefix $(FLOW_DIR)/,eco.tcl eco_procs.tcl eco_limits.tcl eco_fix.tcl) \
+ECO_INPUTS = $(BUILD_DIR)/5_route.odb $(BACKEND_SCRIPTS) $(PROJECT_DIR)/scripts/antenna_lef.py \
+	$(addprefix $(FLOW_DIR)/,eco.tcl eco_procs.tcl input_diodes.tcl eco_limits.tcl eco_fix.tcl) \
 	$(addprefix $(PROJECT_DIR)/sdc/,func.sdc mbist.sdc shift.sdc capture.sdc)
 
 $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
@@ -67,14 +67,24 @@ $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/5_route.odb FORCE
 
 # The routed ECO is then extracted as sign-off extracts it, and every pin
 # that comes within 10% of a slew or capacitance limit at a sign-off corner
-# is mended and routed again, for at most three rounds. The first round also
-# sizes up the slow drivers on paths near their clock, against the fill.
+# is mended and routed again, for at most three rounds, as is every gate
+# above the antenna ratio by the measure below. The first round also sizes
+# up the slow drivers on paths near their clock, against the fill.
 ECO_LIMITS_DIR   = $(BUILD_DIR)/eco_limits
 ECO_CORNERS      = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 ECO_LIMIT_MARGIN = 1.1
 ECO_LIMITS_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
 	SRAM_LEF=$(SRAM_DIR)/lef/$(SRAM_NAME).lef SRAM_LIB_STEM=$(SRAM_DIR)/lib/$(SRAM_NAME) \
 	ECO_DEF=$(RESULTS)/5_4_eco.def ECO_LIMITS_DIR=$(ECO_LIMITS_DIR) ECO_LIMIT_MARGIN=$(ECO_LIMIT_MARGIN)
+
+# The antenna measure of scripts/antenna_lef.py reads the LEF's antenna values
+# and counts a driver or diode only from the metal that joins it. Every gate
+# above the LEF's ratio of 200 by either of its measures gets a diode in the
+# limit rounds.
+ANTENNA_LEFS  = $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef \
+	bondpad_70x70.lef) --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+ANTENNA_LIMIT = 220
+ANTENNA_MEND  = 200
 
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.inputs
 	cp $(BUILD_DIR)/5_route.odb $(RESULTS)/5_route.odb
@@ -87,7 +97,12 @@ $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/eco.inputs
 	      > $(ECO_LIMITS_DIR)/$$corner.log 2>&1 || { tail -20 $(ECO_LIMITS_DIR)/$$corner.log; exit 1; }; \
 	    grep '^eco limits:' $(ECO_LIMITS_DIR)/$$corner.log; \
 	  done; \
-	  cat $(ECO_CORNERS:%=$(ECO_LIMITS_DIR)/%.txt) > $(ECO_LIMITS_DIR)/misses.txt; \
+	  status=0; $(PYTHON) $(PROJECT_DIR)/scripts/antenna_lef.py $(RESULTS)/5_4_eco.def $(ANTENNA_LEFS) \
+	    --limit $(ANTENNA_LIMIT) --mend-above $(ANTENNA_MEND) --misses $(ECO_LIMITS_DIR)/antenna.txt --show 10 \
+	    > $(ECO_LIMITS_DIR)/antenna.log 2>&1 || status=$$?; \
+	  test $$status -le 1 || { cat $(ECO_LIMITS_DIR)/antenna.log; exit 1; }; \
+	  grep '^antenna lef: [cs]' $(ECO_LIMITS_DIR)/antenna.log; \
+	  cat $(ECO_CORNERS:%=$(ECO_LIMITS_DIR)/%.txt) $(ECO_LIMITS_DIR)/antenna.txt > $(ECO_LIMITS_DIR)/misses.txt; \
 	  if [ $$round -eq 1 ]; then cat $(ECO_LIMITS_DIR)/drive.txt >> $(ECO_LIMITS_DIR)/misses.txt; fi; \
 	  test -s $(ECO_LIMITS_DIR)/misses.txt || break; \
 	  cat $(ECO_LIMITS_DIR)/misses.txt; \
@@ -176,7 +191,8 @@ $(START_ODB):
 # The own checks run first, since a failing sign-off stops make.
 # The views, their comparison with flat timing and the timing with the metal
 # fill follow only a run whose verdict is SIGNOFF PASS, since they read its
-# parasitics and report. SIGNOFF_ARGS can add --record or --release.
+# parasitics and report, and the kit's antenna deck made stricter ends it.
+# SIGNOFF_ARGS can add --record or --release.
 signoff: final $(START_ODB)
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) checks bench-long bench-long-mutant
 	signoff run $(PROJECT_DIR)/signoff/skiffwake.toml -j 8 $(SIGNOFF_ARGS) --out $(PROJECT_DIR)/build/signoff-full \
@@ -186,6 +202,7 @@ signoff: final $(START_ODB)
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) views views-compare
 	$(MAKE) --no-print-directory -C $(PROJECT_DIR) fill-timing \
 	  FILL_SIGNOFF_REPORT=$(PROJECT_DIR)/build/signoff-full/report.json
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) check-antenna-strict
 
 signoff-timing: final
 	signoff run $(PROJECT_DIR)/signoff/skiffwake.toml --only slack,electrical \

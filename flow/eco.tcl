@@ -7,7 +7,7 @@ load_design 5_route.odb 5_route.sdc
 load_timing_modes
 set_pad_load 0.0
 set report $::env(BUILD_DIR)/eco_timing.rpt
-file delete $report
+file delete $report $::env(REPORTS_DIR)/input_diodes.rpt
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 

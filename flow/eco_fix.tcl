@@ -65,6 +65,9 @@ dict for {pin entry} $misses {
   if {[$iterm isOutputSignal]} {
     continue
   }
+  if {$check eq "antenna"} {
+    continue
+  }
   if {$check ne "slew"} {
     utl::error FLW 9 "ECO: input $pin over a $check limit"
   }
@@ -88,6 +91,18 @@ dict for {pin entry} $misses {
 }
 detailed_placement
 check_placement -verbose
+
+# An input over the antenna ratio by the measure of the limit round gets a
+# diode beside it, up to 60 um away where the rows are full.
+set antenna_pins {}
+dict for {pin entry} $misses {
+  if {[lindex $entry 0] eq "antenna"} {
+    lappend antenna_pins $pin
+  }
+}
+if {$antenna_pins ne {}} {
+  insert_input_diodes fix $::env(REPORTS_DIR)/input_diodes.rpt [diodes_wanted_at $antenna_pins] 60.0
+}
 reroute_changes $before
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

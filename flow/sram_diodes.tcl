@@ -45,7 +45,7 @@ proc insert_sram_diodes {report} {
         set pin [$iterm getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set y [expr {$facing_down ? [$box yMin] - $offset : [$box yMax] + $offset}]
-        lappend placements [list $net $x $y input]
+        lappend placements [list $net $x $y input [$iterm getName]]
       } elseif {[$mterm getIoType] eq "OUTPUT"} {
         foreach sink [$net getITerms] {
           set sink_inst [$sink getInst]
@@ -56,7 +56,7 @@ proc insert_sram_diodes {report} {
             continue
           }
           lassign [$sink_inst getLocation] x y
-          lappend placements [list $net $x $y output]
+          lappend placements [list $net $x $y output [$sink getName]]
         }
       }
     }
@@ -77,11 +77,13 @@ proc insert_sram_diodes {report} {
   set index 0
   set counts [dict create input 0 output 0]
   foreach entry $placements {
-    lassign $entry net x y kind
+    lassign $entry net x y kind pin
     set diode [odb::dbInst_create $block $master [sram_diode_name $index]]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
+    # the pin that the diode serves, wherever the legalizer puts it
+    odb::dbStringProperty_create $diode top_diode_for $pin
     dict incr counts $kind
     incr index
   }

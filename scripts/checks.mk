@@ -30,7 +30,7 @@ CHECK_SIM_ARGS = $(addprefix --model ,$(CHECK_MODELS)) --simulator '$(CHECK_SIM)
 checks:
 	@failed=""; \
 	for check in check-spares check-scan-groups check-scan check-xprop check-mbist-gates check-edges check-ir-shift \
-	    check-tm2-wide-space; do \
+	    check-tm2-wide-space check-antenna-lef; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
@@ -155,6 +155,20 @@ check-tm2-wide-space:
 	  --rules $(KIT_DRC_RULES) > $(CHECK_DIR)/tm2_wide_space.txt 2>&1; \
 	  status=$$?; cat $(CHECK_DIR)/tm2_wide_space.txt; exit $$status
 
+# Antenna ratios of the final DEF by the LEF's values, a driver or diode
+# counted only from the metal that joins it (scripts/antenna_lef.py): fails
+# on a gate above 200 by the LEF's cumulative measure or above 220 by the
+# stricter summed one. Under a minute.
+ANTENNA_DEF ?= $(CHECK_BUILD)/final.def
+
+.PHONY: check-antenna-lef
+check-antenna-lef:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON3) $(CHECK_ROOT)/scripts/antenna_lef.py $(ANTENNA_DEF) \
+	  $(addprefix --lef $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+	  --lef $(SRAM_DIR)/lef/$(SRAM_NAME).lef --limit 220 > $(CHECK_DIR)/antenna_lef.txt 2>&1; \
+	  status=$$?; cat $(CHECK_DIR)/antenna_lef.txt; exit $$status
+
 # Timing with the metal fill. The routed chip is extracted again with the fill
 # of the final GDS as grounded shapes, and every mode is timed at every corner
 # with no fill, with fill on every net, and with fill on clock nets or on data
@@ -190,8 +204,10 @@ exception-table:
 exception-table-test:
 	$(PYTHON3) -m pytest -q $(CHECK_ROOT)/scripts/tests/test_exception_table.py
 
-# The wide-line space check on layouts that its test draws, the ring's old
-# 4 um gap among them: seconds.
+# The wide-line space check and the antenna measure on layouts that their
+# tests draw, the ring's old 4 um gap and a gate behind a hop among them:
+# seconds.
 .PHONY: layout-check-tests
 layout-check-tests:
-	$(PYTHON3) -m pytest -q $(CHECK_ROOT)/scripts/tests/test_tm2_wide_space.py
+	$(PYTHON3) -m pytest -q $(CHECK_ROOT)/scripts/tests/test_tm2_wide_space.py \
+	  $(CHECK_ROOT)/scripts/tests/test_antenna_lef.py
