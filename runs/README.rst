@@ -486,3 +486,19 @@ load.
      - 0
      - 1,415,025
      - ``r8_release.rst``
+   * - L18, L19, S10
+     - ``10b1286``, ``0885aa0``
+     - release 1.4.1: L18, the core ring 5 um apart and antenna diodes
+       beside the inputs of top-metal and memory nets, with the antenna
+       measure in the ECO's limit rounds (on release 1.4's layout the own
+       TM2.bR check found 2 markers and the summed antenna measure 58 gates
+       above 220; on L18 none), drew 62.431 mW; L19, with sink clusters of
+       at most 100 um, 60.904 mW (S10: ``signoff run --record --only`` with
+       nine checks)
+     - +0.647
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 1,435,100
+     - ``l18_release_1_4_1.rst``

@@ -7,20 +7,20 @@ skiffwake,bench_edge_dropped_east,232
 skiffwake,bench_edge_dropped_west,219
 skiffwake,bench_overrun,0
 skiffwake,bench_sustained_msps,400
-skiffwake,cell_area_um2,1.41503e+06
+skiffwake,cell_area_um2,1.43514e+06
 skiffwake,core_area_um2,4.16013e+06
 skiffwake,die_area_um2,8.8209e+06
-skiffwake,excepted_endpoints,2470
+skiffwake,excepted_endpoints,2474
 skiffwake,exceptions,25
-skiffwake,hold_slack_ns,0.107319
+skiffwake,hold_slack_ns,0.110847
 skiffwake,max_delays_ns,18
 skiffwake,multicycles,11
 skiffwake,period_ns,8.695
-skiffwake,power_mw,61.705
-skiffwake,setup_slack_ns,0.719491
+skiffwake,power_mw,60.904
+skiffwake,setup_slack_ns,0.646884
 skiffwake,synth_cells,57933
-skiffwake,timed_endpoints,142944
-skiffwake,wire_length_um,4.3634e+06
+skiffwake,timed_endpoints,142950
+skiffwake,wire_length_um,4.35409e+06
 skiffwake_eco,bench_cluster_drop,0
 skiffwake_eco,bench_cycles,26451
 skiffwake_eco,bench_edge_delivered_east,670
