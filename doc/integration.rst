@@ -290,7 +290,15 @@ kit's deck count; the summed measure takes all metal of the piece at each
 layer, so lower metal that joins the gate only through a higher one counts
 too. ``make check-antenna-lef`` (in ``make checks``) fails above 200 by the
 first and above 220 by the second. It does not see a memory's own wire and
-gates, which ``make check-antenna-strict`` reads in the GDS.
+gates, nor the pads', which ``make check-antenna-strict`` reads in the GDS.
+
+On release 1.4's layout the summed measure found 58 gates above 220, and the
+cumulative one none above 200 (worst 198). On release 1.4.1's (layout L19,
+run R9) 4,853 diodes stand: 2,976 at the memories, 1,874 beside inputs, 3 of
+the router's own; neither measure finds a gate above 200 (worst 198), and
+265 inputs that the rule names have no diode for want of room within reach,
+63 cell inputs on top-metal nets, which the measure passes, and 202 memory
+pins (``runs/l18_release_1_4_1.rst``).
 
 Metal fill
 ----------
@@ -1211,16 +1219,15 @@ once and the threads of each.
 Results
 -------
 
-The figures below come from the release run R8 of release 1.4 at commit
-``f80e74c`` (``runs/r8_release.rst``), from ``make ir-results`` on its
-database and sign-off folder, and from D8 and the strict antenna deck on its
-GDS. IR drops are static, at the typical corner, in percent of the 1.2 V
+The figures below come from the release run R9 of release 1.4.1 at commit
+``e2d816a`` (``runs/r9_release.rst``), from ``make ir-results`` on its
+database and sign-off folder, and from D9 on its GDS. IR drops are static, at the typical corner, in percent of the 1.2 V
 supply, fed at the four core supply pads of each rail. The maps show each
 rail at 1.25 times the workload's power. Sign-off gives the pileup workload
-61.7 mW at the typical corner, of which 10.7 mW is in the pad cells. The IR
-analysis loads only the core grid, with the 51.0 mW of its standard cells and
+60.9 mW at the typical corner, of which 10.8 mW is in the pad cells. The IR
+analysis loads only the core grid, with the 50.1 mW of its standard cells and
 SRAMs; the pad cells draw through the pad ring's own rails, which it does not
-model. Scan shift (56.9 mW in the core) draws more than the workload, so the
+model. Scan shift (57.6 mW in the core) draws more than the workload, so the
 shift rows are the 2% case.
 
 .. list-table::
@@ -1232,106 +1239,116 @@ shift rows are the 2% case.
      - Worst location (um)
      - Limit
      - Run
-   * - IR drop, pileup workload (51.0 mW), own power, VDD
-     - 0.621%
-     - cell at (2145, 752)
+   * - IR drop, pileup workload (50.1 mW), own power, VDD
+     - 0.609%
+     - cell at (2053, 964)
      - 1.6%
-     - R8
+     - R9
    * - IR drop, pileup workload, own power, VSS
-     - 0.717%
-     - cell at (2025, 975)
+     - 0.709%
+     - cell at (2052, 968)
      - 1.6%
-     - R8
+     - R9
    * - IR drop, pileup workload, 1.25 times, VDD
-     - 0.776%
+     - 0.762%
      - as at its own power
      - 2%
-     - R8, ``make ir-results``
+     - R9, ``make ir-results``
    * - IR drop, pileup workload, 1.25 times, VSS
-     - 0.897%
+     - 0.887%
      - as at its own power
      - 2%
-     - R8, ``make ir-results``
-   * - IR drop, scan shift (56.9 mW), own power, VDD
-     - 0.888%
-     - hold buffer at (1172, 465), near the core's south edge
+     - R9, ``make ir-results``
+   * - IR drop, scan shift (57.6 mW), own power, VDD
+     - 0.784%
+     - repair buffer at (479, 964), near the core's west edge
      - none
-     - R8, ``make checks``
+     - R9, ``make checks``
    * - IR drop, scan shift, own power, VSS
-     - 0.976%
-     - cluster window flop at (1074, 1361)
+     - 0.932%
+     - hold buffer at (1106, 499), near the core's south edge
      - none
-     - R8, ``make checks``
+     - R9, ``make checks``
    * - IR drop, scan shift, 1.25 times, VDD
-     - 1.109%
+     - 0.981%
      - as at its own power
      - 2%
-     - R8, ``make checks``
+     - R9, ``make checks``
    * - IR drop, scan shift, 1.25 times, VSS
-     - 1.220%
+     - 1.164%
      - as at its own power
      - 2%
-     - R8, ``make checks``
+     - R9, ``make checks``
    * - Scan shift simulation, all eight chains
      - pass, chains of 1353, 1353, 1420, 1421, 1425, 1426, 1335 and 1335 flops, the 288 spare flops on none, capture through the functional gates
      - 
      - each chain returns its load after its length, capture changes flops
-     - R8, ``make checks``
+     - R9, ``make checks``
    * - Scan groups through the functional gates
-     - pass, 11,068 of 11,068 scan flops reach exactly one group gate, 9,006 of them through a functional gate; 2,020 of 2,020 functional gates take ``scan_en``
+     - pass, 11,068 of 11,068 scan flops reach exactly one group gate, 9,006 of them through a functional gate; 2,021 of 2,021 functional gates take ``scan_en``
      - 
      - one group gate each
-     - R8, ``make checks``
+     - R9, ``make checks``
    * - MBIST simulation, final routed netlist
      - pass, ``MBIST_FAIL`` 0x00 clean and 0x24 with 0x24 injected
      - 
      - as written
-     - R8, ``make checks``
+     - R9, ``make checks``
    * - Four-state reset check, final netlist
      - pass, no output unknown in 2,984 cycles after the release
      - 
      - none unknown
-     - R8, ``make checks``
+     - R9, ``make checks``
    * - Spare cells
-     - pass, 120 groups and 2,390 cells (ties included) as placed, inputs tied, outputs open, none on a chain, a group within 84.8 um of each named unit
+     - pass, 120 groups and 2,390 cells (ties included) as placed, inputs tied, outputs open, none on a chain, a group within 84.6 um of each named unit
      - 
      - within 100 um
-     - R8, ``make check-spares``
+     - R9, ``make check-spares``
    * - Routed ECO limit check
-     - 19 pins in the first round (one memory pin buffered, 13 drivers sized up), none in the second
+     - 19 pins and 25 gates over the antenna ratio in the first round (15 slow drivers, 4 pins over a capacitance limit), 4 pins in the second, none in the third
      - 
-     - no pin within 10% of a slew or capacitance limit
-     - R8, ``make eco``
+     - no pin within 10% of a slew or capacitance limit, no gate above 200
+     - R9, ``make eco``
+   * - Space beside wide TopMetal2 lines (TM2.bR)
+     - 0 markers, 518 TopMetal2 shapes, 109 of them wide
+     - 
+     - 5 um over a run of more than 50 um
+     - R9, ``make check-tm2-wide-space``
+   * - Antenna ratio by the LEF's values
+     - worst 198 by both measures, 204,411 gate inputs
+     - ``u_core.g_column[0].u_lane.pin_data[1]$_DFF_PN0_/D``, Metal4
+     - 200 cumulative, 220 summed
+     - R9, ``make check-antenna-lef``
    * - Sign-off
      - SIGNOFF PASS with ``--release``, 30 checks passed with frozen against release 1.2 and record among them (lock, rebuilt, levels and faults not applicable)
      - 
      - SIGNOFF PASS
-     - R8
+     - R9
    * - DRC with the kit's extra rules
      - 863 rules and density, 0 markers (949 Pad.fR markers inside the kit's pad cells noted and not counted)
      - 
      - clean
-     - D8, ``make drc-extra``
-   * - Strict antenna deck at the SRAM edges
+     - D9, ``make drc-extra``
+   * - Strict antenna deck
      - 31 rules, 0 markers
      - 
      - no ratio over 220
-     - R8 GDS, ``make check-antenna-strict``
+     - R9, ``make check-antenna-strict``
    * - Hand-off views
      - 13 of 13 read-backs passed
      - 
      - all pass
-     - R8, ``make views``
+     - R9, ``make views``
    * - Timing models against flat timing, every port at three corners
-     - at most 0.001 ns optimistic, 0.230 ns pessimistic
+     - at most 0.001 ns optimistic, 0.231 ns pessimistic
      - 
      - 0.010 optimistic, 0.250 pessimistic
-     - R8, ``make views-compare``
+     - R9, ``make views-compare``
    * - Timing with the metal fill, least slack of every mode
-     - setup +0.487 ns (func, slow), hold +0.107 ns (fast)
+     - setup +0.401 ns (func, slow, fill on data nets), hold +0.075 ns (shift, typical, fill on clock nets)
      - 
      - 0
-     - R8, ``make fill-timing``
+     - R9, ``make fill-timing``
 
 .. image:: images/ir_pileup_vdd.png
    :width: 45%
@@ -1353,14 +1370,15 @@ Running the sign-off
 ``make signoff`` rebuilds the chip from the committed files, builds release
 1.2 from its commit as the start of the frozen check, runs the own checks
 and the long bench, signs off with eight jobs, and after SIGNOFF PASS writes
-the views, compares the timing models with flat timing and times the chip
-with its metal fill. In run R8, from a clean checkout on a machine of 15
-cores and 47 GB, it took 1 h 08 min, 36 of them in sign-off, with the
-extra-rules DRC and the strict antenna deck beside it, and its largest
-process held 11.3 GiB (R7, for release 1.3: 53 min, 21.6 GiB in use on the
-machine at its peak).
+the views, compares the timing models with flat timing, times the chip with
+its metal fill and runs the strict antenna deck. In run R9, from a clean
+checkout on a machine of 15 cores and 47 GB, it took 1 h 38 min, 34 of them
+in sign-off and 19 in the antenna deck, with the extra-rules DRC beside it,
+and its largest process held 11.5 GiB (R8, for release 1.4, without the
+antenna deck: 1 h 08 min).
 ``make drc-extra`` runs DRC with the kit's extra rules, which the release bars
-leave out at this size. On release 1.3's layout (run D6), beside other runs,
+leave out at this size. On release 1.4.1's layout (run D9, beside R9) it
+took 1 h 9 min and 6.2 GiB. On release 1.3's layout (run D6), beside other runs,
 it took 60 minutes. On release 1.2's layout (run D4), alone on the
 machine, it took 2 h 14 min, most of it in one rule group that runs flat on
 one core (127 minutes); its largest process held 5.7 GiB and the machine
@@ -1370,6 +1388,19 @@ GB, and the machine ended them before their verdicts (runs R1 and C1).
 
 What is open
 ------------
+
+* 265 inputs that the antenna diode rule names have no diode, for want of
+  room in the rows within reach: 63 cell inputs on top-metal nets, which the
+  LEF-based measure passes, and 202 memory pins, whose own wire and gates
+  only the strict antenna deck reads. Five gates that a measurement of
+  release 1.4's GDS outside this repository put at ratios of 227 to 274 read
+  171 to 192 by the cumulative measure and 0 markers in the strict deck, so
+  that measurement is not repeated here. All five ran on TopMetal1 with
+  hops over TopMetal2, as the nets that the diode rule now serves do.
+* The kit's DRC deck, run with its recommended rules, reports no TM2.bR
+  marker between two wide lines side by side. The own check
+  (``make check-tm2-wide-space``) stands in for that rule alone; the other
+  recommended rules are not run.
 
 * The sign-off parasitics leave out the metal fill. Its effect is bounded by
   ``make fill-timing`` (see Metal fill), with grounded fill and without a

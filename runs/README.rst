@@ -500,5 +500,18 @@ load.
      - +0.111
      - 0
      - 0
-     - 1,435,100
+     - 1,435,136
      - ``l18_release_1_4_1.rst``
+   * - R9, D9
+     - ``e2d816a``
+     - release 1.4.1, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+       checkout: SIGNOFF PASS with frozen against release 1.2 and record,
+       power 60.9 mW, views compared, fill timing passed (+0.401 ns), the
+       strict antenna deck 0 markers; D9 beside it, 0 markers
+     - +0.647
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 1,435,136
+     - ``r9_release.rst``

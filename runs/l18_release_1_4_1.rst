@@ -184,7 +184,7 @@ the same placement as L18.
 * S10, ``signoff run --record --only
   placement,routing,power,slack,constrained,exceptions,electrical,clocks,size``:
   all nine passed; power **60.904 mW**, setup slack +0.647 ns, hold +0.111 ns,
-  cell area 1,435,100 um2. By ``scripts/power_breakdown.py`` the clock tree
+  cell area 1,435,136 um2. By ``scripts/power_breakdown.py`` the clock tree
   draws 15.6 mW (L18: 17.2, release 1.4: 16.4), flops 22.9, clock gates 5.2,
   logic 5.9, hold buffers 0.3, SRAMs 0.2 and pads 10.8. S10 wrote
   ``runs/signoff.csv``.

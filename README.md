@@ -10,23 +10,32 @@ two-port SRAMs that a nibble readout port drains. An SPI port sets the
 coefficients and thresholds and starts memory BIST. Scan runs in four
 staggered clock groups.
 
-<img src="doc/images/release_1_4_layout.png" width="330" alt="routed layout">
+<img src="doc/images/release_1_4_1_layout.png" width="330" alt="routed layout">
 
-*The routed chip of release 1.4: 88 pads, the SRAM block in the north-east,
+*The routed chip of release 1.4.1: 88 pads, the SRAM block in the north-east,
 the keep-out in the north-west corner, and the pads, pins and outline of
 release 1.2. `doc/images/spare_groups.png` marks the 120 spare-cell groups.*
 
-**Status: release 1.4 is signed off.** The design of release 1.4 is that of
-commit `f80e74c`; later commits change only records and documents. Its
-release run R8 (`runs/r8_release.rst`) ran `make signoff
+**Status: release 1.4.1 is signed off.** The design of release 1.4.1 is that
+of commit `e2d816a`; later commits change only records and documents. Its
+release run R9 (`runs/r9_release.rst`) ran `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of that commit and ended in
 **SIGNOFF PASS**, with the own checks, the long runs, the hand-off views,
-their comparison with flat timing and the timing with the metal fill. DRC
-with the kit's extra rules (D8) and the strict antenna deck ran on the GDS of
+their comparison with flat timing, the timing with the metal fill and the
+strict antenna deck. DRC with the kit's extra rules (D9) ran on the GDS of
 the same run. One target is missed: at the floorplan the logic fills 54.97%
 of the frozen core, against 53% +-1% (table below and the open list).
 
-Release 1.4 ends every cluster in its largest pixel when its pieces lie within
+Release 1.4.1 keeps the RTL, netlist and constraints of release 1.4 and
+changes its layout: the core ring's two TopMetal2 sides stand 5 um apart,
+the kit's recommended space beside lines wider than 5 um (TM2.bR, 4 um
+before), antenna diodes stand beside the inputs of nets on the top metals
+and of long memory nets, every gate above the LEF's antenna ratio by the
+project's measure gets one in the routed ECO, and the clock tree's leaf
+clusters span at most 100 um (`doc/integration.rst`, Supplies and Antenna
+diodes; `runs/l18_release_1_4_1.rst`).
+
+The RTL of release 1.4 ends every cluster in its largest pixel when its pieces lie within
 `WINDOW` cycles of it, whether its pieces have different stamps or one of them
 came from a neighbor. Each sender takes a forward event at its decision,
 pointers to a sender decided later move on with it, and the amplitudes of a
@@ -45,6 +54,8 @@ nets, and then extracts the chip as sign-off does and mends every pin within
 the group clocks are held off while `scan_en` is high, since the four group
 clocks step in turn in a shift.
 
+Release 1.4 (commit `f80e74c`, run R8, `runs/r8_release.rst`) had the same
+RTL with the core ring 4 um apart and diodes at the memories' pins alone.
 Release 1.3 (commit `50c3916`, run R7, `runs/r7_release.rst`) counted every
 amplitude once but split such clusters. Release 1.2.1 (commit `c8294c2`, run
 R6) was a revision of release 1.2 in metal only, made by the patches in `eco/`
@@ -56,40 +67,43 @@ register banks that do not load, release 1.1 (commit `6954c21`, run R4) added
 the link alignment and the spare cells, and releases 1.0 and 1.0.1 are
 recorded in `runs/r2_release.rst` and `runs/r3_release.rst`.
 
-The release 1.4 column comes from run R8 at commit `f80e74c` and the checks
-that `make signoff` ran in it, unless a row names another run. The release 1.3
-column is run R7's at commit `50c3916` and its record S6.
+The release 1.4.1 column comes from run R9 at commit `e2d816a` and the checks
+that `make signoff` ran in it, unless a row names another run. The release 1.4
+column is run R8's at commit `f80e74c`, with the layout-check rows measured
+again on its layout rebuilt (`runs/l18_release_1_4_1.rst`).
 
-| Target | Specification | Release 1.4 (R8) | Release 1.3 (R7) | Run |
+| Target | Specification | Release 1.4.1 (R9) | Release 1.4 (R8) | Run |
 |---|---|---|---|---|
-| Charge counted once, clusters whole | every amplitude in exactly one counted sum over both chips; a cluster within `WINDOW` of its largest pixel counted there | the joined audit of every case finds none counted twice, nowhere or split; the `boundary` views count 600 in column 2 whichever piece comes a sample late, and 600 in column 1 with a received 100 | none twice or nowhere; pieces of other stamps or received ones counted apart (CS-8) | R8 bench, `make cases` |
-| Power, pileup workload | at most 62 mW at the typical corner, pads included | **61.7 mW**: 51.0 mW in core cells and SRAMs, 10.7 mW in the pad cells | 61.3 mW: 50.5 mW and 10.8 mW | R8 |
-| Core power by class | reported | flip-flops 22.9 mW, clock tree 16.4, clock gates and clock muxes 5.2, combinational cells 5.8, hold buffers 0.4, SRAMs 0.2 | flip-flops 23.6 mW, clock tree 15.9, clock gates and clock muxes 4.8, combinational cells 5.6, hold buffers 0.3, SRAMs 0.2 | R8 (`scripts/power_breakdown.py`) |
-| Shift power | reported | 56.9 mW in core cells and SRAMs | 53.5 mW | R8 `make checks` |
-| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | least +0.719 ns (func, slow); fast +1.526 ns | +0.629 ns slow (a datapath reset recovery path), register paths +0.660 ns | R8 |
-| Hold | met at both corners | func +0.340 ns slow, +0.107 ns fast | +0.337 ns slow, +0.109 ns fast | R8 |
-| Shift and capture | setup and hold met | setup +4.130 ns (slow), hold +0.107 ns (fast) | setup +4.001 ns, hold +0.120 ns | R8 |
-| Timing with the metal fill | every slack above and the clock limits hold with the fill | passed: least setup +0.487 ns (func, slow, +0.720 without fill), hold +0.107 ns (fast) | least setup +0.368 ns, hold +0.113 ns | R8, `make fill-timing` |
-| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.230 ns pessimistic (`ro_data[0]` setup, slow); 13 of 13 view read-backs | 0.001 ns optimistic, 0.216 ns pessimistic | R8, `make views-compare` |
-| Group edges in shift | 10 ns apart at the flops | 12.615 ns (slow, `make checks`); extracted 12.745 ns, with fill 12.720 ns | 12.799 ns (slow), 13.506 ns (fast) | R8, `make checks`, `make fill-timing` |
-| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad, flops behind the functional gates included | extracted 2.512 / 0.307 ns slow, 1.069 / 0.142 ns fast; with fill 2.711 / 0.297 and 1.135 / 0.136 ns | 2.278 / 0.264 ns slow, 0.976 / 0.120 ns fast | R8, `make fill-timing` |
-| Hold buffers | under 8% of cell area | 1.66% | 1.37% | R8, `make checks` |
-| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.62% VDD, 0.72% VSS | 0.61% VDD, 0.70% VSS | R8 |
-| Static IR drop, shift | 2% at 1.25 times its power, the larger of the two | 1.11% VDD, 1.22% VSS | 0.99% VDD, 1.05% VSS | R8, `make checks` |
-| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | 400 MS/s | R8 bench `workload` |
-| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | the same | R8 bench `workload` |
-| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | `align` passes | `align` passes | R8 `make bench-long` |
-| Cells | about 33,000; reported | 57,933 logic cells in synthesis, and 1,834 spare cells | 53,993 in synthesis, 1,821 spare cells | R8 |
-| Spare cells | groups on a grid of about 150 um and beside each named unit; 1.5 to 2% of the logic cell area | 120 groups, 2.40% of the logic cell area, every named unit within 84.8 um of a group | 119 groups, 2.55%, within 80.8 um | R8, `make check-spares` |
+| Charge counted once, clusters whole | every amplitude in exactly one counted sum over both chips; a cluster within `WINDOW` of its largest pixel counted there | the joined audit of every case finds none counted twice, nowhere or split; the `boundary` views count 600 in column 2 whichever piece comes a sample late, and 600 in column 1 with a received 100 | the same | R9 bench, `make cases` |
+| Power, pileup workload | at most 62 mW at the typical corner, pads included | **60.9 mW**: 50.1 mW in core cells and SRAMs, 10.8 mW in the pad cells | 61.7 mW: 51.0 mW and 10.7 mW | R9 |
+| Core power by class | reported | flip-flops 22.9 mW, clock tree 15.6, clock gates and clock muxes 5.2, combinational cells 5.9, hold buffers 0.3, SRAMs 0.2 | flip-flops 22.9 mW, clock tree 16.4, clock gates and clock muxes 5.2, combinational cells 5.8, hold buffers 0.4, SRAMs 0.2 | R9 (`scripts/power_breakdown.py`) |
+| Shift power | reported | 57.6 mW in core cells and SRAMs | 56.9 mW | R9 `make checks` |
+| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | least +0.647 ns (func, slow); fast +1.474 ns | +0.719 ns slow, fast +1.526 ns | R9 |
+| Hold | met at both corners | func +0.368 ns slow, +0.111 ns fast | +0.340 ns slow, +0.107 ns fast | R9 |
+| Shift and capture | setup and hold met | setup +4.721 ns (slow), hold +0.119 ns (fast) | setup +4.130 ns, hold +0.107 ns | R9 |
+| Timing with the metal fill | every slack above and the clock limits hold with the fill | passed: least setup +0.401 ns (func, slow, fill on data nets; +0.647 without fill), least hold +0.075 ns (shift, typical, fill on clock nets) | least setup +0.487 ns, hold +0.107 ns | R9, `make fill-timing` |
+| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.231 ns pessimistic (`ro_data[1]` hold, slow); 13 of 13 view read-backs | 0.001 ns optimistic, 0.230 ns pessimistic | R9, `make views-compare` |
+| Group edges in shift | 10 ns apart at the flops | 12.601 ns (slow, `make checks`); extracted 12.710 ns, with fill 12.670 ns | 12.615 ns; extracted 12.745 ns, with fill 12.720 ns | R9, `make checks`, `make fill-timing` |
+| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad, flops behind the functional gates included | extracted 2.403 / 0.309 ns slow, 0.990 / 0.131 ns fast; with fill 2.620 / 0.300 and 1.056 / 0.124 ns | extracted 2.512 / 0.307 ns slow, 1.069 / 0.142 ns fast; with fill 2.711 / 0.297 and 1.135 / 0.136 ns | R9, `make fill-timing` |
+| Hold buffers | under 8% of cell area | 1.44% | 1.66% | R9, `make checks` |
+| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.61% VDD, 0.71% VSS | 0.62% VDD, 0.72% VSS | R9 |
+| Static IR drop, shift | 2% at 1.25 times its power, the larger of the two | 0.98% VDD, 1.16% VSS | 1.11% VDD, 1.22% VSS | R9, `make checks` |
+| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | 400 MS/s | R9 bench `workload` |
+| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | the same | R9 bench `workload` |
+| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | `align` passes | `align` passes | R9 `make bench-long` |
+| Cells | about 33,000; reported | 57,933 logic cells in synthesis, and 1,834 spare cells | the same | R9 |
+| Spare cells | groups on a grid of about 150 um and beside each named unit; 1.5 to 2% of the logic cell area | 120 groups, 2.40% of the logic cell area, every named unit within 84.6 um of a group | 120 groups, 2.40%, within 84.8 um | R9, `make check-spares` |
 | `MF_TAPS` | 4 to 8, nearest the estimate | 4 | 4 | RTL |
-| Pads, core, die | 88 pads; frozen outline; pad-limited die of 2970 um | kept from release 1.2 | the same | R8 `frozen` and goals |
-| Utilization at the floorplan | square core at 53% starting utilization | **missed: 54.97%** of the free core, in the outline frozen at release 1.2 | within 53% +-1% | R8 synthesis, `make flowcheck` |
-| Scan | 8 chains, 2 per group, each group 25% +-5% of flops; every scan flop behind exactly one group gate | 8 chains of 1353, 1353, 1420, 1421, 1425, 1426, 1335 and 1335 flops shifted through, the spare flops on none; 11,068 of 11,068 scan flops reach one group gate, 9,006 of them through a functional gate, and 2,020 of 2,020 functional gates take `scan_en` | 8 chains of 1248 to 1361 flops; 10,462 of 10,462 | R8 `make checks` |
-| Coverage, mutants | 90% lines and branches; 85% of mutants and 70% of control mutants at a release, by the main bench alone | 99.2% / 97.4%; 27 of 30 (90%) and control mutants 100%; survivors 5, 26 and 30 | 99.2% / 97.4%; 26 of 30 and 19 of 20 | R8 |
-| Main bench | within 40 s | twelve runs, 33.6 s | 30.7 s, twelve runs | R8 |
-| DRC, LVS | clean | main rules clean, LVS clean | clean | R8 |
-| DRC, the kit's extra rules | clean | 0 markers, 863 rules and density (949 Pad.fR inside the pad cells noted) | 0 markers (D6) | D8, `make drc-extra` |
-| Antennas at the SRAM edges | no ratio over 220 | 0 markers in the strict deck, 31 rules | 0 markers in the strict deck | R8 GDS, `make check-antenna-strict` |
+| Pads, core, die | 88 pads; frozen outline; pad-limited die of 2970 um | kept from release 1.2 | the same | R9 `frozen` and goals |
+| Utilization at the floorplan | square core at 53% starting utilization | **missed: 54.97%** of the free core, in the outline frozen at release 1.2 | missed: 54.97% | R9 synthesis, `make flowcheck` |
+| Scan | 8 chains, 2 per group, each group 25% +-5% of flops; every scan flop behind exactly one group gate | 8 chains of 1353, 1353, 1420, 1421, 1425, 1426, 1335 and 1335 flops shifted through, the spare flops on none; 11,068 of 11,068 scan flops reach one group gate, 9,006 of them through a functional gate, and 2,021 of 2,021 functional gates take `scan_en` | the same chains; 2,020 of 2,020 gates | R9 `make checks` |
+| Coverage, mutants | 90% lines and branches; 85% of mutants and 70% of control mutants at a release, by the main bench alone | 99.2% / 97.4%; 27 of 30 (90%) and control mutants 100%; survivors 5, 26 and 30 | the same | R9 |
+| Main bench | within 40 s | twelve runs, 35.6 s alone in CI; 41 s in R9, with D9 beside it | twelve runs, 33.6 s | CI of commit `7e34185`, R9 |
+| DRC, LVS | clean | main rules clean, LVS clean | clean | R9 |
+| DRC, the kit's extra rules | clean | 0 markers, 863 rules and density (949 Pad.fR inside the pad cells noted) | 0 markers (D8) | D9, `make drc-extra` |
+| Space beside wide TopMetal2 lines (TM2.bR, a recommended rule that sign-off leaves out) | 5 um beside a line wider than 5 um over a run of more than 50 um | 0 markers | **2 markers**: the core ring's 4 um gaps | R9, `make check-tm2-wide-space` |
+| Antenna ratio by the LEF's values, a driver or diode counted only from the metal that joins it | 200 by the LEF's cumulative measure; 220 by the summed one | worst 198 by both; 4,853 diodes | cumulative worst 198; summed: 58 gates above 220 | R9, `make check-antenna-lef` |
+| Antennas in the GDS, the kit's deck made stricter | no ratio over 220 | 0 markers, 31 rules | 0 markers, 31 rules | R9, `make check-antenna-strict` |
 
 ## What is closed and what is open
 
@@ -113,18 +127,42 @@ Closed:
   surviving mutant (runs M1 and M2, and the records of S4 and S6).
 - Constraints of all four modes with a reason for every exception (run X1).
 - Flow from RTL to a GDS with seal ring and fill, spare cells placed before
-  global placement, and the routed ECO with its check against sign-off's
-  extraction at every corner.
-- Release 1.4 signed off in R8 from a clean checkout: every sign-off check,
+  global placement, antenna diodes beside the inputs of top-metal and long
+  memory nets, and the routed ECO with its check against sign-off's
+  extraction at every corner and its antenna measure.
+- Release 1.4.1 signed off in R9 from a clean checkout: every sign-off check,
   frozen against release 1.2, the own checks (spare cells, scan group trace,
   scan shift, four-state and MBIST simulations, group edges, clock insertion
-  and skew, shift IR drop), the hand-off views and their agreement with flat
-  timing, the timing with the metal fill, DRC with the kit's extra rules
-  (D8) and the strict antenna deck, all on the GDS of R8.
-- Earlier releases: 1.0 to 1.3 each signed off in its release run (R2 to R7),
+  and skew, shift IR drop, the space beside wide TopMetal2 lines and the
+  antenna ratios by the LEF), the hand-off views and their agreement with
+  flat timing, the timing with the metal fill and the strict antenna deck,
+  all on the GDS of R9, with DRC with the kit's extra rules (D9) beside it.
+- `skiffwake:drc:rule/TM2.bR`: the core ring's TopMetal2 sides stood 4 um
+  apart over the whole core; they stand 5 um apart, and the own check finds
+  0 markers (2 on release 1.4's layout).
+- `antenna`: the five gates named on release 1.4's layout (on TopMetal1,
+  joined to their drivers only through TopMetal2) and every gate like them
+  now have a diode beside them, or pass the LEF-based measure; worst ratio
+  198 by both of its measures, 0 markers in the strict deck.
+- Release 1.4's power goal held after the layout change: the tree's leaf
+  clusters span at most 100 um, which took the workload from 62.4 mW on
+  layout L18 to 60.9 mW.
+- Earlier releases: 1.0 to 1.4 each signed off in its release run (R2 to R8),
   with release 1.2.1's metal-only revision at commit `c8294c2`.
 
 Open:
+
+- 265 inputs that the antenna diode rule names have no diode, for want of
+  room in the rows within reach: 63 cell inputs on top-metal nets, which the
+  LEF-based measure passes, and 202 memory pins, whose own wire and gates
+  only the strict antenna deck reads. Neither script measures pad inputs.
+- The ratios of 227 to 274 that a measurement of release 1.4's GDS outside
+  this repository gave the five named gates are not reproduced here: the
+  LEF's cumulative measure reads 171 to 192 for them, the stricter summed
+  one 200 to 513, and the strict deck found no marker on that layout.
+- The kit's DRC deck, run with its recommended rules, finds no TM2.bR
+  marker between two wide lines side by side; the own check stands in for
+  that rule alone, and the other recommended rules are not run.
 
 - The utilization at the floorplan is 54.97% of the free core, against the
   specification's 53% +-1%. The core outline is frozen since release 1.2 and
@@ -146,8 +184,10 @@ Open:
   own extraction, which gives long wires about half sign-off's resistance.
   The limit check that follows reads sign-off's extraction, but only slews,
   loads and the slow drivers near their clock, and its sizing leaves cells
-  without a stronger size as they are (three on R8's layout).
-- The workload takes 61.7 mW of the 62 mW goal. The SPI slave registers and
+  without a stronger size as they are (four on R9's layout).
+- The workload takes 60.9 mW of the 62 mW goal, and the clock tree's share
+  of it moved by 0.8 mW with a small change of placement before its
+  clusters were bounded. The SPI slave registers and
   the lanes' other registers behind the test clock muxes stay ungated.
 - The spare groups are placed at the units' places in a first placement,
   which the placement proper can move a unit from. Layout L8 put both links
@@ -184,10 +224,9 @@ Open:
   cells with them).
 - The spare cells take 2.40% of the logic cell area, above the 1.5 to 2%
   that the plan estimated (`doc/integration.rst`, Spare cells).
-- The sign-off RTL comparison proves 10,845 of 11,044 registers' next states
-  and rests the other 199, in the matched filters and the pileup test's
-  product, on 64 random runs of 20,000 cycles, not a proof (R8). The flow's
-  equivalence job proves them.
+- The sign-off RTL comparison rests 203 of its 35,587 compare points, in the
+  matched filters' products and the pileup test's product, on 20,000 random
+  cycles, not a proof (R9). The flow's equivalence job proves them.
 - The cell count is well above the first estimate, mainly because of the
   cluster unit (B-2).
 - The bound on the fill's effect takes the fill as grounded and analyses no
@@ -218,21 +257,22 @@ Python 3. `build/` should be a link to a folder outside the checkout.
 A full run needs the machine to itself. `make signoff` rebuilds the chip,
 builds release 1.2 from its commit as the start of the frozen check, runs the
 own checks and the long runs, signs off with eight jobs, and after SIGNOFF
-PASS writes the views, compares the timing models with flat timing and times
-the chip with its metal fill. In run R8, from a clean checkout on 15 cores and
-47 GB, it took 1 h 08 min (36 of them in sign-off), with the extra-rules DRC
-and the strict antenna deck beside it, and its largest process held 11.3 GiB.
-`make drc-extra`, DRC with the kit's extra rules, took 57 min on release
-1.4's layout in run D8 and 2 h 14 min on release 1.2's in D4, most of it in
-one rule group that runs flat on one core, and its largest process held 6.2
-GiB. `make check-antenna-strict` took 20 min and 4.0 GiB. Do not start a second sign-off, DRC, CI or layout
-run beside either: two full sign-off runs beside the extra-rules DRC and a CI
-run did not fit in 48 GB (runs R1 and C1, review item L-7). The metal-only
-revision of release 1.2.1 and its targets run at commit `c8294c2`.
+PASS writes the views, compares the timing models with flat timing, times
+the chip with its metal fill and runs the strict antenna deck. In run R9,
+from a clean checkout on 15 cores and 47 GB, it took 1 h 38 min (34 of them
+in sign-off and 19 in the antenna deck), with the extra-rules DRC beside it,
+and its largest process held 11.5 GiB. `make drc-extra`, DRC with the kit's
+extra rules, took 1 h 9 min on release 1.4.1's layout in run D9 and 2 h 14
+min on release 1.2's in D4, most of it in one rule group that runs flat on
+one core, and its largest process held 6.2 GiB. Do not start a second
+sign-off, DRC, CI or layout run beside either: two full sign-off runs beside
+the extra-rules DRC and a CI run did not fit in 48 GB (runs R1 and C1,
+review item L-7). The metal-only revision of release 1.2.1 and its targets
+run at commit `c8294c2`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, the exception table's fixture test, bench cases, bench, the long runs, the long mutant run and the forced-enable run, flow through placement, floorplan and scan group checks, early sign-off, equivalence. `.ci/run` calls it. |
+| `make ci` | The test command: model tests, the exception table's fixture test, the wide-line space check's and the antenna measure's tests, bench cases, bench, the long runs, the long mutant run and the forced-enable run, flow through placement, floorplan and scan group checks, early sign-off, equivalence. `.ci/run` calls it. |
 | `make bench` | The bench runs through `signoff run --only lock,design,bench,mutants,coverage` |
 | `make model-test` | Tests of the reference model |
 | `make cases` | Regenerates `tests/cases/` from the model |
@@ -243,18 +283,21 @@ revision of release 1.2.1 and its targets run at commit `c8294c2`.
 | `make cts`, `make route`, `make eco`, `make final` | The back-end stages to the GDS (`make eco` with its limit check at the sign-off corners), and the pictures of the layout and of the spare groups |
 | `make start` | Builds release 1.2 from commit `8d6d0f8` into `build/start/`, the start layout of the frozen check (about 10 minutes; `make signoff` runs it) |
 | `make link-fix-size` | Synthesizes `nbr_link` at release 1.0.1 and now, and prints the cells of the link fix by kind |
-| `make checks` | Spare cells, the scan group trace, scan shift, four-state, MBIST gate-level simulations, group edges, clock insertion and skew, shift IR drop |
+| `make checks` | Spare cells, the scan group trace, scan shift, four-state, MBIST gate-level simulations, group edges, clock insertion and skew, shift IR drop, the TopMetal2 space beside wide lines, the antenna ratios by the LEF |
 | `make check-scan-groups` | Every scan flop's clock traced through the tree and the functional clock gates to exactly one group gate, and every functional gate's test enable on `scan_en` |
 | `make enable-mutant` | The `engine` run on a copy of the RTL whose peak finder loads its division stages in every cycle; passes only when the hold assertion of those stages fails the run |
 | `make check-spares` | The spare cells on the final (else the placed) DEF: kept in place, inputs tied, outputs open, off the chains, a group beside each unit named in the integration notes |
 | `make bench-long` | The counter saturation, sent-count, link alignment (`align`) and scan shift in mid-traffic (`shift_inflight`) runs in the simulator |
 | `make bench-long-mutant` | The sent-count run on a copy of the RTL whose east sent counter saturates at 0xFFF7; passes only when the bench catches it |
-| `make signoff` | Rebuilds the chip, builds the frozen check's start, runs the own checks and long runs, the whole sign-off and, if it passes, the views, their comparison and the fill timing (`SIGNOFF_ARGS=--release` or `--record` are passed on) |
+| `make signoff` | Rebuilds the chip, builds the frozen check's start, runs the own checks and long runs, the whole sign-off and, if it passes, the views, their comparison, the fill timing and the strict antenna deck (`SIGNOFF_ARGS=--release` or `--record` are passed on) |
 | `make exception-table` | Every timing exception of every mode with its reason and endpoints, against sign-off's count (`make exception-table-test` on a fixture, in CI) |
 | `make ir-results` | Static IR drop of both workloads at 1x and 1.25x on both rails, with drop maps, on the final database |
 | `make grid-report` | The power grid as built on the final database: straps, via stacks and the tracks a stack takes |
 | `make fill-spacing` | Spacing of the metal fill to drawn metal on the final GDS, in two windows |
-| `make check-antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (over half an hour, outside CI) |
+| `make check-antenna-strict` | The kit's antenna deck, made stricter at run time, on the final GDS (about 20 minutes, at the end of `make signoff`, outside CI) |
+| `make check-antenna-lef` | Antenna ratios of the final DEF by the LEF's values, a driver or diode counted only from the metal that joins it (`scripts/antenna_lef.py`, in `make checks`) |
+| `make check-tm2-wide-space` | Space beside TopMetal2 lines wider than 5 um on the final GDS, the kit's TM2.bR (in `make checks`) |
+| `make layout-check-tests` | The tests of those two checks on layouts that they draw (in CI) |
 | `make drc-extra` | Sign-off DRC with the kit's extra rules as well (about two hours, run alone, outside CI) |
 | `make views` | Writes the hand-off views of the final database (GDS, LEF, Liberty and SPEF of each corner, netlists, SDC of each mode) into `build/skiffwake/views/`, reads each back and prints `views_check.rpt` |
 | `make views-compare` | After `make views`: each corner's timing model against flat timing of the chip, port by port |
