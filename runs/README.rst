@@ -487,7 +487,7 @@ load.
      - 1,415,025
      - ``r8_release.rst``
    * - L18, L19, S10
-     - ``10b1286``, ``0885aa0``
+     - ``e5a6d91``, ``0885aa0``
      - release 1.4.1: L18, the core ring 5 um apart and antenna diodes
        beside the inputs of top-metal and memory nets, with the antenna
        measure in the ECO's limit rounds (on release 1.4's layout the own

@@ -70,7 +70,7 @@ the measures below report (``net19915`` from ``max_length20005/X`` to
 Layout L18
 ----------
 
-L18 was built with ``make final`` from the flow of commit ``10b1286``. The
+L18 was built with ``make final`` from the flow of commit ``e5a6d91``. The
 ``record`` run on it, below, is not S10.
 
 * Global route: 1,327 diodes on 483 nets after the repairs; 226 inputs left
