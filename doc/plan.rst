@@ -863,3 +863,10 @@ carry no result.
        columns, ended by ``rst_n``. The RTL's checks must stay quiet through
        the shift, and two checked views after the reset must read as in
        functional mode. It runs with ``make bench-long``.
+   * - ``scan_capture``
+     - The same traffic, then the scan procedure with ``rst_n`` high: a load of
+       804 cycles, and 16 times the capture cycle (``scan_en`` low for one
+       cycle) and a shift of 800 cycles that unloads one pattern and loads the
+       next, ended by ``rst_n``. The RTL's checks must stay quiet through the
+       captures, and two checked views after the reset must read as in
+       functional mode. It runs with ``make bench-long``.

@@ -2120,14 +2120,20 @@ def in_flight(test_at, shift_at):
         moving = sum(1 for e in held if e.key in dut.decision.forward
                      and e.stamp + DECIDE_AGE >= shift_at)
         if not moving:
-            raise ModelError("shift_inflight: no amplitude is left to move at the shift")
+            raise ModelError("no amplitude is left to move at the shift")
         return [f"at the shift (cycle {shift_at}) the window holds {local} local and "
                 f"{len(held) - local} received events, with {moving} amplitude"
                 f"{'' if moving == 1 else 's'} still to move"]
     return verify
 
 
-def case_shift_inflight():
+def shift_run(name, description, plan):
+    """A scan test in mid-traffic, then a chip reset and two checked views.
+
+    plan lists the test cycles after the shift opens: ("shift", n) holds
+    scan_en high for n cycles and ("capture", n) holds it low for n cycles with
+    test_mode and rst_n high, as the scan procedure's capture cycle does.
+    """
     script = Script()
     pattern_end = startup(script)
     script.wait(SETTLE)
@@ -2148,11 +2154,20 @@ def case_shift_inflight():
     netlist_test_mode(script, 1)
     script.wait(SHIFT_LEAD)
     shift_at = script.cursor
-    script._add(ScanShift(S.TEST_MODE, script.cursor, data=1))
-    script.wait(SHIFT_CYCLES)
+    captures = []
+    for kind, cycles in plan:
+        if kind == "capture":
+            captures.append(script.cursor)
+        if kind == "shift":
+            script._add(ScanShift(S.TEST_MODE, script.cursor, data=1))
+        elif kind == "capture":
+            netlist_test_mode(script, 1)
+        else:
+            raise ModelError(f"{name}: unknown step {kind}")
+        script.wait(cycles)
 
     # Leave test mode in the cycle in which rst_n falls, so that the state the
-    # shift left behind never runs a functional cycle.
+    # test left behind never runs a functional cycle.
     script.test_mode(0)
     reset_at = script.cursor
     second_pattern_end = startup(script)
@@ -2175,7 +2190,7 @@ def case_shift_inflight():
 
     # Test mode moves the lanes to their group clocks, so the samples taken
     # across that change stay at the level. The spikes go on through the
-    # shift up to the reset, which clears whatever the shift made of them.
+    # test up to the reset, which clears whatever the test made of them.
     random_spikes(adc, range(8), test_at, adc_edge_at_cycle(reset_at), rng,
                   SHIFT_SPIKE_CHANCE, (100, 900))
     random_spikes(adc, range(8), realign_sync + 80, adc_edge_at_cycle(final_sync - 150), rng,
@@ -2191,11 +2206,37 @@ def case_shift_inflight():
         events = remote_events(side_rng, k0 + 100, final_sync - 200, SHIFT_LINK_RATE)
         events = without(events, realign_sync - 60, realign_sync + 30)
         streams[side] = synthetic_stream(events, k0, beats)
-    return Case("shift_inflight", "scan shift from full traffic with amounts in the cluster "
-                "window, then a chip reset and functional traffic", script, adc=adc,
-                streams=streams, extra_cycles=4000, verify=in_flight(test_at, shift_at),
-                notes=[f"test mode from cycle {test_at}, shift from {shift_at} to "
-                       f"{shift_at + SHIFT_CYCLES}, chip reset at {reset_at}"])
+    return Case(name, description, script, adc=adc, streams=streams, extra_cycles=4000,
+                verify=in_flight(test_at, shift_at),
+                notes=[f"test mode from cycle {test_at}, shift from {shift_at}, "
+                       + (f"{len(captures)} capture cycles from {captures[0]} to {captures[-1]}, "
+                          if captures else "")
+                       + f"chip reset at {reset_at}"])
+
+
+def case_shift_inflight():
+    return shift_run("shift_inflight", "scan shift from full traffic with amounts in the cluster "
+                     "window, then a chip reset and functional traffic",
+                     [("shift", SHIFT_CYCLES)])
+
+
+CAPTURE_PATTERNS = 16
+
+
+def case_scan_capture():
+    """The scan procedure in mid-traffic: a first load, then for each pattern the
+    capture cycle with rst_n high and a shift that unloads it and loads the next.
+
+    The first load is one stagger round longer than the others, so that the
+    captures find the links and the cluster window at other beats than
+    shift_inflight's shift does.
+    """
+    plan = [("shift", SHIFT_CYCLES + 4)]
+    for _ in range(CAPTURE_PATTERNS):
+        plan += [("capture", 1), ("shift", SHIFT_CYCLES)]
+    return shift_run("scan_capture", "scan procedure from full traffic with amounts in the "
+                     f"cluster window, {CAPTURE_PATTERNS} capture cycles with rst_n high between "
+                     "shifts, then a chip reset and functional traffic", plan)
 
 
 # ----------------------------------------------------------------------
@@ -2217,6 +2258,7 @@ RUNS = {
     "saturation": case_saturation,
     "link_count": case_link_count,
     "shift_inflight": case_shift_inflight,
+    "scan_capture": case_scan_capture,
 }
 
 
