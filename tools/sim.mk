@@ -3,7 +3,7 @@
 POPPY        ?= poppy
 POPPY_JOBS   ?= 4
 PYTHON3      ?= python3
-LONG_RUNS    ?= saturation link_count align shift_inflight
+LONG_RUNS    ?= saturation link_count align shift_inflight scan_capture
 LONG_DIR     ?= build/bench-long
 LONG_TIMEOUT ?= 1800
 LONG_DESIGN_FILE ?= design.json
