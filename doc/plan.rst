@@ -771,6 +771,15 @@ and ``tests/README.rst`` describes the script commands. While ``test_mode`` is
 memories are neither cleared, written nor read, so readout frames in test mode
 carry no result.
 
+The RTL's assertions state relations between flops that the functional and
+MBIST modes define. They are off while their reset is asserted and while
+``test_mode`` is 1. In test mode the flops hold whatever the last shift or
+capture left: a pattern can load any state, and a shift steps the four groups
+in turn, so the state of one group is out of step with the others. The scan
+procedure keeps ``rst_n`` high through load, capture and unload
+(*Skiffwake-PUR integration notes*, Test, Scan), so the chip runs on from that
+state until the next ``rst_n``, and no relation between its flops holds there.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84

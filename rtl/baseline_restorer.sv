@@ -2,6 +2,7 @@
 module baseline_restorer (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               sample_valid,
   input  logic               sample_row,
   input  logic [9:0]         sample,
@@ -87,10 +88,12 @@ module baseline_restorer (
     end
   end
 
+  // The checks are off in test mode, where the flops hold whatever a shift or
+  // a scan pattern left.
   /* verilator lint_off SYNCASYNCNET */
 
   // hold the output and update fields between samples
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !sample_valid |=> $stable({y, update_first, update_base, update_step}))
     else $error("baseline restorer fields changed without a sample");
 

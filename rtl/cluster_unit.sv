@@ -2,7 +2,7 @@
 module cluster_unit (
   input  logic [3:0]  clk_col,
   input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [5:0]  cycle,
   input  logic [2:0]  window,
   input  logic [3:0]  local_valid,
@@ -176,6 +176,7 @@ module cluster_unit (
     ) u_fifo (
       .clk           (clk_col[c]),
       .rst_n         (rst_n),
+      .test_mode     (test_mode),
       .cycle         (cycle),
       .in_valid      (local_valid[c]),
       .in_row        (local_row[c]),
@@ -234,7 +235,7 @@ module cluster_unit (
     ) u_window (
       .clk           (clk_col[c]),
       .rst_n         (rst_n),
-      .scan_en       (scan_en),
+      .test_mode     (test_mode),
       .window        (window),
       .view          (local_view[6*c +: 6]),
       .in_valid      (fifo_valid[c]),
@@ -444,7 +445,7 @@ module cluster_unit (
     rx_pool u_pool (
       .clk       (clk_col[COL]),
       .rst_n     (rst_n),
-      .scan_en   (scan_en),
+      .test_mode (test_mode),
       .cycle     (cycle),
       .window    (window),
       .rx_valid  (in_valid),
@@ -560,9 +561,9 @@ module cluster_unit (
     assign src_amount[4+s] = ready_amount;
     assign src_fwd[4+s] = ready_fwd;
 
-    // off during scan shift
+    // off in test mode, like the checks below
     /* verilator lint_off SYNCASYNCNET */
-    received_hold: assert property (@(posedge clk_col[COL]) disable iff (!rst_n || scan_en)
+    received_hold: assert property (@(posedge clk_col[COL]) disable iff (!rst_n || test_mode)
       !src_valid[4+s] |-> $stable(src_amount[4+s]))
       else $error("cluster unit moved a received amplitude that was not ready");
     /* verilator lint_on SYNCASYNCNET */
@@ -591,15 +592,16 @@ module cluster_unit (
   end
 
   // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
-  // They are also off while scan_en is high, since the four column clocks step
-  // in turn during a shift and the merged senders are then out of step.
+  // They are also off in test mode, where the flops hold whatever a shift or a
+  // scan pattern left: the four column clocks step in turn during a shift, and
+  // the merged senders are then out of step until the next reset.
   /* verilator lint_off SYNCASYNCNET */
 
   // check that a sender's forward event lies within the stages that hold sums
   for (genvar i = 0; i < SOURCES; i++) begin : g_source_check
     localparam int GROUP = (i < 4) ? i : (i == 4) ? 0 : 3;
 
-    source_reach: assert property (@(posedge clk_col[GROUP]) disable iff (!rst_n || scan_en)
+    source_reach: assert property (@(posedge clk_col[GROUP]) disable iff (!rst_n || test_mode)
       src_valid[i] |-> (src_fwd[i][4] == src_fwd[i][3]))
       else $error("cluster unit source %0d sends beyond the stages that hold sums", i);
   end

@@ -4,7 +4,7 @@ module cluster_window #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [2:0]  window,
   input  logic [5:0]  view,
   input  logic        in_valid,
@@ -462,11 +462,11 @@ module cluster_window #(
 
     // check that empty stages and maxima hold
     /* verilator lint_off SYNCASYNCNET */
-    delivered_stage_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    delivered_stage_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       (~valid_q[SPAN-1:1] & (deliv_q[SPAN-1:1] ^ $past(deliv_q[SPAN-1:1]))) == '0)
       else $error("cluster window moved a delivered flag into an empty stage");
 
-    delivered_max_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    delivered_max_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       dmax_valid == 2'b00 |-> $stable({dmax_amp, dmax_pos, dcol_row, dcol_amp}))
       else $error("cluster window loaded delivered maxima without a valid leader");
     /* verilator lint_on SYNCASYNCNET */
@@ -632,21 +632,22 @@ module cluster_window #(
   assign out_view = (view_q[LAST] == view[0]) ? view : view - 6'd1;
 
   // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
-  // They are also off while scan_en is high, since the group clocks step in
-  // turn during a shift and the amounts from other columns no longer line up
-  // with this column's stages.
+  // They are also off in test mode, where the flops hold whatever a shift or a
+  // scan pattern left: the group clocks step in turn during a shift, and the
+  // amounts from other columns no longer line up with this column's stages
+  // until the next reset.
   /* verilator lint_off SYNCASYNCNET */
 
   // check that an empty stage keeps its event
   for (genvar k = 1; k < SPAN; k++) begin : g_stage_check
     localparam logic [GT_BITS-1:0] GT_MASK = gt_at(k);
 
-    stage_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    stage_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !valid_q[k] |-> $stable({amp_q[k], row_q[k], gt_q & GT_MASK}))
       else $error("cluster window loaded stage %0d without a valid event", k);
   end
 
-  flags_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  flags_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (~valid_q[DECIDE:1] & (count_q[DECIDE:1] ^ $past(count_q[DECIDE:1]))) == '0
     && (~valid_q[DECIDE+1:1] & (view_q[DECIDE+1:1] ^ $past(view_q[DECIDE+1:1]))) == '0)
     else $error("cluster window moved a count or view flag into an empty stage");
@@ -654,68 +655,68 @@ module cluster_window #(
   // check that sums load with valid events and, past the read, with counted ones
   for (genvar k = LAG + 1; k <= LAST; k++) begin : g_sum_check
     if (k <= READ) begin : g_window
-      sum_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+      sum_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
         !valid_q[k] |-> $stable(sum_q[k]))
         else $error("cluster window loaded the sum of empty stage %0d", k);
     end else begin : g_exit
-      sum_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+      sum_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
         !kept_q[k] |-> $stable({sum_q[k], (k > DECIDE + 1) ? view_q[k] : 1'b0}))
         else $error("cluster window loaded the sum of stage %0d without a counted event", k);
     end
   end
 
-  exit_row_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  exit_row_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (~kept_q[LAST:SPAN] & (row_q[LAST:SPAN] ^ $past(row_q[LAST:SPAN]))) == '0)
     else $error("cluster window moved a row flag to the exit without a counted event");
 
-  winner_kept: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  winner_kept: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (winner_q & ~kept_q) == '0)
     else $error("cluster window flagged a winner that is not counted");
 
   // check that leaders and maxima hold while their groups are empty
   for (genvar c = 0; c < CLASSES; c++) begin : g_leader_check
-    young_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    young_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       valid_q[GROUP-1:0] == '0 |=> $stable(young_q[c][15:0]))
       else $error("cluster window loaded young leader %0d of an empty group", c);
 
-    old_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    old_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       valid_q[SPAN-1:GROUP] == '0 |=> $stable(old_q[c][15:0]))
       else $error("cluster window loaded old leader %0d of an empty group", c);
   end
 
-  max_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  max_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     max_valid == 2'b00 |-> $stable({max_amp, max_pos, col_row, col_amp}))
     else $error("cluster window loaded maxima without a valid leader");
 
   // check that forward events move only with their events
   for (genvar k = FIRST_FWD; k <= LAST_FWD; k++) begin : g_forward_check
-    forward_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    forward_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !holds[k] |-> $stable({sender_q[k], fwd_q[k]}))
       else $error("cluster window moved a forward event into empty stage %0d", k);
   end
 
-  add_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  add_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !valid_q[RESOLVE+1] |-> $stable(add_q))
     else $error("cluster window took an own-amplitude flag without a decided event");
 
   // check that the landing ports hold while no amount arrives
-  land_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  land_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     land_valid == '0 |-> $stable({land_pos, land_amount}))
     else $error("cluster window saw its landing ports move without an amount");
 
   // check that amounts land only on events, and never on a sender being read
   for (genvar u = 0; u < PORTS; u++) begin : g_land_check
-    land_on_event: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    land_on_event: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       land_valid[u] && int'(land_pos[4*u +: 4]) + LAG < SPAN
       |-> valid_q[int'(land_pos[4*u +: 4]) + LAG])
       else $error("cluster window landed amount %0d on an empty stage", u);
 
-    land_after_read: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    land_after_read: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       land_valid[u] && int'(land_pos[4*u +: 4]) + LAG == READ |-> !send_valid)
       else $error("cluster window landed amount %0d on a sender in its read cycle", u);
 
     for (genvar v = u + 1; v < PORTS; v++) begin : g_pair
-      land_apart: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+      land_apart: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
         !(land_valid[u] && land_valid[v] && land_pos[4*u +: 4] == land_pos[4*v +: 4]))
         else $error("cluster window landed amounts %0d and %0d on one event", u, v);
     end

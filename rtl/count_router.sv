@@ -2,7 +2,7 @@
 module count_router (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [3:0]  win_valid,
   input  logic [3:0]  win_row,
   input  logic [47:0] win_sum,
@@ -33,9 +33,10 @@ module count_router (
   end
 
   // Keep each column's fields between its winners. The winners come from the
-  // column clocks, so the check is off during scan shift.
+  // column clocks, so the check is off in test mode, where a shift leaves them
+  // out of step.
   for (genvar c = 0; c < 4; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !$past(win_valid[c]) |-> $stable({cor_row[c], cor_amp[12*c +: 12], cor_view[6*c +: 6]}))
       else $error("count router fields changed without a winner");
   end

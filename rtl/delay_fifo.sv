@@ -4,6 +4,7 @@ module delay_fifo #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [5:0]  cycle,
   input  logic        in_valid,
   input  logic        in_row,
@@ -153,11 +154,13 @@ module delay_fifo #(
   end
 
   // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
+  // They are off in test mode, where the flops hold whatever a shift or a scan
+  // pattern left.
   /* verilator lint_off SYNCASYNCNET */
 
   // check that a word changes only when an accepted event is written to it
   for (genvar i = 0; i < DEPTH; i++) begin : g_word_check
-    word_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    word_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !(accept && wr_ptr == 4'(i))
       |=> $stable({row_q[i], count_q[i], stamp_q[i], amp_q[i], view_q[i]}))
       else $error("delay FIFO wrote word %0d without an accepted event", i);

@@ -4,6 +4,7 @@ module filter_engine #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 sample_valid,
   input  logic                 sample_row,
   input  logic [9:0]           sample,
@@ -69,6 +70,7 @@ module filter_engine #(
   baseline_restorer u_baseline (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .sample_valid (delay_valid[INPUT_DELAY-1]),
     .sample_row   (delay_row[INPUT_DELAY-1]),
     .sample       (delay_sample[INPUT_DELAY-1]),
@@ -84,6 +86,7 @@ module filter_engine #(
   ) u_filter (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_mode (test_mode),
     .y_valid  (y_valid),
     .y_row    (y_row),
     .y        (y),
@@ -97,6 +100,7 @@ module filter_engine #(
   peak_finder u_peak (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .f_valid       (f_valid),
     .f_row         (f_row),
     .f             (f),

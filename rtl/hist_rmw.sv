@@ -3,7 +3,6 @@ module hist_rmw (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        scan_en,
   input  logic        ev_valid,
   input  logic        ev_row,
   input  logic [11:0] ev_amp,
@@ -322,41 +321,42 @@ module hist_rmw (
 
   assign port_busy = a_men | b_men;
 
-  // Events, drain requests and the BIST controls come from other group clocks,
-  // so the checks that read them are off during scan shift.
-  bist_change_quiet: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  // The checks are off in test mode, where the flops hold whatever a shift or a
+  // scan pattern left: events, drain requests and the BIST controls come from
+  // other group clocks, which step in turn during a shift.
+  bist_change_quiet: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (bist_en != bist_en_q) |-> !port_busy && !$past(port_busy));
 
-  bist_change_quiet_after: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  bist_change_quiet_after: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (bist_en != bist_en_q) |=> !port_busy);
 
-  queue_room: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  queue_room: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     ev_valid |-> !queue_full || queue_pop);
 
-  count_after_clear: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  count_after_clear: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     ev_valid |-> cleared);
 
-  drain_accepted: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  drain_accepted: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     drain_req |-> drain_issue);
 
   // hold the gated banks between their loads
-  wait_stage_held: assert property (@(posedge clk) disable iff (!rst_n)
+  wait_stage_held: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !$past(a_ren) |-> $stable({wait_row, wait_addr, wait_forward}))
     else $error("histogram wait stage changed without a read");
 
-  port_a_address_held: assert property (@(posedge clk) disable iff (!rst_n)
+  port_a_address_held: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !$past(write_slot) && !$past(calc_valid) |-> $stable(a_addr))
     else $error("histogram port A address changed outside a read slot or write");
 
-  read_data_held: assert property (@(posedge clk) disable iff (!dout_rst_n || scan_en)
+  read_data_held: assert property (@(posedge clk) disable iff (!dout_rst_n || test_mode)
     !$past(wait_valid) && !$past(bist_en) |-> $stable(read_data))
     else $error("histogram read data changed without a counting read or MBIST");
 
-  port_b_address_held: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  port_b_address_held: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !$past(clear_issue) && !$past(drain_req) |-> $stable(b_addr))
     else $error("histogram port B address changed without a drain request");
 
-  drain_data_held: assert property (@(posedge clk) disable iff (!rst_n)
+  drain_data_held: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !$past(drain_wait) |-> $stable(drain_data))
     else $error("histogram drain data changed without a drain read");
 

@@ -3,7 +3,7 @@ module link_rx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        dp_rst_n,
-  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [5:0]  cycle,
   input  logic        aligned,
   input  logic        realign,
@@ -171,18 +171,20 @@ module link_rx (
     end
   end
 
+  // The checks are off in test mode, where the flops hold whatever a shift or a
+  // scan pattern left.
+
   // never present a request
-  assert property (@(posedge clk) disable iff (!dp_rst_n) request |-> !rx_valid && !received && !error)
+  assert property (@(posedge clk) disable iff (!dp_rst_n || test_mode) request |-> !rx_valid && !received && !error)
     else $error("link receiver presented an alignment request");
 
   // Lose alignment at a realignment and stay unaligned while the time base is.
-  // The time base runs on group 0, so this check and the next are off during
-  // scan shift.
-  assert property (@(posedge clk) disable iff (!dp_rst_n || scan_en) (realign || !aligned) |=> !link_aligned)
+  // The time base runs on group 0, which a shift steps apart from this one.
+  assert property (@(posedge clk) disable iff (!dp_rst_n || test_mode) (realign || !aligned) |=> !link_aligned)
     else $error("link receiver aligned across a realignment");
 
   // sample only at edges that begin a phase-3 cycle
-  assert property (@(posedge clk) disable iff (!dp_rst_n || scan_en) (!$stable(sample_q) && !realign && !$rose(aligned)) |-> cycle[1:0] == 2'd3)
+  assert property (@(posedge clk) disable iff (!dp_rst_n || test_mode) (!$stable(sample_q) && !realign && !$rose(aligned)) |-> cycle[1:0] == 2'd3)
     else $error("link receiver sampled outside beat phase 3");
 
 endmodule

@@ -3,7 +3,7 @@ module link_tx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        dp_rst_n,
-  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [5:0]  cycle,
   input  logic        aligned,
   input  logic        realign,
@@ -297,27 +297,29 @@ module link_tx (
 
   assign tx_pins = tx_q;
 
+  // The checks are off in test mode, where the flops hold whatever a shift or a
+  // scan pattern left.
+
   // start no event frame while the receiver is unaligned
-  assert property (@(posedge clk) disable iff (!dp_rst_n) (sent != 2'b00) |-> $past(link_aligned))
+  assert property (@(posedge clk) disable iff (!dp_rst_n || test_mode) (sent != 2'b00) |-> $past(link_aligned))
     else $error("link transmitter sent an event while unaligned");
 
   // Take no event in the nine cycles from alignment on. The events and the time
-  // base come from other group clocks, so this check and those below are off
-  // during scan shift.
-  assert property (@(posedge clk) disable iff (!dp_rst_n || scan_en) take |-> $past(link_aligned, HOLD_OFF))
+  // base come from other group clocks, which a shift steps apart from this one.
+  assert property (@(posedge clk) disable iff (!dp_rst_n || test_mode) take |-> $past(link_aligned, HOLD_OFF))
     else $error("link transmitter took an event too soon after alignment");
 
   // keep each slot's fields until an event arrives for its empty row
-  assert property (@(posedge clk) disable iff (!dp_rst_n || scan_en)
+  assert property (@(posedge clk) disable iff (!dp_rst_n || test_mode)
     !$past(ev_valid && !ev_row && !slot_valid[0]) |-> $stable(slot_amp[0]) && $stable(slot_stamp[0]))
     else $error("link transmitter slot 0 changed without an arrival");
 
-  assert property (@(posedge clk) disable iff (!dp_rst_n || scan_en)
+  assert property (@(posedge clk) disable iff (!dp_rst_n || test_mode)
     !$past(ev_valid && ev_row && !slot_valid[1]) |-> $stable(slot_amp[1]) && $stable(slot_stamp[1]))
     else $error("link transmitter slot 1 changed without an arrival");
 
   // launch only at edges that begin a phase-0 cycle
-  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !$stable(tx_q) |-> cycle[1:0] == 2'd0)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !$stable(tx_q) |-> cycle[1:0] == 2'd0)
     else $error("link transmitter changed outside beat phase 0");
 
 endmodule

@@ -4,6 +4,7 @@ module matched_filter #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 y_valid,
   input  logic                 y_row,
   input  logic signed [10:0]   y,
@@ -124,10 +125,12 @@ module matched_filter #(
     end
   end
 
+  // The checks are off in test mode, where the flops hold whatever a shift or
+  // a scan pattern left.
   /* verilator lint_off SYNCASYNCNET */
 
   // hold the products between samples
-  assert property (@(posedge clk) disable iff (!rst_n) !y_valid |=> $stable(products))
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !y_valid |=> $stable(products))
     else $error("matched filter products changed without a sample");
 
   /* verilator lint_on SYNCASYNCNET */

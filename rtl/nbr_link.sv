@@ -3,7 +3,7 @@ module nbr_link (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        dp_rst_n,
-  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [5:0]  cycle,
   input  logic        aligned,
   input  logic        realign,
@@ -36,7 +36,7 @@ module nbr_link (
     .clk        (clk),
     .rst_n      (rst_n),
     .dp_rst_n   (dp_rst_n),
-    .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .cycle      (cycle),
     .aligned    (aligned),
     .realign    (realign),
@@ -57,7 +57,7 @@ module nbr_link (
     .clk      (clk),
     .rst_n    (rst_n),
     .dp_rst_n (dp_rst_n),
-    .scan_en  (scan_en),
+    .test_mode (test_mode),
     .cycle    (cycle),
     .aligned  (aligned),
     .realign  (realign),
@@ -100,11 +100,13 @@ module nbr_link (
     end
   end
 
-  // keep the received and error counters while their strobes are low
-  assert property (@(posedge clk) disable iff (!dp_rst_n) !$past(received) |-> $stable(recv_count))
+  // Keep the received and error counters while their strobes are low. The checks
+  // are off in test mode, where the flops hold whatever a shift or a scan
+  // pattern left.
+  assert property (@(posedge clk) disable iff (!dp_rst_n || test_mode) !$past(received) |-> $stable(recv_count))
     else $error("link received counter changed without a received event");
 
-  assert property (@(posedge clk) disable iff (!dp_rst_n) !$past(error) |-> $stable(err_count))
+  assert property (@(posedge clk) disable iff (!dp_rst_n || test_mode) !$past(error) |-> $stable(err_count))
     else $error("link error counter changed without an error");
 
 endmodule

@@ -2,6 +2,7 @@
 module peak_finder (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               f_valid,
   input  logic               f_row,
   input  logic signed [15:0] f,
@@ -201,21 +202,23 @@ module peak_finder (
   assign pk_amp    = div_amp[STEPS];
   assign pk_fine   = div_negative[STEPS] ? -$signed(magnitude) : $signed(magnitude);
 
+  // The checks are off in test mode, where the flops hold whatever a shift or
+  // a scan pattern left.
   /* verilator lint_off SYNCASYNCNET */
 
   // hold the detection fields between samples
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !f_valid |=> $stable({det_height, det_curvature, det_amp, det_negative, det_top, det_rest}))
     else $error("peak finder detection fields changed without a sample");
 
   // hold the event fields of each division stage between events
   for (genvar s = 1; s <= STEPS; s++) begin : g_step_hold
     if (s < STEPS) begin : g_rest
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || test_mode)
         !div_valid[s-1] |=> $stable({div_amp[s], div_negative[s], g_step[s].quotient, div_divisor[s], div_rest[s]}))
         else $error("peak finder event fields changed without an event");
     end else begin : g_last
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (!rst_n || test_mode)
         !div_valid[s-1] |=> $stable({div_amp[s], div_negative[s], g_step[s].quotient}))
         else $error("peak finder event fields changed without an event");
     end

@@ -3,7 +3,7 @@ module readout (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         core_rst_n,
-  input  logic         scan_en,
+  input  logic         test_mode,
   input  logic [5:0]   view,
   input  logic         sync_pulse,
   input  logic         aligned,
@@ -232,18 +232,19 @@ module readout (
   end
 
   // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
+  // They are off in test mode, where the flops hold whatever a shift or a scan
+  // pattern left.
   /* verilator lint_off SYNCASYNCNET */
 
   // check output timing and word supply
-  output_on_falling_edge: assert property (@(posedge clk) disable iff (!core_rst_n)
+  output_on_falling_edge: assert property (@(posedge clk) disable iff (!core_rst_n || test_mode)
     (ro_data != $past(ro_data)) || (ro_frame != $past(ro_frame)) |-> $past(ro_clk));
 
-  // The words come from memories on other group clocks, so the word supply is
-  // not checked during scan shift.
-  word_in_time: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  // The words come from memories on other group clocks.
+  word_in_time: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     word_taken |-> next_ready);
 
-  capture_before_take: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+  capture_before_take: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(fetch_capture && word_taken));
 
   /* verilator lint_on SYNCASYNCNET */

@@ -2,7 +2,7 @@
 module rx_pool (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic        test_mode,
   input  logic [5:0]  cycle,
   input  logic [2:0]  window,
   input  logic        rx_valid,
@@ -205,18 +205,20 @@ module rx_pool (
   end
 
   // The checks below sample the asynchronous reset to disable themselves, which the linter flags.
+  // They are off in test mode, where the flops hold whatever a shift or a scan
+  // pattern left.
   /* verilator lint_off SYNCASYNCNET */
 
   // Check that entries load only with a placed arrival. The arrivals come from
-  // the link's group clock, so the check is off during scan shift.
+  // the link's group clock.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry_check
-    entry_hold: assert property (@(posedge clk) disable iff (!rst_n || scan_en)
+    entry_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !(rx_valid && (!valid_q[i] || expire[i])) |=> $stable({row_q[i], amp_q[i], stamp_q[i]}))
       else $error("receive pool loaded entry %0d without a free slot for an arrival", i);
   end
 
   // check that the outputs hold while the pool is empty
-  output_hold: assert property (@(posedge clk) disable iff (!rst_n)
+  output_hold: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     valid_q == '0 |=> $stable({max_amp, any_amp, dec_row, dec_amp}))
     else $error("receive pool loaded its outputs while empty");
 
