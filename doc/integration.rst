@@ -1221,7 +1221,10 @@ Results
 
 The figures below come from the release run R9 of release 1.4.1 at commit
 ``e2d816a`` (``runs/r9_release.rst``), from ``make ir-results`` on its
-database and sign-off folder, and from D9 on its GDS. IR drops are static, at the typical corner, in percent of the 1.2 V
+database and sign-off folder, and from D9 on its GDS. Run R10 at commit
+``7a0b6f5`` built the same netlist, DEF and database, and its sign-off,
+``make checks`` and fill timing gave the same figures
+(``runs/r10_release.rst``). IR drops are static, at the typical corner, in percent of the 1.2 V
 supply, fed at the four core supply pads of each rail. The maps show each
 rail at 1.25 times the workload's power. Sign-off gives the pileup workload
 60.9 mW at the typical corner, of which 10.8 mW is in the pad cells. The IR

@@ -515,3 +515,30 @@ load.
      - 0
      - 1,435,136
      - ``r9_release.rst``
+   * - M3
+     - ``6e109b0``, ``7a0b6f5``
+     - scan capture: ``scan_capture`` (16 capture cycles between shifts in
+       mid-traffic, ``rst_n`` high) fails on release 1.4.1's RTL with 11
+       RTL checks at capture edges and passes once every check holds off in
+       test mode; bench, mutants and coverage as in R9; synthesis writes
+       R9's netlist byte for byte
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``m3_scan_capture.rst``
+   * - R10, D10
+     - ``7a0b6f5``
+     - release 1.4.1 with the RTL checks held off in test mode, ``make
+       signoff SIGNOFF_ARGS=--release`` from a clean checkout: SIGNOFF PASS,
+       the netlist, DEF and database of R9, figures as R9; D10 beside it,
+       0 markers
+     - +0.647
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 1,435,136
+     - ``r10_release.rst``

@@ -17,12 +17,12 @@ the keep-out in the north-west corner, and the pads, pins and outline of
 release 1.2. `doc/images/spare_groups.png` marks the 120 spare-cell groups.*
 
 **Status: release 1.4.1 is signed off.** The design of release 1.4.1 is that
-of commit `e2d816a`; later commits change only records and documents. Its
-release run R9 (`runs/r9_release.rst`) ran `make signoff
+of commit `7a0b6f5`; later commits change only records and documents. Its
+release run R10 (`runs/r10_release.rst`) ran `make signoff
 SIGNOFF_ARGS=--release` from a clean checkout of that commit and ended in
 **SIGNOFF PASS**, with the own checks, the long runs, the hand-off views,
 their comparison with flat timing, the timing with the metal fill and the
-strict antenna deck. DRC with the kit's extra rules (D9) ran on the GDS of
+strict antenna deck. DRC with the kit's extra rules (D10) ran on the GDS of
 the same run. One target is missed: at the floorplan the logic fills 54.97%
 of the frozen core, against 53% +-1% (table below and the open list).
 
@@ -33,7 +33,11 @@ before), antenna diodes stand beside the inputs of nets on the top metals
 and of long memory nets, every gate above the LEF's antenna ratio by the
 project's measure gets one in the routed ECO, and the clock tree's leaf
 clusters span at most 100 um (`doc/integration.rst`, Supplies and Antenna
-diodes; `runs/l18_release_1_4_1.rst`).
+diodes; `runs/l18_release_1_4_1.rst`). Its RTL checks are off while
+`test_mode` is 1, which synthesis does not read: the netlist, the routed
+database and the DEF of R10 have the same SHA-256 sums as those of R9, the
+run at commit `e2d816a` that first signed the release off with its checks
+held off only while `scan_en` was high (`runs/m3_scan_capture.rst`).
 
 The RTL of release 1.4 ends every cluster in its largest pixel when its pieces lie within
 `WINDOW` cycles of it, whether its pieces have different stamps or one of them
@@ -50,9 +54,9 @@ start`). The ADC lanes' FIFO words and held samples take their clock through
 clock gates written in the RTL. The routed-design ECO puts repeaters on long
 nets, and then extracts the chip as sign-off does and mends every pin within
 10% of a slew or capacitance limit at any sign-off corner
-(`doc/integration.rst`, Routed ECO). The RTL's checks of state that crosses
-the group clocks are held off while `scan_en` is high, since the four group
-clocks step in turn in a shift.
+(`doc/integration.rst`, Routed ECO). The RTL's checks are off while their
+reset is asserted and while `test_mode` is 1, where the flops hold whatever a
+shift or a capture left (`doc/plan.rst`, Verification).
 
 Release 1.4 (commit `f80e74c`, run R8, `runs/r8_release.rst`) had the same
 RTL with the core ring 4 um apart and diodes at the memories' pins alone.
@@ -67,43 +71,43 @@ register banks that do not load, release 1.1 (commit `6954c21`, run R4) added
 the link alignment and the spare cells, and releases 1.0 and 1.0.1 are
 recorded in `runs/r2_release.rst` and `runs/r3_release.rst`.
 
-The release 1.4.1 column comes from run R9 at commit `e2d816a` and the checks
+The release 1.4.1 column comes from run R10 at commit `7a0b6f5` and the checks
 that `make signoff` ran in it, unless a row names another run. The release 1.4
 column is run R8's at commit `f80e74c`, with the layout-check rows measured
 again on its layout rebuilt (`runs/l18_release_1_4_1.rst`).
 
-| Target | Specification | Release 1.4.1 (R9) | Release 1.4 (R8) | Run |
+| Target | Specification | Release 1.4.1 (R10) | Release 1.4 (R8) | Run |
 |---|---|---|---|---|
-| Charge counted once, clusters whole | every amplitude in exactly one counted sum over both chips; a cluster within `WINDOW` of its largest pixel counted there | the joined audit of every case finds none counted twice, nowhere or split; the `boundary` views count 600 in column 2 whichever piece comes a sample late, and 600 in column 1 with a received 100 | the same | R9 bench, `make cases` |
-| Power, pileup workload | at most 62 mW at the typical corner, pads included | **60.9 mW**: 50.1 mW in core cells and SRAMs, 10.8 mW in the pad cells | 61.7 mW: 51.0 mW and 10.7 mW | R9 |
-| Core power by class | reported | flip-flops 22.9 mW, clock tree 15.6, clock gates and clock muxes 5.2, combinational cells 5.9, hold buffers 0.3, SRAMs 0.2 | flip-flops 22.9 mW, clock tree 16.4, clock gates and clock muxes 5.2, combinational cells 5.8, hold buffers 0.4, SRAMs 0.2 | R9 (`scripts/power_breakdown.py`) |
-| Shift power | reported | 57.6 mW in core cells and SRAMs | 56.9 mW | R9 `make checks` |
-| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | least +0.647 ns (func, slow); fast +1.474 ns | +0.719 ns slow, fast +1.526 ns | R9 |
-| Hold | met at both corners | func +0.368 ns slow, +0.111 ns fast | +0.340 ns slow, +0.107 ns fast | R9 |
-| Shift and capture | setup and hold met | setup +4.721 ns (slow), hold +0.119 ns (fast) | setup +4.130 ns, hold +0.107 ns | R9 |
-| Timing with the metal fill | every slack above and the clock limits hold with the fill | passed: least setup +0.401 ns (func, slow, fill on data nets; +0.647 without fill), least hold +0.075 ns (shift, typical, fill on clock nets) | least setup +0.487 ns, hold +0.107 ns | R9, `make fill-timing` |
-| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.231 ns pessimistic (`ro_data[1]` hold, slow); 13 of 13 view read-backs | 0.001 ns optimistic, 0.230 ns pessimistic | R9, `make views-compare` |
-| Group edges in shift | 10 ns apart at the flops | 12.601 ns (slow, `make checks`); extracted 12.710 ns, with fill 12.670 ns | 12.615 ns; extracted 12.745 ns, with fill 12.720 ns | R9, `make checks`, `make fill-timing` |
-| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad, flops behind the functional gates included | extracted 2.403 / 0.309 ns slow, 0.990 / 0.131 ns fast; with fill 2.620 / 0.300 and 1.056 / 0.124 ns | extracted 2.512 / 0.307 ns slow, 1.069 / 0.142 ns fast; with fill 2.711 / 0.297 and 1.135 / 0.136 ns | R9, `make fill-timing` |
-| Hold buffers | under 8% of cell area | 1.44% | 1.66% | R9, `make checks` |
-| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.61% VDD, 0.71% VSS | 0.62% VDD, 0.72% VSS | R9 |
-| Static IR drop, shift | 2% at 1.25 times its power, the larger of the two | 0.98% VDD, 1.16% VSS | 1.11% VDD, 1.22% VSS | R9, `make checks` |
-| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | 400 MS/s | R9 bench `workload` |
-| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | the same | R9 bench `workload` |
-| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | `align` passes | `align` passes | R9 `make bench-long` |
-| Cells | about 33,000; reported | 57,933 logic cells in synthesis, and 1,834 spare cells | the same | R9 |
-| Spare cells | groups on a grid of about 150 um and beside each named unit; 1.5 to 2% of the logic cell area | 120 groups, 2.40% of the logic cell area, every named unit within 84.6 um of a group | 120 groups, 2.40%, within 84.8 um | R9, `make check-spares` |
+| Charge counted once, clusters whole | every amplitude in exactly one counted sum over both chips; a cluster within `WINDOW` of its largest pixel counted there | the joined audit of every case finds none counted twice, nowhere or split; the `boundary` views count 600 in column 2 whichever piece comes a sample late, and 600 in column 1 with a received 100 | the same | R10 bench, `make cases` |
+| Power, pileup workload | at most 62 mW at the typical corner, pads included | **60.9 mW**: 50.1 mW in core cells and SRAMs, 10.8 mW in the pad cells | 61.7 mW: 51.0 mW and 10.7 mW | R10 |
+| Core power by class | reported | flip-flops 22.9 mW, clock tree 15.6, clock gates and clock muxes 5.2, combinational cells 5.9, hold buffers 0.3, SRAMs 0.2 | flip-flops 22.9 mW, clock tree 16.4, clock gates and clock muxes 5.2, combinational cells 5.8, hold buffers 0.4, SRAMs 0.2 | R10 (`scripts/power_breakdown.py`) |
+| Shift power | reported | 57.6 mW in core cells and SRAMs | 56.9 mW | R10 `make checks` |
+| Core clock, setup | 115 MHz, met at slow and fast with 5% OCV | least +0.647 ns (func, slow); fast +1.474 ns | +0.719 ns slow, fast +1.526 ns | R10 |
+| Hold | met at both corners | func +0.368 ns slow, +0.111 ns fast | +0.340 ns slow, +0.107 ns fast | R10 |
+| Shift and capture | setup and hold met | setup +4.721 ns (slow), hold +0.119 ns (fast) | setup +4.130 ns, hold +0.107 ns | R10 |
+| Timing with the metal fill | every slack above and the clock limits hold with the fill | passed: least setup +0.401 ns (func, slow, fill on data nets; +0.647 without fill), least hold +0.075 ns (shift, typical, fill on clock nets) | least setup +0.487 ns, hold +0.107 ns | R10, `make fill-timing` |
+| Timing models | no port more than 10 ps optimistic against flat timing | at most 0.001 ns optimistic, 0.231 ns pessimistic (`ro_data[1]` hold, slow); 13 of 13 view read-backs | 0.001 ns optimistic, 0.230 ns pessimistic | R10, `make views-compare` |
+| Group edges in shift | 10 ns apart at the flops | 12.601 ns (slow, `make checks`); extracted 12.710 ns, with fill 12.670 ns | 12.615 ns; extracted 12.745 ns, with fill 12.720 ns | R10, `make checks`, `make fill-timing` |
+| Clock insertion / skew | 3.5 ns / 0.6 ns from the pad, flops behind the functional gates included | extracted 2.403 / 0.309 ns slow, 0.990 / 0.131 ns fast; with fill 2.620 / 0.300 and 1.056 / 0.124 ns | extracted 2.512 / 0.307 ns slow, 1.069 / 0.142 ns fast; with fill 2.711 / 0.297 and 1.135 / 0.136 ns | R10, `make fill-timing` |
+| Hold buffers | under 8% of cell area | 1.44% | 1.66% | R10, `make checks` |
+| Static IR drop, pileup workload | 1.6% per rail at its own power | 0.61% VDD, 0.71% VSS | 0.62% VDD, 0.72% VSS | R10 |
+| Static IR drop, shift | 2% at 1.25 times its power, the larger of the two | 0.98% VDD, 1.16% VSS | 1.11% VDD, 1.22% VSS | R10, `make checks` |
+| Sustained sample rate | 400 MS/s | 400 MS/s, no sample dropped | 400 MS/s | R10 bench `workload` |
+| Edge events per side (workload) | reported | west 668 sent / 219 dropped, east 670 / 232 | the same | R10 bench `workload` |
+| Link alignment after a reset | aligned within 92 cycles at line rate, 156 after a realignment | `align` passes | `align` passes | R10 `make bench-long` |
+| Cells | about 33,000; reported | 57,933 logic cells in synthesis, and 1,834 spare cells | the same | R10 |
+| Spare cells | groups on a grid of about 150 um and beside each named unit; 1.5 to 2% of the logic cell area | 120 groups, 2.40% of the logic cell area, every named unit within 84.6 um of a group | 120 groups, 2.40%, within 84.8 um | R10, `make check-spares` |
 | `MF_TAPS` | 4 to 8, nearest the estimate | 4 | 4 | RTL |
-| Pads, core, die | 88 pads; frozen outline; pad-limited die of 2970 um | kept from release 1.2 | the same | R9 `frozen` and goals |
-| Utilization at the floorplan | square core at 53% starting utilization | **missed: 54.97%** of the free core, in the outline frozen at release 1.2 | missed: 54.97% | R9 synthesis, `make flowcheck` |
-| Scan | 8 chains, 2 per group, each group 25% +-5% of flops; every scan flop behind exactly one group gate | 8 chains of 1353, 1353, 1420, 1421, 1425, 1426, 1335 and 1335 flops shifted through, the spare flops on none; 11,068 of 11,068 scan flops reach one group gate, 9,006 of them through a functional gate, and 2,021 of 2,021 functional gates take `scan_en` | the same chains; 2,020 of 2,020 gates | R9 `make checks` |
-| Coverage, mutants | 90% lines and branches; 85% of mutants and 70% of control mutants at a release, by the main bench alone | 99.2% / 97.4%; 27 of 30 (90%) and control mutants 100%; survivors 5, 26 and 30 | the same | R9 |
-| Main bench | within 40 s | twelve runs, 35.6 s alone in CI; 41 s in R9, with D9 beside it | twelve runs, 33.6 s | CI of commit `7e34185`, R9 |
-| DRC, LVS | clean | main rules clean, LVS clean | clean | R9 |
-| DRC, the kit's extra rules | clean | 0 markers, 863 rules and density (949 Pad.fR inside the pad cells noted) | 0 markers (D8) | D9, `make drc-extra` |
-| Space beside wide TopMetal2 lines (TM2.bR, a recommended rule that sign-off leaves out) | 5 um beside a line wider than 5 um over a run of more than 50 um | 0 markers | **2 markers**: the core ring's 4 um gaps | R9, `make check-tm2-wide-space` |
-| Antenna ratio by the LEF's values, a driver or diode counted only from the metal that joins it | 200 by the LEF's cumulative measure; 220 by the summed one | worst 198 by both; 4,853 diodes | cumulative worst 198; summed: 58 gates above 220 | R9, `make check-antenna-lef` |
-| Antennas in the GDS, the kit's deck made stricter | no ratio over 220 | 0 markers, 31 rules | 0 markers, 31 rules | R9, `make check-antenna-strict` |
+| Pads, core, die | 88 pads; frozen outline; pad-limited die of 2970 um | kept from release 1.2 | the same | R10 `frozen` and goals |
+| Utilization at the floorplan | square core at 53% starting utilization | **missed: 54.97%** of the free core, in the outline frozen at release 1.2 | missed: 54.97% | R10 synthesis, `make flowcheck` |
+| Scan | 8 chains, 2 per group, each group 25% +-5% of flops; every scan flop behind exactly one group gate | 8 chains of 1353, 1353, 1420, 1421, 1425, 1426, 1335 and 1335 flops shifted through, the spare flops on none; 11,068 of 11,068 scan flops reach one group gate, 9,006 of them through a functional gate, and 2,021 of 2,021 functional gates take `scan_en` | the same chains; 2,020 of 2,020 gates | R10 `make checks` |
+| Coverage, mutants | 90% lines and branches; 85% of mutants and 70% of control mutants at a release, by the main bench alone | 99.2% / 97.4%; 27 of 30 (90%) and control mutants 100%; survivors 5, 26 and 30 | the same | R10 |
+| Main bench | within 40 s | twelve runs, 35.6 s alone in CI of commit `7e34185`; within 40 s in R10, with D10 beside it (the check notes a total only above 40 s) | twelve runs, 33.6 s | CI, R10 |
+| DRC, LVS | clean | main rules clean, LVS clean | clean | R10 |
+| DRC, the kit's extra rules | clean | 0 markers, 863 rules and density (949 Pad.fR inside the pad cells noted) | 0 markers (D8) | D10, `make drc-extra` |
+| Space beside wide TopMetal2 lines (TM2.bR, a recommended rule that sign-off leaves out) | 5 um beside a line wider than 5 um over a run of more than 50 um | 0 markers | **2 markers**: the core ring's 4 um gaps | R10, `make check-tm2-wide-space` |
+| Antenna ratio by the LEF's values, a driver or diode counted only from the metal that joins it | 200 by the LEF's cumulative measure; 220 by the summed one | worst 198 by both; 4,853 diodes | cumulative worst 198; summed: 58 gates above 220 | R10, `make check-antenna-lef` |
+| Antennas in the GDS, the kit's deck made stricter | no ratio over 220 | 0 markers, 31 rules | 0 markers, 31 rules | R10, `make check-antenna-strict` |
 
 ## What is closed and what is open
 
@@ -116,27 +120,31 @@ Closed:
   LA-4, B-1 to B-3, CG-1 to CG-4, RO-1 to RO-4 and CS-1 to CS-13).
 - RTL of every unit at full size, with the charge-sharing rule of release 1.4,
   the clock gates of release 1.2 and the lane gates of release 1.4, and
-  checks of cross-group state that are held off while `scan_en` is high.
+  checks that hold off in test mode and check in the functional and MBIST
+  modes.
 - Reference model and its tests, the joined-run audit (seen failing on an
   amplitude counted nowhere and on a split cluster in `make model-test`), and
   the bench cases generated from the model.
-- Bench: twelve sign-off runs, four long runs (`saturation`, `link_count`,
-  `align` and `shift_inflight`, which failed on the RTL before its checks
-  were held off in shift), the test-mode run, the long mutant run and the
-  forced-enable run; coverage, and a test or a written argument for every
-  surviving mutant (runs M1 and M2, and the records of S4 and S6).
+- Bench: twelve sign-off runs, five long runs (`saturation`, `link_count`,
+  `align`, `shift_inflight` and `scan_capture`, the scan procedure's capture
+  cycles between shifts in mid-traffic), the test-mode run, the long mutant
+  run and the forced-enable run; coverage, and a test or a written argument
+  for every surviving mutant (runs M1 and M2, and the records of S4 and S6).
+- Scan capture with `rst_n` high: no RTL check reads the state that a shift
+  or capture leaves, and `scan_capture` passes (it failed on 11 checks at
+  capture edges before, run M3).
 - Constraints of all four modes with a reason for every exception (run X1).
 - Flow from RTL to a GDS with seal ring and fill, spare cells placed before
   global placement, antenna diodes beside the inputs of top-metal and long
   memory nets, and the routed ECO with its check against sign-off's
   extraction at every corner and its antenna measure.
-- Release 1.4.1 signed off in R9 from a clean checkout: every sign-off check,
+- Release 1.4.1 signed off in R10 from a clean checkout: every sign-off check,
   frozen against release 1.2, the own checks (spare cells, scan group trace,
   scan shift, four-state and MBIST simulations, group edges, clock insertion
   and skew, shift IR drop, the space beside wide TopMetal2 lines and the
   antenna ratios by the LEF), the hand-off views and their agreement with
   flat timing, the timing with the metal fill and the strict antenna deck,
-  all on the GDS of R9, with DRC with the kit's extra rules (D9) beside it.
+  all on the GDS of R10, with DRC with the kit's extra rules (D10) beside it.
 - `skiffwake:drc:rule/TM2.bR`: the core ring's TopMetal2 sides stood 4 um
   apart over the whole core; they stand 5 um apart, and the own check finds
   0 markers (2 on release 1.4's layout).
@@ -172,19 +180,19 @@ Open:
   at the sender's target and is counted there, so a cluster that spans more
   than `WINDOW` cycles can give more than one corrected count
   (specification, Where amplitudes end).
-- The RTL's cross-group checks are held off only while `scan_en` is high. In
-  trial runs that let the chip run on after a shift, the cluster window's
-  landing check and the link transmitter's phase check fired in the first one
-  or two cycles after `scan_en` fell, before `rst_n` was pulsed. The `shift_inflight` case
-  pulses the reset as the shift ends, as the test procedure does.
-- `shift_inflight` runs on the 4-tap chip only. The model and the case
+- The RTL's checks say nothing in test mode, so the bench checks the chip
+  there only at its pins, and after the next reset. Of the checks, three
+  were seen failing at a capture edge before the mend (run M3); the others
+  hold off by the same rule.
+- `shift_inflight` and `scan_capture` run on the 4-tap chip only, at the
+  core period rather than the 20 ns test clock. The model and the case
   generator take 8 taps, but the chip's top passes no `MF_TAPS` down, so an
   8-tap run needs a top of its own and its own case; none is built.
 - The routed ECO's setup and hold repairs read the place-and-route program's
   own extraction, which gives long wires about half sign-off's resistance.
   The limit check that follows reads sign-off's extraction, but only slews,
   loads and the slow drivers near their clock, and its sizing leaves cells
-  without a stronger size as they are (four on R9's layout).
+  without a stronger size as they are (four on R10's layout).
 - The workload takes 60.9 mW of the 62 mW goal, and the clock tree's share
   of it moved by 0.8 mW with a small change of placement before its
   clusters were bounded. The SPI slave registers and
@@ -199,8 +207,8 @@ Open:
   (`runs/s4_release_1_2_record.rst`) and no proof. Mutant 26, the east sent
   counter's saturation value, is caught only by `make bench-long-mutant`, and
   mutant 30 (the stagger bit inverted) only by an argument in S6.
-- The long runs, `align` and `shift_inflight` among them, are outside the
-  sign-off mutant count and the gate-level simulations. The transmitted beats
+- The long runs, `align`, `shift_inflight` and `scan_capture` among them,
+  are outside the sign-off mutant count and the gate-level simulations. The transmitted beats
   are not compared while a chip's own link is aligning after its datapath
   reset, and for 16 cycles around a realignment (`runs/m2_link_alignment.rst`).
 - The sign-off mutant draw reads the RTL without its assertions, so the hold
@@ -224,9 +232,9 @@ Open:
   cells with them).
 - The spare cells take 2.40% of the logic cell area, above the 1.5 to 2%
   that the plan estimated (`doc/integration.rst`, Spare cells).
-- The sign-off RTL comparison rests 203 of its 35,587 compare points, in the
+- The sign-off RTL comparison rests 200 of its 35,587 compare points, in the
   matched filters' products and the pileup test's product, on 20,000 random
-  cycles, not a proof (R9). The flow's equivalence job proves them.
+  cycles, not a proof (R10). The flow's equivalence job proves them.
 - The cell count is well above the first estimate, mainly because of the
   cluster unit (B-2).
 - The bound on the fill's effect takes the fill as grounded and analyses no
@@ -258,11 +266,11 @@ A full run needs the machine to itself. `make signoff` rebuilds the chip,
 builds release 1.2 from its commit as the start of the frozen check, runs the
 own checks and the long runs, signs off with eight jobs, and after SIGNOFF
 PASS writes the views, compares the timing models with flat timing, times
-the chip with its metal fill and runs the strict antenna deck. In run R9,
-from a clean checkout on 15 cores and 47 GB, it took 1 h 38 min (34 of them
-in sign-off and 19 in the antenna deck), with the extra-rules DRC beside it,
-and its largest process held 11.5 GiB. `make drc-extra`, DRC with the kit's
-extra rules, took 1 h 9 min on release 1.4.1's layout in run D9 and 2 h 14
+the chip with its metal fill and runs the strict antenna deck. In run R10,
+from a clean checkout on 15 cores and 47 GB, it took 1 h 47 min with the
+extra-rules DRC beside it, and its largest process held 11.6 GiB. `make
+drc-extra`, DRC with the kit's extra rules, took 1 h 11 min on release
+1.4.1's layout in run D10 and 2 h 14
 min on release 1.2's in D4, most of it in one rule group that runs flat on
 one core, and its largest process held 6.2 GiB. Do not start a second
 sign-off, DRC, CI or layout run beside either: two full sign-off runs beside
@@ -287,7 +295,7 @@ run at commit `c8294c2`.
 | `make check-scan-groups` | Every scan flop's clock traced through the tree and the functional clock gates to exactly one group gate, and every functional gate's test enable on `scan_en` |
 | `make enable-mutant` | The `engine` run on a copy of the RTL whose peak finder loads its division stages in every cycle; passes only when the hold assertion of those stages fails the run |
 | `make check-spares` | The spare cells on the final (else the placed) DEF: kept in place, inputs tied, outputs open, off the chains, a group beside each unit named in the integration notes |
-| `make bench-long` | The counter saturation, sent-count, link alignment (`align`) and scan shift in mid-traffic (`shift_inflight`) runs in the simulator |
+| `make bench-long` | The counter saturation, sent-count, link alignment (`align`), scan shift in mid-traffic (`shift_inflight`) and scan capture between shifts (`scan_capture`) runs in the simulator |
 | `make bench-long-mutant` | The sent-count run on a copy of the RTL whose east sent counter saturates at 0xFFF7; passes only when the bench catches it |
 | `make signoff` | Rebuilds the chip, builds the frozen check's start, runs the own checks and long runs, the whole sign-off and, if it passes, the views, their comparison, the fill timing and the strict antenna deck (`SIGNOFF_ARGS=--release` or `--record` are passed on) |
 | `make exception-table` | Every timing exception of every mode with its reason and endpoints, against sign-off's count (`make exception-table-test` on a fixture, in CI) |
