@@ -26,18 +26,18 @@ strict antenna deck. DRC with the kit's extra rules (D10) ran on the GDS of
 the same run. One target is missed: at the floorplan the logic fills 54.97%
 of the frozen core, against 53% +-1% (table below and the open list).
 
-Release 1.4.1 keeps the RTL, netlist and constraints of release 1.4 and
-changes its layout: the core ring's two TopMetal2 sides stand 5 um apart,
+Release 1.4.1 keeps the netlist and constraints of release 1.4, and its RTL
+but for the checks, and changes its layout: the core ring's two TopMetal2 sides stand 5 um apart,
 the kit's recommended space beside lines wider than 5 um (TM2.bR, 4 um
 before), antenna diodes stand beside the inputs of nets on the top metals
 and of long memory nets, every gate above the LEF's antenna ratio by the
 project's measure gets one in the routed ECO, and the clock tree's leaf
 clusters span at most 100 um (`doc/integration.rst`, Supplies and Antenna
-diodes; `runs/l18_release_1_4_1.rst`). Its RTL checks are off while
-`test_mode` is 1, which synthesis does not read: the netlist, the routed
-database and the DEF of R10 have the same SHA-256 sums as those of R9, the
-run at commit `e2d816a` that first signed the release off with its checks
-held off only while `scan_en` was high (`runs/m3_scan_capture.rst`).
+diodes; `runs/l18_release_1_4_1.rst`). The netlist, the routed database
+and the DEF of R10 have the same SHA-256 sums as those of run R9 at commit
+`e2d816a`, which signed release 1.4.1 off first; of the files that the
+build reads, the commits between them changed only the RTL's checks, which
+synthesis does not read, and the bench (`runs/m3_scan_capture.rst`).
 
 The RTL of release 1.4 ends every cluster in its largest pixel when its pieces lie within
 `WINDOW` cycles of it, whether its pieces have different stamps or one of them
